@@ -86,9 +86,10 @@ Data path
 ADC capture
 ~~~~~~~~~~~
 
-adc_a_data and adc_b_data are signed 14-bit samples. Each cycle that the
-front end is enabled, both samples and both overrange bits are registered at
-the west edge. An overrange bit sets the sticky flag of its channel and
+adc_a_data and adc_b_data are signed 14-bit samples. In every core cycle
+that neither restart nor a handover holds the front end, both samples and
+both overrange bits are registered at the west edge, and sample_valid is
+high in the cycle after. The NCO steps once for each valid sample. An overrange bit sets the sticky flag of its channel and
 increments its 16-bit count, which saturates at 65,535. While the front end is
 disabled, or during a clock handover (see `Clock switching`_), the registered
 samples are held at zero and overrange is ignored.
@@ -410,7 +411,15 @@ path restart when it ends, using the NCO words of the new source. The host
 must switch to clk_ref before the synthesizer stops, because the mux can only
 leave a source that is running. A switch clears the converged flag, discards
 the segment in progress (the writer's count restarts), and ends an armed run
-with run_ended_by_switch. The residual resumes once the loop converges again,
+with run_ended_by_switch.
+
+The restart at the end of a handover is fixed in time against the port
+adc_clock_select. Let E0 be the rising edge of the core clock at which
+adc_clock_select changes. restart is high in the 4 core cycles that follow
+edges E0 + 16 to E0 + 19, and the ADC sample registered at edge E0 + 21 is
+the first sample of the new stream (sample 0), which meets NCO phase 0. Every
+later edge registers the next sample. The testbench relies on this to align
+its stimulus with the reference model. The residual resumes once the loop converges again,
 within 512 decimated samples for the register settings of the workload, and
 the host clears and re-arms the spectra.
 
@@ -551,14 +560,14 @@ pulses. Widths are in brackets; all sample values are signed.
      - inputs
      - outputs
    * - adc_capture
-     - hold, data_in[14], ovr_in
-     - sample[14], ovr_pulse
+     - restart, hold, data_in[14], ovr_in
+     - sample_valid, sample[14], ovr_pulse
    * - nco
-     - restart, word[32]
-     - angle[20] (phase[31:12] before this cycle's update)
+     - restart, step (adc_capture's sample_valid), word[32]
+     - angle[20] (phase[31:12] before this cycle's step)
    * - cordic_rotate
-     - sample[14], angle[20]
-     - i_out[16], q_out[16], at a fixed latency from its inputs
+     - in_valid, sample[14], angle[20]
+     - out_valid, i_out[16], q_out[16], at a fixed latency
    * - cic_decimator
      - restart, in_valid, data_in[16]
      - out_valid, data_out[24]
