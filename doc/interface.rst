@@ -496,3 +496,227 @@ Memory windows
      - as AA
 
 Each read of an accumulator word reads its entry afresh.
+
+Register description
+--------------------
+
+The register map is also kept in the XML node format of the XML2VHDL
+register map document (Implementation section) as
+``doc/canakkale_pns_registers.xml``. Each register is a node with one child
+node for each field, whose mask gives its bits and hw_rst its reset value.
+Each memory window is a node whose size is its length in 32-bit words. The
+access codes of the register table translate as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - permission
+     - hw_permissions
+     - logic side
+   * - rw
+     - rw
+     - no
+     - reads the field; core-bound fields reach the core through the field
+       crossing
+   * - r
+     - r
+     - w
+     - drives the field continuously (ID is a constant, with no)
+   * - w1s
+     - w
+     - no
+     - takes the one-cycle write strobe, which reaches the core as a strobe
+       of one core cycle
+   * - r/w1c
+     - rw
+     - w
+     - drives the sticky flag; a write sends the core a one-cycle clear
+       strobe for each bit written with one
+
+``tests/check_registers.py`` compares the XML with the register and memory
+tables of this document.
+
+Concurrent requests
+-------------------
+
+Where two requests can meet on one memory, register or piece of state, the
+outcome is as below. Where the order is free, either outcome is correct.
+
+As seen from the bus, the core is in reset from the second rising pclk edge
+after rst_n falls until the second rising pclk edge after it rises
+(STATUS.core_reset), because rst_n reaches pclk through two flops in both
+directions. A change of rst_n close to a pclk edge can add one edge. The
+register file is in reset while presetn is low and until the second rising
+pclk edge after it rises.
+
+Memories and crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - APB and the spectrum engine on the window, twiddle or accumulator
+       memories
+     - They never meet. A memory access while STATUS.armed or STATUS.busy is
+       high ends with PSLVERR and leaves the memory untouched. Memory
+       accesses and CONTROL strobes reach the core in APB order, because a
+       memory access waits with PREADY low while the field crossing is in
+       flight. A memory access after an accepted arm therefore gets PSLVERR.
+   * - segment writer and loader on u_segment_ram in one cycle
+     - The write goes first and the read follows one cycle later. The pass
+       loads the 512 words of the ready segment unchanged, because the
+       writer overwrites only the oldest entries, which the loader has
+       already read.
+   * - a core-bound field write or a strobe while the field crossing is in
+       flight, including a second write of the same field
+     - The write waits with PREADY low until the crossing is idle, then is
+       loaded and sent. The core applies the bundles in APB order and pulses
+       each strobe once. If the wait reaches 64 pclk cycles, the write ends
+       with PSLVERR, sets FLAGS.access_timeout and changes nothing. The
+       bundle already in flight is delivered when the core clock returns.
+   * - a flag event and a FLAGS clear of the same flag in one core cycle
+     - The flag stays set.
+   * - a read of STATUS, FLAGS or a count soon after a write whose strobe
+       changes it
+     - The order is free until the strobe has reached the core and its
+       effect has come back. While the core clock runs, STATUS and FLAGS
+       show the effect within 16 pclk cycles of the end of the write, and
+       SEGMENT_COUNT, OVR_COUNT and ALIGN_STATE within 32.
+
+Run control
+~~~~~~~~~~~
+
+The engine is stopped while STATUS.armed and STATUS.busy are both low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - arm, stop and clear set in one write
+     - Applied as stop alone when stop is set, else as clear alone. The
+       others are ignored and set no flag. restart can be combined with any
+       of them.
+   * - arm while STATUS.tables_valid is low
+     - Refused. arm_refused is set and STATUS.armed stays low.
+   * - arm during a clear
+     - Refused with arm_refused.
+   * - arm while armed
+     - No effect and no flag. A stop already given still ends the run.
+   * - a segment that becomes ready in the core cycle in which arm takes
+       effect
+     - The order is free. The segment either starts a pass or is not used.
+   * - stop during a pass
+     - The pass completes and is counted. STATUS.armed and STATUS.busy fall
+       together when it ends. A segment that becomes ready before then is
+       dropped with engine_overrun, as during any pass.
+   * - stop while armed between passes
+     - The run ends at once.
+   * - stop while stopped
+     - No effect.
+   * - clear during a pass, during a clear, or while armed
+     - Refused. arm_refused is set, and the accumulators and SEGMENT_COUNT
+       keep their values.
+   * - loss of convergence, restart or a fall of CONTROL.run during a pass
+     - The pass completes and is counted, and the run stays armed. The
+       writer's count restarts, so the next segment needs 512 new
+       consecutive converged samples.
+
+Clock switching
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a switch during a segment
+     - The converged flag clears, the segment in progress is discarded and
+       the writer's count restarts.
+   * - a switch during a pass or a clear
+     - The pass continues on the new clock and is counted, and no new pass
+       starts. An armed run ends with run_ended_by_switch. A clear completes.
+   * - a CLOCK.select write during a handover
+     - The mux follows the latest select. The handover lasts until 16 core
+       cycles after the running source agrees with it and ends with one
+       restart. A handover that returns to the source it started from still
+       counts as a switch.
+   * - a CLOCK.select write while the core is in reset or its clock is
+       stopped
+     - Completes in the first access cycle, since the select does not cross
+       into the core. The mux starts on the selected source when rst_n is
+       released.
+   * - rst_n while CLOCK.select is 1
+     - adc_clock_select and res_clock_select are low while the core is in
+       reset. After it the core begins with a handover, since the running
+       source reads clk_ref until syn_enable has been synchronized.
+
+Resets
+~~~~~~
+
+Each reset alone, in each phase of a transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset and transfer
+     - outcome
+   * - rst_n, a register access other than a CONTROL or FLAGS write
+     - Completes normally. A field write is kept in the register and reaches
+       the core with the send that follows the reset.
+   * - rst_n, a CONTROL or FLAGS write or a memory access whose access phase
+       starts while the core is in reset
+     - PSLVERR in the first access cycle. Nothing changes, CONTROL.run
+       included.
+   * - rst_n, a memory access waiting for the core (request crossing, access
+       in the core, acknowledge returning)
+     - Ends with PSLVERR by the third rising pclk edge after rst_n falls,
+       with PRDATA zero. A write may or may not have reached the SRAM, whose
+       contents are undefined after rst_n in any case.
+   * - rst_n, the memory crossing held by a timed-out access
+     - Both ends are cleared and STATUS.access_busy falls. The access is not
+       carried out.
+   * - rst_n, the field crossing in any phase
+     - Both ends are cleared. The fields reach the core with the send after
+       the reset. Strobes in flight are lost, and the send carries no strobe.
+   * - rst_n, the snapshot crossing in any phase
+     - Both ends are cleared. SEGMENT_COUNT, OVR_COUNT and ALIGN_STATE keep
+       the last snapshot until the first one after the reset.
+   * - rst_n, a residual word in its valid cycle
+     - res_valid falls asynchronously with rst_n and stays low while the
+       core is in reset.
+   * - rst_n, ADC samples
+     - Ignored. After the reset the data path waits for the resent
+       CONTROL.run and starts with the restart that follows its rise.
+   * - rst_n, the first access after it ends
+     - Accesses that need the core get PSLVERR until the core leaves reset as
+       seen from the bus. After that, core-bound writes, strobes and memory
+       accesses wait with PREADY low until the send after the reset has been
+       acknowledged. arm is refused until STATUS.tables_valid is high.
+   * - presetn, an APB transfer in any phase
+     - No transfer is accepted while the register file is in reset. PREADY
+       and PSLVERR are low and PRDATA is zero. A transfer still in its access
+       phase when the reset ends is then carried out against the reset
+       register file.
+   * - presetn, the field crossing in any phase
+     - The core captures the whole bundle or nothing, because the bundle
+       register has no reset, so a strobe in it takes effect once or not at
+       all. The core keeps running on its copies until the send after the
+       reset, which brings the reset values (CONTROL.run low, NCO words zero).
+   * - presetn, a memory access in the core
+     - Carried out in full or not at all. Its acknowledge cannot complete a
+       later access, because the pclk end starts a new request only after
+       the acknowledge of the last one has fallen.
+   * - presetn, the clock select
+     - CLOCK.select returns to clk_ref at once. If the core ran on clk_syn, a
+       handover to clk_ref follows with the outcomes of a switch.
+   * - presetn, status and counts
+     - STATUS, FLAGS and the counts read their reset values (core_reset
+       reads 1) until refreshed, within 16 and 32 pclk cycles after the
+       register file leaves reset.
+   * - rst_n and presetn together, in any phase
+     - Both sets of outcomes apply. After both end, the core starts on
+       clk_ref with the reset field values and STATUS.tables_valid low.

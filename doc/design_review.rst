@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it. The first review covered the plan as first written (DR-1 to
+DR-12), the second the plan after those fixes (DR-13 to DR-17). Every finding
+was shown with a concrete failing case, and the plan was changed before design
+work went on. A row stays open until the test or run that covers it exists
+and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - DR-1
+     - The core runs on clk_syn and the synthesizer stops before the host
+       switches. A select that has to cross into the core clock never
+       arrives, the write ends in PSLVERR and no rst_n can move the mux. With
+       clk_syn as reset value, a power-up with the synthesizer off never
+       gets a core clock.
+     - high
+     - CLOCK.select is a level that goes straight into the source-side
+       enable synchronizers of the mux, and presetn resets it to clk_ref. The
+       core reads the running source from the mux. rst_n clears both enables,
+       so a mux left on a stopped source restarts on the selected one.
+     - testbench run test=switch (clk_syn stopped before the switch, select
+       written, rst_n pulsed, core clock and APB checked); testbench run
+       test=reset_both with clk_syn never toggling
+     - open
+   * - DR-2
+     - presetn falls while an NCO word crosses, and the core captures a reset
+       or partly reset word and pulses a strobe that nobody wrote. rst_n
+       alone resets the core copies while the register file keeps its
+       values, so the NCO runs on the wrong word although readback is right.
+     - high
+     - Crossing data sits in a register without reset that is loaded only
+       while its crossing is idle. After either reset the register file sends
+       every core-bound field again before it accepts a strobe.
+     - testbench runs test=reset_apb, test=reset_core and test=reset_both,
+       each reset in each cycle of a field crossing, with the NCO frequency
+       in the output compared against the registers
+     - open
+   * - DR-3
+     - rst_n is held longer than the APB timeout. A window write times out
+       but stays pending, the core performs it when rst_n is released, and
+       its late acknowledge can complete a later access.
+     - high
+     - rst_n is synchronized into pclk and clears the pclk end of every
+       crossing. Accesses that need the core get PSLVERR at once while the
+       core is in reset. A timed-out access is cancelled as in DR-16. The
+       original check (old entry read back after rst_n) no longer applies,
+       because rst_n leaves the SRAM contents undefined (DR-17).
+     - testbench run test=reset_core (memory access during a long rst_n, an
+       access in the first cycle after rst_n ends); testbench run
+       test=memories (window write with the core clock stopped, entry
+       unchanged when the clock returns)
+     - open
+   * - DR-4
+     - A full-scale tone at a bin centre adds 2^28 to the cross-spectrum
+       entry every segment, so the signed 48-bit word wraps without any sign
+       after 2^19 segments (about 75 s at 115 MHz).
+     - medium
+     - Every 48-bit accumulation saturates and sets the sticky flag of its
+       memory (FLAGS.acc_saturation_aa to _im).
+     - unit test of the saturating accumulation and a model test, because
+       the worst case needs 2^13 segments and no testbench run reaches that
+     - open
+   * - DR-5
+     - A 50% clk_syn has phases of exactly 4.348 ns. Cells with unequal rise
+       and fall times trim one phase by about 40 ps a stage, so a pulse probe
+       on the timed netlist fails in every cycle, with or without a switch.
+     - medium
+     - The 4.348 ns minimum holds in the RTL and the zero-delay netlist. In
+       the netlist with delays at the slow and fast corners, no pulse around
+       a switch may be shorter than the same source's steady pulses at that
+       point, and the steady duty-cycle distortion is reported from STA.
+     - item 9 switch simulation (testbench run test=switch) on the RTL, the
+       zero-delay netlist and the netlist with delays at both corners; STA
+       minimum pulse width at the mux output in syn and ref
+     - open
+   * - DR-6
+     - After a switch the loop converges again and accumulation continues
+       into the same sums, adding bins spaced 3,509 Hz (115 MHz) to bins
+       spaced 3,052 Hz (100 MHz).
+     - medium
+     - A switch ends the run and sets run_ended_by_switch. The residual
+       resumes after reconvergence, and the host clears and re-arms the
+       spectra.
+     - testbench run test=switch (flag set, SEGMENT_COUNT stops at the
+       switch, no segment added before the next arm)
+     - open
+   * - DR-7
+     - A rectangular window, which can be loaded over APB, with a = b =
+       24,000 and a swing at bin 1 gives 33,941 after the twiddle multiply
+       of the first stage (W^64). That wraps in 16 bits.
+     - medium
+     - The butterfly saturates and sets butterfly_saturation.
+     - testbench run test=design_review (rectangular window and a large
+       low-frequency swing against the model, flag read back)
+     - open
+   * - DR-8
+     - With the twiddle memory beside bank1, the bank rows take 1,200 um and
+       leave 73 um of a 1,910 um core for the phase path, register file and
+       residual output.
+     - high
+     - The twiddle and window memories stand on the south edge beside the
+       segment buffer, facing north. The twiddle read is issued a cycle ahead
+       and registered at its pins, and the write-back bound of 8 cycles is
+       unchanged.
+     - floorplan check script in CI (macro orientation and pin sides) from
+       the first placement on, with its congestion map
+     - open
+   * - DR-9
+     - The insertion budget summed to exactly 2.70 ns before the 5% late
+       derate (2.835 ns after it), had no root buffer (0.16 ns) and gave the
+       mux 0.45 ns instead of 0.63 ns. Corrected, it came to 3.04 ns, or
+       3.19 ns derated.
+     - high
+     - The budget is 2.57 ns before derate. It includes the root buffer and
+       the measured mux delay and allows three buffer levels under each
+       architectural gate, 2.54 ns in all. A gate domain of more than 4,096
+       sinks is split over two gates.
+     - clock-tree trial at the first placement; insertion and skew script
+       on every routed run, syn and ref at the slow corner with the derate
+     - open
+   * - DR-10
+     - The ceiling of 63,000 cells lets synthesis reach 94,500 cells before
+       the size check trips, three times the planned 31,500.
+     - low
+     - None. The ceiling is twice the estimate on purpose, because synthesis
+       settings alone move the count by half. The trial synthesis sets
+       TRANSFORM_MULTIPLIERS to bring the count nearest 31,500, and the
+       specification records the count and its run.
+     - trial synthesis cell-count table in runs/, logic cells against 31,500
+     - open
+   * - DR-11
+     - The core was sized from cell area before scan. Scan replacement adds
+       16.3 um2 a flop (about 100,000 um2 for 6,000 flops), so the placed
+       design sits near 56.5% and fails the utilization check at once.
+     - medium
+     - Starting utilization counts standard-cell area after scan replacement
+       plus the macros. The first estimate of the core becomes about 1,975 x
+       1,315 um.
+     - floorplan check script in CI (utilization of the placed design)
+     - open
+   * - DR-12
+     - In shift mode scan_clk reaches the core tree and the pclk tree through
+       separate test muxes, and nothing balances the two (not shown to fail).
+     - note
+     - Both trees are fed from one trunk and balanced to the same 0.6 ns
+       skew limit. A chain that passes from one tree to the other does so
+       through a lockup latch.
+     - insertion and skew script in shift mode on routed runs; scan shift
+       simulation through every chain on the final netlist, hold met at the
+       fast corner
+     - open
+   * - DR-13
+     - Nothing at the boundary tells the ADC or the residual receiver which
+       clock is selected. After presetn alone the select returns to clk_ref
+       and the mux moves, while the ADC still launches on clk_syn, so all 30
+       ADC inputs are captured asynchronously from then on.
+     - high
+     - The outputs adc_clock_select and res_clock_select name the running
+       source. ADC capture holds zero and res_valid stays low through a
+       handover, and the data path restarts at its end (specification,
+       Clock switching).
+     - testbench run test=switch; testbench run test=reset_apb (presetn
+       alone while the core runs on clk_syn)
+     - open
+   * - DR-14
+     - The converged flag falls and rises again without a switch. The
+       segment writer keeps counting, so unaligned samples enter a segment.
+     - medium
+     - The writer's count of consecutive converged samples restarts when the
+       flag falls, and a segment needs 512 new converged samples. A pass
+       already begun completes and is counted (specification, Segment
+       writer).
+     - testbench run test=design_review (loss of convergence in mid-segment)
+     - open
+   * - DR-15
+     - rst_n asynchronously clears pclk flops that the running register file
+       reads, so an APB access under way can hang the bus.
+     - high
+     - rst_n is synchronized into pclk in both directions and clears the
+       pclk end of every crossing synchronously. The minimum length of rst_n
+       counts that synchronizer (specification, Resets).
+     - testbench run test=reset_core (rst_n falling in each pclk cycle of an
+       APB access)
+     - open
+   * - DR-16
+     - An APB request that timed out while the core clock was stopped is
+       still carried out when the clock returns.
+     - high
+     - The timeout raises a cancel that clears the core-side request
+       synchronizer asynchronously and is released through the core clock.
+       The crossing answers PSLVERR at once until the core confirms the
+       cancel (specification, Register file and crossings).
+     - testbench run test=memories (core clock stopped under a window write,
+       entry checked after the clock returns)
+     - open
+   * - DR-17
+     - rst_n can cut a clock pulse at the SRAMs and corrupt the loaded
+       tables, while the RTL memory model keeps its contents, so no
+       simulation shows the fault.
+     - high
+     - rst_n leaves the SRAM contents undefined. STATUS.tables_valid falls,
+       and arm is refused until window entry 255 and twiddle entry 255 have
+       been written again and the accumulators cleared (specification,
+       Resets).
+     - testbench runs test=reset_core and test=memories (arm refused until
+       both tables are reloaded and a clear has run)
+     - open
