@@ -566,13 +566,13 @@ pulses. Widths are in brackets; all sample values are signed.
      - restart, step (adc_capture's sample_valid), word[32]
      - angle[20] (phase[31:12] before this cycle's step)
    * - cordic_rotate
-     - in_valid, sample[14], angle[20]
+     - restart, in_valid, sample[14], angle[20]
      - out_valid, i_out[16], q_out[16], at a fixed latency
    * - cic_decimator
      - restart, in_valid, data_in[16]
      - out_valid, data_out[24]
    * - cordic_vector
-     - in_valid, i_a[24], q_a[24], i_b[24], q_b[24] (both pairs in one cycle)
+     - restart, in_valid, i_a[24], q_a[24], i_b[24], q_b[24] (both pairs in one cycle)
      - valid_a, phase_a[24], valid_b, phase_b[24] (B one cycle after A)
    * - phase_unwrap
      - restart, in_valid, phase[24]
