@@ -1,0 +1,381 @@
+module align_loop (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               restart,
+  input  logic               in_valid,
+  input  logic signed [23:0] a_in,
+  input  logic signed [23:0] b_in,
+  input  logic        [5:0]  mu_shift,
+  input  logic        [5:0]  gain_shift,
+  input  logic        [4:0]  enter_shift,
+  input  logic        [4:0]  exit_shift,
+  input  logic        [7:0]  hold_count,
+  input  logic        [15:0] init_mu,
+  input  logic        [15:0] init_gain,
+  output logic               out_valid,
+  output logic               converged,
+  output logic signed [31:0] residual,
+  output logic signed [23:0] a_out,
+  output logic signed [25:0] b_aligned,
+  output logic        [15:0] mu,
+  output logic        [15:0] gain
+);
+
+  // sequence steps, counted from the cycle after in_valid
+  // Each product is built from 8-bit slices of its second operand, most
+  // significant slice first, and a slice's product is ready two steps after
+  // it is issued, so a Farrow pass takes four steps. The 32 steps need
+  // in_valid at least 33 cycles apart, which the fc/64 rate gives.
+  localparam logic [4:0] STEP_ENTER = 5'd0;
+  localparam logic [4:0] STEP_EXIT = 5'd1;
+  localparam logic [4:0] STEP_LEVEL_A = 5'd2;
+  localparam logic [4:0] STEP_V3 = 5'd1;
+  localparam logic [4:0] STEP_V2 = 5'd5;
+  localparam logic [4:0] STEP_V1 = 5'd9;
+  localparam logic [4:0] STEP_S1 = 5'd13;
+  localparam logic [4:0] STEP_Y = 5'd17;
+  localparam logic [4:0] STEP_R = 5'd21;
+  localparam logic [4:0] STEP_MAGNITUDE_R = 5'd22;
+  localparam logic [4:0] STEP_LEVEL_R = 5'd24;
+  localparam logic [4:0] STEP_MU_DELTA = 5'd26;
+  localparam logic [4:0] STEP_MU_NEXT = 5'd27;
+  localparam logic [4:0] STEP_GAIN_DELTA = 5'd30;
+  localparam logic [4:0] STEP_COMMIT = 5'd31;
+
+  logic        [1:0]  fill;
+  logic               running;
+  logic        [4:0]  step;
+
+  logic signed [23:0] b0;
+  logic signed [23:0] b1;
+  logic signed [24:0] d0;
+  logic signed [24:0] d1;
+  logic signed [24:0] d2;
+  logic signed [23:0] a0;
+  logic signed [23:0] a1;
+  logic signed [23:0] a2;
+
+  logic signed [26:0] farrow_sum;
+
+  logic signed [28:0] scaled;
+  logic signed [25:0] yb_next;
+  logic signed [28:0] operand_base;
+  logic signed [28:0] operand_addend;
+  logic               operand_carry;
+  logic               multiply_load;
+  logic signed [28:0] multiply_x;
+  logic signed [8:0]  multiply_y;
+  logic signed [37:0] product;
+  logic signed [51:0] product_sum;
+  logic               sum_load;
+  logic               sum_shift;
+
+  logic signed [26:0] y;
+  logic signed [25:0] yb;
+  logic signed [26:0] r;
+
+  logic signed [51:0] update_shifted;
+  logic signed [32:0] update_delta;
+  logic signed [32:0] delta;
+  logic        [31:0] clamp_base;
+  logic signed [33:0] clamp_sum;
+  logic        [31:0] clamped;
+  logic        [31:0] mu_next;
+  logic        [31:0] mu_acc;
+  logic        [31:0] gain_acc;
+
+  logic signed [26:0] level_input;
+  logic        [25:0] magnitude;
+  logic signed [22:0] level_step;
+  logic        [25:0] pr;
+  logic        [23:0] pa;
+  logic        [39:0] pr_shifted;
+  logic               pr_within;
+  logic               good;
+  logic               bad;
+  logic        [7:0]  good_run;
+  logic        [7:0]  good_run_next;
+
+  // delay lines
+  // B is kept as its two newest samples and the differences d0 = b1 - b0,
+  // d1 = b2 - b1 and d2 = b3 - b2, which shorten the Farrow sums. d1 is the
+  // slope t.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      b0 <= b_in;
+      b1 <= b0;
+      d0 <= 25'(b0) - 25'(b_in);
+      d1 <= d0;
+      d2 <= d1;
+      a0 <= a_in;
+      a1 <= a0;
+      a2 <= a1;
+    end
+  end
+
+  // fill count and step counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+      running <= 1'b0;
+      step <= '0;
+    end else if (restart) begin
+      fill <= '0;
+      running <= 1'b0;
+      step <= '0;
+    end else if (in_valid) begin
+      if (fill != 2'd3) begin
+        fill <= fill + 2'd1;
+      end
+      running <= (fill == 2'd3);
+      step <= '0;
+    end else if (running) begin
+      running <= (step != STEP_COMMIT);
+      step <= step + 5'd1;
+    end
+  end
+
+  // farrow sums, loaded one at a time ahead of their pass
+  // v1 and v2 can need 28 bits for full-scale input and are wrapped to 27.
+  always_ff @(posedge clk) begin
+    if (running && step == STEP_V3 - 5'd1) begin
+      farrow_sum <= 27'(28'(d0) - 28'sd2 * 28'(d1) + 28'(d2));
+    end else if (running && step == STEP_V2 - 5'd2) begin
+      farrow_sum <= 27'(28'sd3 * 28'(d1) - 28'sd3 * 28'(d0));
+    end else if (running && step == STEP_V1 - 5'd2) begin
+      farrow_sum <= 27'(28'sd2 * 28'(d0) + 28'sd5 * 28'(d1) - 28'(d2));
+    end
+  end
+
+  // multiplier operands
+  // yb is wrapped to the 26 bits of b_aligned before the residual is formed.
+  assign scaled = product_sum[44:16];
+  assign yb_next = product_sum[39:14];
+
+  always_comb begin
+    multiply_load = running;
+    operand_base = 29'(r);
+    operand_addend = '0;
+    operand_carry = 1'b0;
+    multiply_y = '0;
+    case (step)
+      STEP_V3, STEP_V2, STEP_V1: begin
+        operand_base = 29'(farrow_sum);
+        operand_addend = (step == STEP_V3) ? 29'(0) : scaled;
+        multiply_y = {1'b0, mu_acc[31:24]};
+      end
+      STEP_V3 + 5'd1, STEP_V2 + 5'd1, STEP_V1 + 5'd1: begin
+        operand_base = 29'(farrow_sum);
+        operand_addend = (step == STEP_V3 + 5'd1) ? 29'(0) : scaled;
+        multiply_y = {1'b0, mu_acc[23:16]};
+      end
+      STEP_S1: begin
+        operand_base = '0;
+        operand_addend = scaled;
+        multiply_y = 9'sh02a;
+      end
+      STEP_S1 + 5'd1: begin
+        operand_base = '0;
+        operand_addend = scaled;
+        multiply_y = 9'sh0ab;
+      end
+      STEP_Y: begin
+        operand_base = 29'(b1);
+        operand_addend = scaled;
+        multiply_y = {1'b0, gain_acc[31:24]};
+      end
+      STEP_Y + 5'd1: begin
+        operand_base = 29'(b1);
+        operand_addend = scaled;
+        multiply_y = {1'b0, gain_acc[23:16]};
+      end
+      STEP_R: begin
+        operand_base = 29'(a2);
+        operand_addend = ~(29'(yb_next));
+        operand_carry = 1'b1;
+        multiply_y = 9'(d1[24:16]);
+      end
+      STEP_R + 5'd1: begin
+        multiply_y = {1'b0, d1[15:8]};
+      end
+      STEP_R + 5'd2: begin
+        multiply_y = {1'b0, d1[7:0]};
+      end
+      STEP_R + 5'd3: begin
+        multiply_y = 9'($signed(y[26:24]));
+      end
+      STEP_R + 5'd4: begin
+        multiply_y = {1'b0, y[23:16]};
+      end
+      STEP_R + 5'd5: begin
+        multiply_y = {1'b0, y[15:8]};
+      end
+      STEP_R + 5'd6: begin
+        multiply_y = {1'b0, y[7:0]};
+      end
+      default: begin
+        multiply_load = 1'b0;
+      end
+    endcase
+    multiply_x = operand_base + operand_addend + 29'(operand_carry);
+  end
+
+  align_multiplier u_multiplier (
+    .clk     (clk),
+    .load    (multiply_load),
+    .x       (multiply_x),
+    .y       (multiply_y),
+    .product (product)
+  );
+
+  // slice products
+  always_comb begin
+    sum_load = 1'b0;
+    sum_shift = 1'b0;
+    case (step)
+      STEP_V3 + 5'd2, STEP_V2 + 5'd2, STEP_V1 + 5'd2, STEP_S1 + 5'd2, STEP_Y + 5'd2, STEP_R + 5'd2,
+      STEP_R + 5'd5: begin
+        sum_load = running;
+      end
+      STEP_V3 + 5'd3, STEP_V2 + 5'd3, STEP_V1 + 5'd3, STEP_S1 + 5'd3, STEP_Y + 5'd3, STEP_R + 5'd3,
+      STEP_R + 5'd4, STEP_R + 5'd6, STEP_R + 5'd7, STEP_R + 5'd8: begin
+        sum_shift = running;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_load) begin
+      product_sum <= 52'(product);
+    end else if (sum_shift) begin
+      product_sum <= (product_sum <<< 8) + 52'(product);
+    end
+  end
+
+  // interpolated b and residual
+  always_ff @(posedge clk) begin
+    if (running && step == STEP_Y) begin
+      y <= 27'(multiply_x);
+    end
+    if (running && step == STEP_R) begin
+      r <= 27'(multiply_x);
+      yb <= yb_next;
+    end
+  end
+
+  // shifted and clamped update
+  // Clamping the shifted product to 33 bits keeps the accumulator clamp
+  // exact, since any larger step drives the sum past 0 or 2^32 - 1 anyway.
+  assign update_shifted = product_sum >>> ((step == STEP_MU_DELTA) ? mu_shift : gain_shift);
+
+  always_comb begin
+    if (update_shifted[51:32] == {20{update_shifted[32]}}) begin
+      update_delta = update_shifted[32:0];
+    end else if (update_shifted[51]) begin
+      update_delta = {1'b1, 32'h0000_0000};
+    end else begin
+      update_delta = {1'b0, 32'hffff_ffff};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && (step == STEP_MU_DELTA || step == STEP_GAIN_DELTA)) begin
+      delta <= update_delta;
+    end
+  end
+
+  // accumulator clamp, mu first, gain at the commit
+  assign clamp_base = (step == STEP_MU_NEXT) ? mu_acc : gain_acc;
+  assign clamp_sum = 34'(clamp_base) + 34'(delta);
+  assign clamped = clamp_sum[33] ? 32'h0000_0000 : clamp_sum[32] ? 32'hffff_ffff : clamp_sum[31:0];
+
+  always_ff @(posedge clk) begin
+    if (running && step == STEP_MU_NEXT) begin
+      mu_next <= clamped;
+    end
+  end
+
+  // convergence statistics
+  // The levels never exceed the largest |r| and |a2|, so pr and pa are kept
+  // at 26 and 24 bits rather than 32.
+  assign pr_shifted = {14'h0000, pr} << ((step == STEP_ENTER) ? enter_shift : exit_shift);
+  assign pr_within = (pr_shifted <= {16'h0000, pa});
+  assign level_input = (step == STEP_ENTER) ? 27'(a2) : r;
+
+  always_ff @(posedge clk) begin
+    if (running && step == STEP_ENTER) begin
+      good <= pr_within;
+    end
+    if (running && step == STEP_EXIT) begin
+      bad <= !pr_within;
+    end
+    if (running && (step == STEP_ENTER || step == STEP_MAGNITUDE_R)) begin
+      magnitude <= level_input[26] ? 26'(-level_input) : 26'(level_input);
+    end
+    if (running && (step == STEP_LEVEL_A - 5'd1 || step == STEP_LEVEL_R - 5'd1)) begin
+      level_step <= 23'(($signed({1'b0, magnitude}) - $signed({1'b0, (step < STEP_R) ? 26'(pa) : pr})) >>> 4);
+    end
+  end
+
+  assign good_run_next = !good ? 8'd0 : (good_run == 8'hff) ? good_run : good_run + 8'd1;
+
+  // loop state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pr <= '0;
+      pa <= '0;
+      mu_acc <= '0;
+      gain_acc <= '0;
+      good_run <= '0;
+      converged <= 1'b0;
+    end else if (restart) begin
+      pr <= '0;
+      pa <= '0;
+      mu_acc <= {init_mu, 16'h0000};
+      gain_acc <= {init_gain, 16'h0000};
+      good_run <= '0;
+      converged <= 1'b0;
+    end else if (running) begin
+      if (step == STEP_LEVEL_A) begin
+        pa <= pa + 24'(level_step);
+      end
+      if (step == STEP_LEVEL_R) begin
+        pr <= pr + 26'(level_step);
+      end
+      if (step == STEP_COMMIT) begin
+        mu_acc <= mu_next;
+        gain_acc <= clamped;
+        good_run <= good_run_next;
+        converged <= !bad && (converged || (good && good_run_next >= hold_count));
+      end
+    end
+  end
+
+  assign mu = mu_acc[31:16];
+  assign gain = gain_acc[31:16];
+
+  // sample outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      residual <= '0;
+      a_out <= '0;
+      b_aligned <= '0;
+    end else if (restart) begin
+      out_valid <= 1'b0;
+      residual <= '0;
+      a_out <= '0;
+      b_aligned <= '0;
+    end else begin
+      out_valid <= running && step == STEP_COMMIT;
+      if (running && step == STEP_COMMIT) begin
+        residual <= 32'(r);
+        a_out <= a2;
+        b_aligned <= yb;
+      end
+    end
+  end
+
+endmodule

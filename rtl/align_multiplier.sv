@@ -1,0 +1,23 @@
+module align_multiplier (
+  input  logic               clk,
+  input  logic               load,
+  input  logic signed [28:0] x,
+  input  logic signed [8:0]  y,
+  output logic signed [37:0] product
+);
+
+  logic signed [28:0] x_q;
+  logic signed [8:0]  y_q;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x_q <= x;
+      y_q <= y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= x_q * y_q;
+  end
+
+endmodule
