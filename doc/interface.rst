@@ -610,8 +610,8 @@ The engine is stopped while STATUS.armed and STATUS.busy are both low.
        effect
      - The order is free. The segment either starts a pass or is not used.
    * - stop during a pass
-     - The pass completes and is counted. STATUS.armed and STATUS.busy fall
-       together when it ends. A segment that becomes ready before then is
+     - The pass completes and is counted. STATUS.armed falls at once and
+       STATUS.busy when the pass ends. A segment that becomes ready before then is
        dropped with engine_overrun, as during any pass.
    * - stop while armed between passes
      - The run ends at once.

@@ -383,9 +383,15 @@ Glitch-free mux
 ~~~~~~~~~~~~~~~
 
 Each source has an enable synchronizer of two flops clocked on that source's
-falling edge. The syn side samples ``select & ~ref_enable`` and the ref side
-``~select & ~syn_enable``, so one enable falls before the other rises and
-every output pulse is whole. The mux output is
+falling edge. The syn side samples ``select & ~ref_enable & ~ref_meta`` and
+the ref side ``~select & ~syn_enable & ~syn_meta``, so one enable falls
+before the other rises and every output pulse is whole. Watching the other
+side's first flop as well keeps both enables from rising when the select
+reverses within a switch. A running source is only left once the core has
+raised its handover hold (core_held), so the core's output flops are quiet
+before the clock pauses, and the residual hold outlasts core_held by two
+cycles so that a receiver still on the departing clock never takes a word
+twice. The mux output is
 ``(clk_syn & syn_enable) | (clk_ref & ref_enable)``. A test mux after it
 passes scan_clk to the core tree when test_mode is high, and a second test
 mux does the same for pclk. The select is a level straight from

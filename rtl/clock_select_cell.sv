@@ -1,0 +1,15 @@
+module clock_select_cell (
+  input  logic clk_normal,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk_normal),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
