@@ -1,5 +1,5 @@
 module canakkale_pns #(
-  parameter int TRANSFORM_MULTIPLIERS = 4
+  parameter int TRANSFORM_MULTIPLIERS = 2
 ) (
   // west edge
   input  logic [13:0] adc_a_data,
