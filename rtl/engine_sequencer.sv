@@ -43,7 +43,7 @@ module engine_sequencer (
   assign pass_start = segment_wanted && !pass_busy;
   assign overrun_pulse = segment_wanted && pass_busy;
   assign clear_start = clear && !armed && !busy;
-  assign refused_pulse = (arm && !tables_valid) || (clear && !clear_start);
+  assign refused_pulse = (arm && (!tables_valid || clear_busy)) || (clear && !clear_start);
   assign ended_by_switch_pulse = switch_pulse && armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,7 +51,7 @@ module engine_sequencer (
       armed <= 1'b0;
     end else if (stop || switch_pulse) begin
       armed <= 1'b0;
-    end else if (arm && tables_valid) begin
+    end else if (arm && tables_valid && !clear_busy) begin
       armed <= 1'b1;
     end
   end
