@@ -359,7 +359,10 @@ module canakkale_pns_tb;
   real host_limit = 0.0;
   string host_what = "";
 
-  always @(posedge pclk) begin
+  // the register file runs on scan_clk in scan test mode
+  wire apb_clock = test_mode ? scan_clk : pclk;
+
+  always @(posedge apb_clock) begin
     if (started && presetn && !(psel && penable && pready && !pwrite) && prdata !== 32'h0)
       fail($sformatf("prdata is %h outside the last cycle of a read", prdata));
   end
@@ -387,7 +390,7 @@ module canakkale_pns_tb;
 
       // one transfer, which presetn drops unless apb_hold keeps it waiting
       if ($realtime != apb_idle_at) begin
-        @(posedge pclk);
+        @(posedge apb_clock);
         #(APB_LAUNCH);
       end
       psel = 1'b1;
@@ -397,11 +400,11 @@ module canakkale_pns_tb;
       pwdata = host_write ? host_data : 32'h0;
       apb_waits = 0;
       apb_aborted = 1'b0;
-      @(posedge pclk);
+      @(posedge apb_clock);
       #(APB_LAUNCH);
       penable = 1'b1;
       forever begin
-        @(posedge pclk);
+        @(posedge apb_clock);
         if (!presetn) begin
           if (pready !== 1'b0 || pslverr !== 1'b0)
             fail($sformatf("transfer to %h answered while presetn is asserted", host_address));
@@ -863,6 +866,29 @@ module canakkale_pns_tb;
 
     load_scenario("workload");
 
+    // scan test mode, resets straight from the pins
+    test_mode = 1'b1;
+    #(2 * SCAN_PERIOD);
+    presetn = 1'b1;
+    started = 1'b1;
+    #(2 * SCAN_PERIOD);
+    expect_register(STATUS, 32'h20, 32'h20, "rst_n low in test mode");
+    expect_error(1'b1, CONTROL, RESTART, PROMPT_CYCLES, "CONTROL with rst_n low in test mode");
+    expect_error(1'b1, WINDOW, 32'h1, PROMPT_CYCLES, "window write with rst_n low in test mode");
+    rst_n = 1'b1;
+    wait_status(CORE_RESET, 1'b0, 8 * SCAN_PERIOD, "rst_n high in test mode");
+    write_register(WINDOW, 32'h3C3C);
+    expect_register(WINDOW, 32'h3C3C, 32'hFFFFFFFF, "window in test mode");
+    write_register(CONTROL, RESTART);
+    rst_n = 1'b0;
+    reset_since = $realtime;
+    #(2 * SCAN_PERIOD);
+    expect_register(STATUS, 32'h20, 32'h20, "rst_n low again in test mode");
+    expect_error(1'b0, WINDOW, 32'h0, PROMPT_CYCLES, "window read with rst_n low in test mode");
+    presetn = 1'b0;
+    #(SCAN_PERIOD);
+    test_mode = 1'b0;
+
     // reset values, with the core held in reset
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -1162,6 +1188,43 @@ module canakkale_pns_tb;
     end
   endtask
 
+  function automatic logic moved(input logic [15:0] first, input logic [15:0] last);
+    int step = int'(last) - int'(first);
+    return step > 1 || step < -1;
+  endfunction
+
+  // the core takes the whole bundle or none of it, so an ALIGN_STEP write from steps of 63, which hold
+  // the loop still, to steps of 0 must move both mu and gain or neither when a long presetn cuts it.
+  task automatic step_split();
+    logic [31:0] state_before;
+    logic [31:0] state_after;
+
+    switch_source(1'b0);
+    set_run(1'b1);
+    write_register(ALIGN_STEP, 32'h3F3F);
+    #(8 * 64 * REF_PERIOD);
+    read_register(ALIGN_STATE, state_before);
+    fork
+      apb(1'b1, ALIGN_STEP, 32'h0);
+      begin
+        // presetn 1 ns into the access phase
+        @(posedge pclk iff (psel && !penable));
+        #(1.0);
+        presetn = 1'b0;
+        #(8 * 64 * REF_PERIOD);
+        presetn = 1'b1;
+      end
+    join
+    recover();
+    #(COUNT_SETTLE_NS);
+    read_register(ALIGN_STATE, state_after);
+    $display("%t: ALIGN_STATE %h before presetn, %h after", $realtime, state_before, state_after);
+    if (moved(state_before[15:0], state_after[15:0]) != moved(state_before[31:16], state_after[31:16]))
+      fail($sformatf("ALIGN_STATE goes from %h to %h across presetn, one step taken without the other",
+                     state_before, state_after));
+    set_run(1'b0);
+  endtask
+
   // a reset in each cycle of a field crossing, the core copy checked against the register
   task automatic field_sweep(input logic core, input logic bus, input int points);
     logic [31:0] value;
@@ -1321,6 +1384,8 @@ module canakkale_pns_tb;
     wait_words(1'b1, 24, 512.0 * 64.0 * syn_period, "residual after the reset");
     syn_check = 1'b0;
     set_run(1'b0);
+    if (bus && !core)
+      step_split();
 
     // a reset in each cycle of a field and of a memory crossing
     field_sweep(core, bus, 40);

@@ -23,8 +23,9 @@ IF_B_HZ = SYN_HZ * 7 / 32
 IF_AMPLITUDE = 6000
 IF_PHASE_A = 0.4
 IF_PHASE_B = 2.1
-DRIFT_A_HZ = 1500.0
-DRIFT_B_HZ = -2200.0
+
+# offset of each NCO from its IF (hertz, A and B) on each source
+NCO_OFFSETS_HZ = {SYN_HZ: (1500.0, -2200.0), REF_HZ: (1500.0, -2500.0)}
 
 # common phase modulation (hertz, relative amplitude, phase)
 MODULATION = ((31e3, 1.0, 0.3), (87e3, 0.7, 1.1), (163e3, 0.5, 2.0), (297e3, 0.35, 0.7))
@@ -89,8 +90,9 @@ def stimulus(count, clock_hz, seed, deviation=DEVIATION, swing=None, b_step=None
 
 def settings_for(clock_hz, window, **overrides):
     values = dict(WORKLOAD_SETTINGS, **overrides)
-    return model.Settings(nco_a=nco_word(IF_A_HZ, DRIFT_A_HZ, clock_hz),
-                          nco_b=nco_word(IF_B_HZ, DRIFT_B_HZ, clock_hz),
+    offset_a, offset_b = NCO_OFFSETS_HZ[clock_hz]
+    return model.Settings(nco_a=nco_word(IF_A_HZ, offset_a, clock_hz),
+                          nco_b=nco_word(IF_B_HZ, offset_b, clock_hz),
                           window=window, twiddle=model.default_twiddle(), **values)
 
 
@@ -307,9 +309,10 @@ def saturation():
 
 
 def convergence_loss():
-    # a phase step on channel B part way into the first segment
+    # a phase step on channel B part way into the first segment, and a segment shift of 3,
+    # at which the largest words of A and of aligned B clamp at both ends
     window = model.default_window()
-    syn = settings_for(SYN_HZ, window)
+    syn = settings_for(SYN_HZ, window, segment_shift=3)
     step_sample = 450
     count = (step_sample + RECONVERGENCE_LIMIT + 512 + TAIL_SAMPLES) * DECIMATION
     channels = stimulus(count, SYN_HZ, seed=4, b_step=(step_sample * DECIMATION, 1.0))
@@ -328,6 +331,9 @@ def convergence_loss():
     result = run_model(syn, channels)
     rows = residual_rows(result)
     assert len(result.segments) == 1
+    for half in (16, 0):
+        words = [(word >> half) & 0xFFFF for word in result.segments[0]]
+        assert 0x7FFF in words and 0x8000 in words, "segment words do not clamp at both ends"
     check_tail(syn, channels, result, ready_samples(rows)[-1])
 
     write_adc("loss_adc.hex", channels)
