@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+import argparse
+import re
+from pathlib import Path
+
+import common
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", help="gate netlist, simulated at zero delay in Icarus")
+parser.add_argument("--patch", help="RTL patch from tests/cases, applied to a scratch copy")
+parser.add_argument("--fault", help="netlist fault from tests/cases, a perl substitution")
+parser.add_argument("--registers", help="register values in place of the workload's")
+parser.add_argument("--seed", type=int, default=1)
+arguments = parser.parse_args()
+
+bench = common.ROOT / "checks" / "switch_tb.sv"
+plusargs = [f"+seed={arguments.seed}"]
+if arguments.registers:
+    plusargs.append(f"+registers={Path(arguments.registers).resolve()}")
+
+
+# the probe is the output pin of the core test mux, named after its instance in either netlist form
+def netlist_probe(netlist):
+    text = Path(netlist).read_text(errors="replace")
+    if re.search(r"^module \\?clock_control\b", text, re.MULTILINE):
+        return "dut.u_clock_control.u_test_mux_core.u_cell.X"
+    if "u_clock_control/u_test_mux_core/u_cell " in text:
+        return r"dut.\u_clock_control/u_test_mux_core/u_cell .X"
+    common.fail(f"no instance u_clock_control/u_test_mux_core/u_cell in {netlist}")
+
+
+if arguments.netlist:
+    common.tool("iverilog")
+    common.tool("vvp")
+    work = common.workspace("switch_netlist")
+    netlist = Path(arguments.netlist).resolve()
+    common.require(netlist)
+    if arguments.fault:
+        netlist = common.faulty_netlist(work, netlist, arguments.fault)
+    probe = netlist_probe(netlist)
+    print(f"netlist {netlist}, probe {probe}")
+    image = work / "switch.vvp"
+    build = [
+        "iverilog", "-g2012", "-DFUNCTIONAL", "-DNETLIST", f"-DCORE_CLOCK={probe}", "-s", "switch_tb", "-o", image,
+        bench, netlist, *common.cell_models(), *common.sram_models(),
+    ]
+    if common.run(build, work / "build.log", 600) != 0:
+        common.fail(f"iverilog failed, see {work / 'build.log'}")
+    command = ["vvp", "-n", image, *plusargs]
+else:
+    common.tool("verilator")
+    work = common.workspace("switch")
+    sources = common.rtl_sources(work, arguments.patch)
+    build = [
+        "verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
+        "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--top-module", "switch_tb", "-Mdir", work / "obj", "-o", "switch_tb",
+        bench, *sources, *common.cell_models(), *common.sram_models(),
+    ]
+    if common.run(build, work / "build.log", 900) != 0:
+        common.fail(f"verilator failed, see {work / 'build.log'}")
+    command = [work / "obj" / "switch_tb", *plusargs]
+
+log = work / "run.log"
+common.run(command, log, 900)
+if not common.verdict(log, "SWITCH"):
+    raise SystemExit(1)
