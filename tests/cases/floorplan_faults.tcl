@@ -1,4 +1,4 @@
-# Deliberately wrong edits of a placed database for the floorplan check, which must report each of them.
+# deliberately wrong edits of a placed database, for the floorplan check
 set block [ord::get_db_block]
 
 # bank1 turned so that its pins face south, away from the butterfly channel
@@ -22,17 +22,13 @@ foreach inst [$block getInsts] {
 }
 $register setLocation [expr {[$box xMax] + 2000}] [$box yMin]
 
-# chain 3 cut at its fifth register
-set net [[$block findBTerm {scan_in[3]}] getNet]
-for {set step 0} {$step < 5} {incr step} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set next $iterm
-        }
+# a chain cut at a register of the vectoring CORDIC
+foreach inst [$block getInsts] {
+    if {[string match u_cordic_vector/* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set cut $inst
     }
-    set net [[[$next getInst] findITerm Q] getNet]
 }
-$next disconnect
+[$cut findITerm SCD] disconnect
 
 # an ADC pin moved to the east edge
 set pin [lindex [[$block findBTerm {adc_a_data[0]}] getBPins] 0]

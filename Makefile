@@ -1,0 +1,85 @@
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export PROJECT_ROOT := $(CURDIR)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_DIR ?= build/flow
+export NUM_CORES ?= 8
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs
+SYNTH_RESULTS = $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+export SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+STAGE = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(OPENROAD)
+
+.PHONY: synth floorplan pdn place cts-trial congestion timing check-floorplan picture early flow signoff lint openroad clean
+
+synth: $(SYNTH_RESULTS)/1_synth.odb
+
+$(SYNTH_RESULTS)/1_synth.odb: $(VERILOG_FILES)
+	$(ORFS) synth
+	$(PYTHON_EXE) flow/scripts/cell_count.py $(SYNTH_RESULTS)/1_2_yosys.v $(LIB_FILES) > $(FLOW_DIR)/cell_count.txt
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/load.tcl
+	$(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl
+	$(STAGE) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_pdn.log
+
+place: $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/clock_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/load.tcl
+	$(STAGE) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_place.log
+
+congestion:
+	$(STAGE) flow/scripts/congestion.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_congestion.log
+
+timing:
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	for mode in syn ref shift; do \
+	  SIGNOFF_MODE=$$mode STAGE_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/report_timing.tcl > $(FLOW_DIR)/logs/4_timing_$$mode.log 2>&1 & \
+	done; wait
+	grep -h "^mode" $(FLOW_DIR)/logs/4_timing_*.log
+	! grep -h "^FAIL\|^Error\|Warning: .*not found" $(FLOW_DIR)/logs/4_timing_*.log
+
+cts-trial: $(FLOW_DIR)/5_cts_trial.odb
+
+$(FLOW_DIR)/5_cts_trial.odb: $(FLOW_DIR)/4_place.odb flow/scripts/cts_trial.tcl flow/scripts/load.tcl
+	$(STAGE) flow/scripts/cts_trial.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_cts_trial.log
+	for mode in syn ref shift; do \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/clock_report.tcl > $(FLOW_DIR)/logs/5_clock_$$mode.log 2>&1 & \
+	done; wait
+	grep -h "^mode" $(FLOW_DIR)/logs/5_clock_*.log
+
+check-floorplan:
+	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+picture:
+	PICTURE_ODB=$(FLOW_DIR)/4_place.odb PICTURE_BOXES=$(FLOW_DIR)/4_place.boxes $(OPENROAD) flow/scripts/picture.tcl
+	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_DIR)/4_place.boxes $(FLOW_DIR)/reports/4_place.png
+
+early:
+	signoff run signoff/canakkale_pns.toml --early $(FLOW_DIR)/4_place.odb
+
+flow: place check-floorplan
+
+lint:
+	verilator --lint-only -Wno-fatal --top-module $(DESIGN_NAME) $(VERILOG_FILES) \
+	  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
+
+signoff:
+	@echo "make signoff: routing, the final views and the whole sign-off run are not scripted yet"
+	@false
+
+openroad:
+	$(STAGE) $(SCRIPT)
+
+clean:
+	rm -rf $(FLOW_DIR)

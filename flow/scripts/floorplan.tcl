@@ -1,0 +1,56 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+read_libraries
+read_db $::env(SYNTH_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# synthesis buffers
+remove_buffers
+
+source $::env(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+
+# die and core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+set margin $::env(CORE_MARGIN)
+set aspect $::env(DIE_ASPECT)
+set die_height [expr {(2.0 * $margin * (1 + $aspect) + sqrt(4.0 * $margin ** 2 * (1 + $aspect) ** 2 - 4.0 * $aspect * (4.0 * $margin ** 2 - $core_target))) / (2.0 * $aspect)}]
+set row_height 3.78
+set site_width 0.48
+set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_width [expr {round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_x0}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $margin [expr {$core_x0 + $core_width}] [expr {$margin + $core_height}]]
+puts [format "floorplan: cells %.0f um2 after scan replacement, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source $::env(PROJECT_ROOT)/flow/scripts/macro_place.tcl
+
+# rows outside the halos
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 20
+
+source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
+
+# clock root at the centre
+place_fixed [[clock_root] getName] [expr {$die_width / 2.0}] [expr {$die_height / 2.0}]
+
+write_db [stage_file 2_floorplan.odb]

@@ -1,0 +1,83 @@
+proc read_libraries {} {
+    read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+    read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage {odb} {
+    read_libraries
+    read_db $odb
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc stage_file {name} {
+    return $::env(FLOW_DIR)/$name
+}
+
+# A fixed cell goes to the nearest free site of a row, so that it lies on the rails.
+proc place_fixed {name x y} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    set row [lindex $best 1]
+    set site [[$row getSite] getWidth]
+    set origin_x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $origin_x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc architectural_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match "u_clock_control/u_gate_*" [$inst getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# The root of the core tree drives the clock pins of the architectural gates.
+proc clock_root {} {
+    set roots {}
+    foreach gate [architectural_gates] {
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend roots [$iterm getInst]
+            }
+        }
+    }
+    set roots [lsort -unique $roots]
+    if {[llength $roots] != 1} {
+        error "the architectural gates hang from [llength $roots] drivers"
+    }
+    return [lindex $roots 0]
+}

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Setup figures are mode syn at the slow corner
+with OCV and uncertainty, hold is at the fast corner, both from placement parasitics and ideal clocks unless the
+stage says otherwise. Area is the placed standard-cell and macro area. No run has reached detailed routing, so no
+DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - route overflow
+     - DRC
+     - area (um2)
+   * - :doc:`001 <001-first-synthesis>`
+     - synthesis, 79,636 logic cells
+     -
+     -
+     -
+     -
+     -
+     - 1,134,885 cells
+   * - :doc:`002 <002-first-placement>`
+     - placement, no timing repair
+     - -4.65 (flow mode)
+     - -16,114
+     -
+     -
+     -
+     - 1,953,340
+   * - :doc:`003 <003-placement-repair>`
+     - placement with setup repair
+     - -2.054
+     - -95.4
+     - -0.267
+     - 0
+     -
+     - 1,957,403
+   * - :doc:`004 <004-clock-tree-trial>`
+     - clock-tree trials on run 003
+     - insertion 4.03 to 5.65, skew 0.89 to 2.83
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`005 <005-placement>`
+     - placement, trial route, clock-tree trial, TRANSFORM_MULTIPLIERS = 2
+     - -2.271 (ports), -0.637 (core)
+     - -49.5
+     - -0.268
+     - 0
+     -
+     - 1,848,316
+   * - :doc:`006 <006-floorplan-check-fault>`
+     - floorplan check on a faulty placement
+     -
+     -
+     -
+     -
+     -
+     -
