@@ -673,7 +673,7 @@ Each reset alone, in each phase of a transfer:
        included.
    * - rst_n, a memory access waiting for the core (request crossing, access
        in the core, acknowledge returning)
-     - Ends with PSLVERR by the third rising pclk edge after rst_n falls,
+     - Ends with PSLVERR by the fourth rising pclk edge after rst_n falls,
        with PRDATA zero. A write may or may not have reached the SRAM, whose
        contents are undefined after rst_n in any case.
    * - rst_n, the memory crossing held by a timed-out access

@@ -129,8 +129,6 @@ module apb_regfile (
   logic        respond_memory;
   logic        commit;
   logic        timeout;
-  logic        abort;
-  logic        abort_error;
 
   // status synchronizers
   sync_cell #(
@@ -198,17 +196,16 @@ module apb_regfile (
   end
 
   // transfer control
-  // a wait for the core ends with PSLVERR in the 64th access cycle, or in the
-  // same cycle as the core is seen in reset, so rst_n ends it by the third edge
-  assign abort = state_q != IDLE && !core_ready;
-  assign abort_error = !(state_q == FIELD_WAIT && write_field);
-
+  // pready, pslverr and prdata come straight from flops, because the bus
+  // takes half the pclk period on each side of the block. A wait for the core
+  // ends with PSLVERR in the 64th access cycle, or in the cycle after the core
+  // is seen in reset, so rst_n ends it by the fourth edge
   always_comb begin
     state_next = state_q;
     respond = 1'b0;
     respond_error = 1'b0;
     respond_memory = 1'b0;
-    commit = abort && !abort_error;
+    commit = 1'b0;
     access_start = 1'b0;
     access_cancel = 1'b0;
     timeout = 1'b0;
@@ -243,7 +240,9 @@ module apb_regfile (
 
       FIELD_WAIT: begin
         if (!core_ready) begin
-          state_next = IDLE;
+          respond = 1'b1;
+          respond_error = !write_field;
+          commit = write_field;
         end else if (bundle_idle) begin
           respond = 1'b1;
           commit = 1'b1;
@@ -256,7 +255,8 @@ module apb_regfile (
 
       MEMORY_WAIT: begin
         if (!core_ready) begin
-          state_next = IDLE;
+          respond = 1'b1;
+          respond_error = 1'b1;
         end else if (wait_expired) begin
           respond = 1'b1;
           respond_error = 1'b1;
@@ -270,7 +270,8 @@ module apb_regfile (
 
       MEMORY_BUSY: begin
         if (!core_ready) begin
-          state_next = IDLE;
+          respond = 1'b1;
+          respond_error = 1'b1;
         end else if (access_done) begin
           respond = 1'b1;
           respond_error = access_error;
@@ -310,8 +311,8 @@ module apb_regfile (
   end
 
   assign prdata = prdata_q;
-  assign pready = pready_q || abort;
-  assign pslverr = pslverr_q || (abort && abort_error);
+  assign pready = pready_q;
+  assign pslverr = pslverr_q;
 
   // field updates
   always_comb begin

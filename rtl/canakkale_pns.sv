@@ -58,6 +58,11 @@ module canakkale_pns #(
   logic         accumulate_enable;
   logic         path_clocked;
   logic         restart;
+  logic         restart_front_a;
+  logic         restart_front_b;
+  logic         restart_phase;
+  logic         restart_align;
+  logic         restart_writer;
   logic         hold;
   logic         residual_hold;
   logic         core_held;
@@ -375,6 +380,11 @@ module canakkale_pns #(
     .init_gain                  (init_gain),
     .segment_shift              (segment_shift),
     .restart                    (restart),
+    .restart_front_a            (restart_front_a),
+    .restart_front_b            (restart_front_b),
+    .restart_phase              (restart_phase),
+    .restart_align              (restart_align),
+    .restart_writer             (restart_writer),
     .hold                       (hold),
     .residual_hold              (residual_hold),
     .core_held                  (core_held),
@@ -397,7 +407,7 @@ module canakkale_pns #(
   adc_capture u_adc_a (
     .clk          (clk_front_a),
     .rst_n        (rst_core_n),
-    .restart      (restart),
+    .restart      (restart_front_a),
     .hold         (hold),
     .data_in      (adc_a_data),
     .ovr_in       (adc_a_ovr),
@@ -409,7 +419,7 @@ module canakkale_pns #(
   nco u_nco_a (
     .clk     (clk_front_a),
     .rst_n   (rst_core_n),
-    .restart (restart),
+    .restart (restart_front_a),
     .step    (sample_valid_a),
     .word    (nco_word_a),
     .angle   (angle_a)
@@ -418,7 +428,7 @@ module canakkale_pns #(
   cordic_rotate u_mixer_a (
     .clk       (clk_front_a),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_front_a),
     .in_valid  (sample_valid_a),
     .sample    (sample_a),
     .angle     (angle_a),
@@ -430,7 +440,7 @@ module canakkale_pns #(
   cic_decimator u_cic_i_a (
     .clk       (clk_front_a),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_front_a),
     .in_valid  (mix_valid_a),
     .data_in   (mix_i_a),
     .out_valid (cic_valid_a),
@@ -440,7 +450,7 @@ module canakkale_pns #(
   cic_decimator u_cic_q_a (
     .clk       (clk_front_a),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_front_a),
     .in_valid  (mix_valid_a),
     .data_in   (mix_q_a),
     .out_valid (),
@@ -451,7 +461,7 @@ module canakkale_pns #(
   adc_capture u_adc_b (
     .clk          (clk_front_b),
     .rst_n        (rst_core_n),
-    .restart      (restart),
+    .restart      (restart_front_b),
     .hold         (hold),
     .data_in      (adc_b_data),
     .ovr_in       (adc_b_ovr),
@@ -463,7 +473,7 @@ module canakkale_pns #(
   nco u_nco_b (
     .clk     (clk_front_b),
     .rst_n   (rst_core_n),
-    .restart (restart),
+    .restart (restart_front_b),
     .step    (sample_valid_b),
     .word    (nco_word_b),
     .angle   (angle_b)
@@ -472,7 +482,7 @@ module canakkale_pns #(
   cordic_rotate u_mixer_b (
     .clk       (clk_front_b),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_front_b),
     .in_valid  (sample_valid_b),
     .sample    (sample_b),
     .angle     (angle_b),
@@ -484,7 +494,7 @@ module canakkale_pns #(
   cic_decimator u_cic_i_b (
     .clk       (clk_front_b),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_front_b),
     .in_valid  (mix_valid_b),
     .data_in   (mix_i_b),
     .out_valid (),
@@ -494,7 +504,7 @@ module canakkale_pns #(
   cic_decimator u_cic_q_b (
     .clk       (clk_front_b),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_front_b),
     .in_valid  (mix_valid_b),
     .data_in   (mix_q_b),
     .out_valid (),
@@ -505,7 +515,7 @@ module canakkale_pns #(
   cordic_vector u_cordic_vector (
     .clk      (clk_phase),
     .rst_n    (rst_core_n),
-    .restart  (restart),
+    .restart  (restart_phase),
     .in_valid (cic_valid_a),
     .i_a      (cic_i_a),
     .q_a      (cic_q_a),
@@ -520,7 +530,7 @@ module canakkale_pns #(
   phase_unwrap u_unwrap_a (
     .clk       (clk_phase),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_phase),
     .in_valid  (phase_valid_a),
     .phase     (phase_a),
     .out_valid (unwrap_valid_a),
@@ -530,7 +540,7 @@ module canakkale_pns #(
   phase_unwrap u_unwrap_b (
     .clk       (clk_phase),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_phase),
     .in_valid  (phase_valid_b),
     .phase     (phase_b),
     .out_valid (unwrap_valid_b),
@@ -540,7 +550,7 @@ module canakkale_pns #(
   phase_decimator u_decimator_a (
     .clk       (clk_phase),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_phase),
     .in_valid  (unwrap_valid_a),
     .unwrapped (unwrapped_a),
     .out_valid (decimated_valid_a),
@@ -550,7 +560,7 @@ module canakkale_pns #(
   phase_decimator u_decimator_b (
     .clk       (clk_phase),
     .rst_n     (rst_core_n),
-    .restart   (restart),
+    .restart   (restart_phase),
     .in_valid  (unwrap_valid_b),
     .unwrapped (unwrapped_b),
     .out_valid (decimated_valid_b),
@@ -560,7 +570,7 @@ module canakkale_pns #(
   drift_remover u_drift_a (
     .clk         (clk_phase),
     .rst_n       (rst_core_n),
-    .restart     (restart),
+    .restart     (restart_phase),
     .in_valid    (decimated_valid_a),
     .phase_in    (decimated_a),
     .phase_shift (phase_shift),
@@ -572,7 +582,7 @@ module canakkale_pns #(
   drift_remover u_drift_b (
     .clk         (clk_phase),
     .rst_n       (rst_core_n),
-    .restart     (restart),
+    .restart     (restart_phase),
     .in_valid    (decimated_valid_b),
     .phase_in    (decimated_b),
     .phase_shift (phase_shift),
@@ -584,7 +594,7 @@ module canakkale_pns #(
   align_loop u_align_loop (
     .clk         (clk_phase),
     .rst_n       (rst_core_n),
-    .restart     (restart),
+    .restart     (restart_align),
     .in_valid    (fluctuation_valid_b),
     .a_in        (fluctuation_a),
     .b_in        (fluctuation_b),
@@ -618,7 +628,7 @@ module canakkale_pns #(
   segment_writer u_segment_writer (
     .clk              (clk_phase),
     .rst_n            (rst_core_n),
-    .restart          (restart),
+    .restart          (restart_writer),
     .in_valid         (align_valid),
     .converged        (converged),
     .a_in             (align_a),

@@ -51,6 +51,11 @@ module core_control (
 
   // sequencing
   output logic         restart,
+  output logic         restart_front_a,
+  output logic         restart_front_b,
+  output logic         restart_phase,
+  output logic         restart_align,
+  output logic         restart_writer,
   output logic         hold,
   output logic         residual_hold,
   output logic         core_held,
@@ -110,6 +115,7 @@ module core_control (
   logic        hold_q;
   logic        hold_late_q;
   logic        restart_trigger;
+  logic        restart_next;
   logic [1:0]  restart_count_q;
 
   logic [10:0] flag_set;
@@ -268,18 +274,37 @@ module core_control (
                          || (bundle_capture && bundle_run && !run_q)
                          || handover_end;
 
+  assign restart_next = restart_trigger || restart_count_q != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_count_q <= '0;
+    end else if (restart_trigger) begin
+      restart_count_q <= 2'd3;
+    end else if (restart_count_q != '0) begin
+      restart_count_q <= restart_count_q - 2'd1;
+    end
+  end
+
+  // restart copies
+  // each group of units gets its own copy, so that no one net has to reach all
+  // of them across the die. keep stops synthesis from merging the equal registers
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart <= 1'b0;
-      restart_count_q <= '0;
-    end else if (restart_trigger) begin
-      restart <= 1'b1;
-      restart_count_q <= 2'd3;
+      restart_front_a <= 1'b0;
+      restart_front_b <= 1'b0;
+      restart_phase <= 1'b0;
+      restart_align <= 1'b0;
+      restart_writer <= 1'b0;
     end else begin
-      restart <= restart_count_q != '0;
-      if (restart_count_q != '0) begin
-        restart_count_q <= restart_count_q - 2'd1;
-      end
+      restart <= restart_next;
+      restart_front_a <= restart_next;
+      restart_front_b <= restart_next;
+      restart_phase <= restart_next;
+      restart_align <= restart_next;
+      restart_writer <= restart_next;
     end
   end
 

@@ -1288,9 +1288,9 @@ module canakkale_pns_tb;
       join
       apb_hold = 1'b0;
 
-      // rst_n alone ends an access waiting for the core by the third pclk edge
+      // rst_n alone ends an access waiting for the core by the fourth pclk edge
       if (core && !bus && apb_done_at > reset_fall) begin
-        if (pclk_edges(reset_fall, apb_done_at) > 3)
+        if (pclk_edges(reset_fall, apb_done_at) > 4)
           fail($sformatf("memory access ends %0d pclk edges after rst_n falls",
                          pclk_edges(reset_fall, apb_done_at)));
         if (apb_error && !write && apb_rdata !== 32'h0)
