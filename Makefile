@@ -14,7 +14,16 @@ export SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 STAGE = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(OPENROAD)
 
-.PHONY: synth floorplan pdn place cts-trial congestion timing check-floorplan picture early flow signoff lint openroad clean
+include checks/checks.mk tests/registers.mk
+
+.PHONY: test synth floorplan pdn place cts-trial congestion timing check-floorplan picture early flow signoff lint openroad clean
+
+test: check-registers
+	python3 -m pytest -q model
+	python3 tests/unit/run_front_units.py --build build/unit/front
+	python3 tests/unit/run_phase_units.py --build build/unit/phase
+	python3 tests/unit/run_spectrum_engine.py --build build/unit/spectrum_engine
+	bash tests/unit/run_control_units.sh build/unit/control
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 

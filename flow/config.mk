@@ -52,7 +52,9 @@ export GRID_STRAP_LAYER = TopMetal1
 export MACRO_STRAP_LAYER = Metal5
 
 # placement
-export RESIZE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# Repair builds fanout trees from the smallest buffer it may use, and chains of sg13g2_buf_1 cost up to 0.4 ns a
+# stage at the slow corner, so repair starts at sg13g2_buf_2.
+export RESIZE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1
 export PLACE_DENSITY = 0.70
 export GATE_OFFSET = 25
 export PLACE_REPAIR = 1

@@ -65,3 +65,11 @@ DRC count exists yet.
      -
      -
      -
+   * - :doc:`007 <007-fanout-buffers>`
+     - placement without sg13g2_buf_1 in repair, trial route, clock-tree trial
+     - -2.286 (ports), -0.438 (core)
+     - -12.3
+     - -0.268
+     - 0
+     -
+     - 1,860,625
