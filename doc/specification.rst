@@ -287,8 +287,10 @@ uses the three-multiplier product ``k1 = Wr*(dvr + dvi)``,
 one. With 2, a butterfly takes two cycles and a bin four. The results are the
 same for every setting.
 
-Pass timing, 4 multipliers: load 512 + 18, transform 9 x (256 + 8), split
-and accumulate 512 + 8, about 3,440 cycles. With 2 multipliers about 6,300.
+Pass timing, 4 multipliers: load about 520 cycles (up to 780 while the
+segment writer takes the buffer's port), transform 9 x (256 + 9), split and
+accumulate about 520, about 3,700 cycles in all. With 2 multipliers the
+transform takes 9 x (512 + 9) and the split about 1,030, about 6,500 in all.
 Both fit in the 16,384-cycle segment period. If a segment becomes ready while
 a pass is running, it is dropped and engine_overrun is set.
 

@@ -42,6 +42,17 @@ module align_loop (
   localparam logic [4:0] STEP_GAIN_DELTA = 5'd30;
   localparam logic [4:0] STEP_COMMIT = 5'd31;
 
+  // clamp of an accumulator sum to 0 .. 2^32 - 1
+  function automatic logic [31:0] clamp_unsigned(input logic signed [33:0] value);
+    if (value[33]) begin
+      return 32'h0000_0000;
+    end
+    if (value[32]) begin
+      return 32'hffff_ffff;
+    end
+    return value[31:0];
+  endfunction
+
   logic        [1:0]  fill;
   logic               running;
   logic        [4:0]  step;
@@ -55,13 +66,13 @@ module align_loop (
   logic signed [23:0] a1;
   logic signed [23:0] a2;
 
-  logic signed [26:0] farrow_sum;
+  logic signed [28:0] operand_base;
+  logic               operand_scaled;
+  logic               operand_residual;
 
   logic signed [28:0] scaled;
   logic signed [25:0] yb_next;
-  logic signed [28:0] operand_base;
   logic signed [28:0] operand_addend;
-  logic               operand_carry;
   logic               multiply_load;
   logic signed [28:0] multiply_x;
   logic signed [8:0]  multiply_y;
@@ -74,18 +85,24 @@ module align_loop (
   logic signed [25:0] yb;
   logic signed [26:0] r;
 
+  logic        [5:0]  update_shift;
+  logic               update_gain;
   logic signed [51:0] update_shifted;
   logic signed [32:0] update_delta;
   logic signed [32:0] delta;
   logic        [31:0] clamp_base;
   logic signed [33:0] clamp_sum;
-  logic        [31:0] clamped;
-  logic        [31:0] mu_next;
+  logic signed [33:0] mu_next;
+  logic signed [33:0] mu_sum;
+  logic signed [33:0] gain_sum;
   logic        [31:0] mu_acc;
   logic        [31:0] gain_acc;
 
+  logic        [4:0]  compare_shift;
+  logic               residual_level;
   logic signed [26:0] level_input;
   logic        [25:0] magnitude;
+  logic        [25:0] level;
   logic signed [22:0] level_step;
   logic        [25:0] pr;
   logic        [23:0] pa;
@@ -135,64 +152,83 @@ module align_loop (
     end
   end
 
-  // farrow sums, loaded one at a time ahead of their pass
+  // multiplier operands, base and addend chosen a step ahead
   // v1 and v2 can need 28 bits for full-scale input and are wrapped to 27.
   always_ff @(posedge clk) begin
-    if (running && step == STEP_V3 - 5'd1) begin
-      farrow_sum <= 27'(28'(d0) - 28'sd2 * 28'(d1) + 28'(d2));
-    end else if (running && step == STEP_V2 - 5'd2) begin
-      farrow_sum <= 27'(28'sd3 * 28'(d1) - 28'sd3 * 28'(d0));
-    end else if (running && step == STEP_V1 - 5'd2) begin
-      farrow_sum <= 27'(28'sd2 * 28'(d0) + 28'sd5 * 28'(d1) - 28'(d2));
+    if (running) begin
+      case (step)
+        STEP_V3 - 5'd1: begin
+          operand_base <= 29'(27'(28'(d0) - 28'sd2 * 28'(d1) + 28'(d2)));
+        end
+        STEP_V2 - 5'd1: begin
+          operand_base <= 29'(27'(28'sd3 * 28'(d1) - 28'sd3 * 28'(d0)));
+        end
+        STEP_V1 - 5'd1: begin
+          operand_base <= 29'(27'(28'sd2 * 28'(d0) + 28'sd5 * 28'(d1) - 28'(d2)));
+        end
+        STEP_S1 - 5'd1: begin
+          operand_base <= '0;
+        end
+        STEP_Y - 5'd1: begin
+          operand_base <= 29'(b1);
+        end
+        STEP_R - 5'd1: begin
+          operand_base <= 29'(a2);
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
-  // multiplier operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_scaled <= 1'b0;
+      operand_residual <= 1'b0;
+    end else begin
+      case (step)
+        STEP_V2 - 5'd1, STEP_V2, STEP_V1 - 5'd1, STEP_V1, STEP_S1 - 5'd1, STEP_S1, STEP_Y - 5'd1, STEP_Y: begin
+          operand_scaled <= running;
+        end
+        default: begin
+          operand_scaled <= 1'b0;
+        end
+      endcase
+      operand_residual <= running && (step == STEP_R - 5'd1);
+    end
+  end
+
   // yb is wrapped to the 26 bits of b_aligned before the residual is formed.
   assign scaled = product_sum[44:16];
   assign yb_next = product_sum[39:14];
+  assign operand_addend = operand_scaled ? scaled : operand_residual ? ~(29'(yb_next)) : '0;
+  assign multiply_x = operand_base + operand_addend + 29'(operand_residual);
+
+  // The multiplicand is loaded up to the residual step and then stays r for the
+  // slices of t and y.
+  assign multiply_load = running && (step <= STEP_R);
 
   always_comb begin
-    multiply_load = running;
-    operand_base = 29'(r);
-    operand_addend = '0;
-    operand_carry = 1'b0;
-    multiply_y = '0;
     case (step)
       STEP_V3, STEP_V2, STEP_V1: begin
-        operand_base = 29'(farrow_sum);
-        operand_addend = (step == STEP_V3) ? 29'(0) : scaled;
         multiply_y = {1'b0, mu_acc[31:24]};
       end
       STEP_V3 + 5'd1, STEP_V2 + 5'd1, STEP_V1 + 5'd1: begin
-        operand_base = 29'(farrow_sum);
-        operand_addend = (step == STEP_V3 + 5'd1) ? 29'(0) : scaled;
         multiply_y = {1'b0, mu_acc[23:16]};
       end
       STEP_S1: begin
-        operand_base = '0;
-        operand_addend = scaled;
         multiply_y = 9'sh02a;
       end
       STEP_S1 + 5'd1: begin
-        operand_base = '0;
-        operand_addend = scaled;
         multiply_y = 9'sh0ab;
       end
       STEP_Y: begin
-        operand_base = 29'(b1);
-        operand_addend = scaled;
         multiply_y = {1'b0, gain_acc[31:24]};
       end
       STEP_Y + 5'd1: begin
-        operand_base = 29'(b1);
-        operand_addend = scaled;
         multiply_y = {1'b0, gain_acc[23:16]};
       end
       STEP_R: begin
-        operand_base = 29'(a2);
-        operand_addend = ~(29'(yb_next));
-        operand_carry = 1'b1;
         multiply_y = 9'(d1[24:16]);
       end
       STEP_R + 5'd1: begin
@@ -214,36 +250,40 @@ module align_loop (
         multiply_y = {1'b0, y[7:0]};
       end
       default: begin
-        multiply_load = 1'b0;
+        multiply_y = '0;
       end
     endcase
-    multiply_x = operand_base + operand_addend + 29'(operand_carry);
   end
 
   align_multiplier u_multiplier (
     .clk     (clk),
-    .load    (multiply_load),
+    .load_x  (multiply_load),
     .x       (multiply_x),
     .y       (multiply_y),
     .product (product)
   );
 
-  // slice products
-  always_comb begin
-    sum_load = 1'b0;
-    sum_shift = 1'b0;
-    case (step)
-      STEP_V3 + 5'd2, STEP_V2 + 5'd2, STEP_V1 + 5'd2, STEP_S1 + 5'd2, STEP_Y + 5'd2, STEP_R + 5'd2,
-      STEP_R + 5'd5: begin
-        sum_load = running;
-      end
-      STEP_V3 + 5'd3, STEP_V2 + 5'd3, STEP_V1 + 5'd3, STEP_S1 + 5'd3, STEP_Y + 5'd3, STEP_R + 5'd3,
-      STEP_R + 5'd4, STEP_R + 5'd6, STEP_R + 5'd7, STEP_R + 5'd8: begin
-        sum_shift = running;
-      end
-      default: begin
-      end
-    endcase
+  // slice products, load and shift set a step ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_load <= 1'b0;
+      sum_shift <= 1'b0;
+    end else begin
+      sum_load <= 1'b0;
+      sum_shift <= 1'b0;
+      case (step)
+        STEP_V3 + 5'd1, STEP_V2 + 5'd1, STEP_V1 + 5'd1, STEP_S1 + 5'd1, STEP_Y + 5'd1, STEP_R + 5'd1,
+        STEP_R + 5'd4: begin
+          sum_load <= running;
+        end
+        STEP_V3 + 5'd2, STEP_V2 + 5'd2, STEP_V1 + 5'd2, STEP_S1 + 5'd2, STEP_Y + 5'd2, STEP_R + 5'd2,
+        STEP_R + 5'd3, STEP_R + 5'd5, STEP_R + 5'd6, STEP_R + 5'd7: begin
+          sum_shift <= running;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -265,10 +305,41 @@ module align_loop (
     end
   end
 
+  // update and statistics selects, set a step ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_level <= 1'b0;
+      update_gain <= 1'b0;
+    end else if (in_valid) begin
+      residual_level <= 1'b0;
+      update_gain <= 1'b0;
+    end else if (running) begin
+      if (step == STEP_R) begin
+        residual_level <= 1'b1;
+      end
+      if (step == STEP_MU_NEXT) begin
+        update_gain <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      compare_shift <= enter_shift;
+    end else if (running && step == STEP_ENTER) begin
+      compare_shift <= exit_shift;
+    end
+    if (running && step == STEP_MU_DELTA - 5'd1) begin
+      update_shift <= mu_shift;
+    end else if (running && step == STEP_GAIN_DELTA - 5'd1) begin
+      update_shift <= gain_shift;
+    end
+  end
+
   // shifted and clamped update
   // Clamping the shifted product to 33 bits keeps the accumulator clamp
   // exact, since any larger step drives the sum past 0 or 2^32 - 1 anyway.
-  assign update_shifted = product_sum >>> ((step == STEP_MU_DELTA) ? mu_shift : gain_shift);
+  assign update_shifted = product_sum >>> update_shift;
 
   always_comb begin
     if (update_shifted[51:32] == {20{update_shifted[32]}}) begin
@@ -286,23 +357,27 @@ module align_loop (
     end
   end
 
-  // accumulator clamp, mu first, gain at the commit
-  assign clamp_base = (step == STEP_MU_NEXT) ? mu_acc : gain_acc;
+  // accumulator sums, mu first, gain at the commit
+  // MU and G are kept as unclamped 34-bit sums and clamped where they are read,
+  // which takes the clamp off the commit step, the one step without a spare.
+  assign clamp_base = update_gain ? gain_acc : mu_acc;
   assign clamp_sum = 34'(clamp_base) + 34'(delta);
-  assign clamped = clamp_sum[33] ? 32'h0000_0000 : clamp_sum[32] ? 32'hffff_ffff : clamp_sum[31:0];
 
   always_ff @(posedge clk) begin
     if (running && step == STEP_MU_NEXT) begin
-      mu_next <= clamped;
+      mu_next <= clamp_sum;
     end
   end
+
+  assign mu_acc = clamp_unsigned(mu_sum);
+  assign gain_acc = clamp_unsigned(gain_sum);
 
   // convergence statistics
   // The levels never exceed the largest |r| and |a2|, so pr and pa are kept
   // at 26 and 24 bits rather than 32.
-  assign pr_shifted = {14'h0000, pr} << ((step == STEP_ENTER) ? enter_shift : exit_shift);
+  assign pr_shifted = {14'h0000, pr} << compare_shift;
   assign pr_within = (pr_shifted <= {16'h0000, pa});
-  assign level_input = (step == STEP_ENTER) ? 27'(a2) : r;
+  assign level_input = residual_level ? r : 27'(a2);
 
   always_ff @(posedge clk) begin
     if (running && step == STEP_ENTER) begin
@@ -313,9 +388,10 @@ module align_loop (
     end
     if (running && (step == STEP_ENTER || step == STEP_MAGNITUDE_R)) begin
       magnitude <= level_input[26] ? 26'(-level_input) : 26'(level_input);
+      level <= residual_level ? pr : 26'(pa);
     end
     if (running && (step == STEP_LEVEL_A - 5'd1 || step == STEP_LEVEL_R - 5'd1)) begin
-      level_step <= 23'(($signed({1'b0, magnitude}) - $signed({1'b0, (step < STEP_R) ? 26'(pa) : pr})) >>> 4);
+      level_step <= 23'(($signed({1'b0, magnitude}) - $signed({1'b0, level})) >>> 4);
     end
   end
 
@@ -326,15 +402,15 @@ module align_loop (
     if (!rst_n) begin
       pr <= '0;
       pa <= '0;
-      mu_acc <= '0;
-      gain_acc <= '0;
+      mu_sum <= '0;
+      gain_sum <= '0;
       good_run <= '0;
       converged <= 1'b0;
     end else if (restart) begin
       pr <= '0;
       pa <= '0;
-      mu_acc <= {init_mu, 16'h0000};
-      gain_acc <= {init_gain, 16'h0000};
+      mu_sum <= {2'b00, init_mu, 16'h0000};
+      gain_sum <= {2'b00, init_gain, 16'h0000};
       good_run <= '0;
       converged <= 1'b0;
     end else if (running) begin
@@ -345,8 +421,8 @@ module align_loop (
         pr <= pr + 26'(level_step);
       end
       if (step == STEP_COMMIT) begin
-        mu_acc <= mu_next;
-        gain_acc <= clamped;
+        mu_sum <= mu_next;
+        gain_sum <= clamp_sum;
         good_run <= good_run_next;
         converged <= !bad && (converged || (good && good_run_next >= hold_count));
       end

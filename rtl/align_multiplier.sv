@@ -1,6 +1,6 @@
 module align_multiplier (
   input  logic               clk,
-  input  logic               load,
+  input  logic               load_x,
   input  logic signed [28:0] x,
   input  logic signed [8:0]  y,
   output logic signed [37:0] product
@@ -10,10 +10,10 @@ module align_multiplier (
   logic signed [8:0]  y_q;
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_x) begin
       x_q <= x;
-      y_q <= y;
     end
+    y_q <= y;
   end
 
   always_ff @(posedge clk) begin

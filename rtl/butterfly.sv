@@ -30,20 +30,22 @@ module butterfly #(
   localparam logic [1:0] LAST_SLOT = (MULTIPLIERS == 4) ? 2'd1 : 2'd3;
   localparam int SUM_DELAY = (MULTIPLIERS == 2) ? 4 : 3;
 
-  // rounding shift by 16 and clamp to 16 bits, clamp flag on top
-  function automatic logic [16:0] round_clamp(input logic signed [35:0] value);
-    logic signed [35:0] rounded;
-    rounded = (value + 36'sd32768) >>> 16;
-    if (rounded[35:15] == {21{rounded[15]}}) begin
-      return {1'b0, rounded[15:0]};
+  // clamp to 16 bits of the upper 20 bits of a sum that holds the rounding half, clamp flag on top
+  function automatic logic [16:0] clamp_rounded(input logic signed [19:0] value);
+    if (value[19:15] == {5{value[15]}}) begin
+      return {1'b0, value[15:0]};
     end
-    return {1'b1, rounded[35], {15{!rounded[35]}}};
+    return {1'b1, value[19], {15{!value[19]}}};
   endfunction
 
+  logic        [31:0] u_read;
+  logic        [31:0] v_read;
   logic signed [15:0] ur;
   logic signed [15:0] ui;
   logic signed [15:0] vr;
   logic signed [15:0] vi;
+  logic        [31:0] twiddle_ahead;
+  logic        [31:0] twiddle;
   logic signed [15:0] wr;
   logic signed [15:0] wi;
   logic signed [16:0] dvr;
@@ -53,11 +55,14 @@ module butterfly #(
   logic signed [16:0] sample_a;
   logic signed [16:0] sample_b;
   logic signed [16:0] window;
-  logic        [31:0] twiddle;
   logic        [31:0] sum_line [SUM_DELAY];
+  logic signed [17:0] x_next [MULTIPLIERS];
+  logic signed [16:0] y_next [MULTIPLIERS];
   logic signed [17:0] x [MULTIPLIERS];
   logic signed [16:0] y [MULTIPLIERS];
   logic signed [34:0] product [MULTIPLIERS];
+  logic               negated [MULTIPLIERS];
+  logic               split_turn;
   logic               split_next;
   logic        [1:0]  slot_next;
   logic signed [16:0] pair_x0;
@@ -65,14 +70,16 @@ module butterfly #(
   logic signed [16:0] pair_x1;
   logic signed [16:0] pair_y1;
   logic               sum_shift;
-  logic               o_busy;
+  logic               n_load;
+  logic               n_transform;
   logic               o_load;
   logic               o_transform;
+  logic               o_round;
   logic               o_split;
   logic        [1:0]  o_slot;
-  logic               p_busy;
   logic               p_load;
   logic               p_transform;
+  logic               p_round;
   logic               p_split;
   logic        [1:0]  p_slot;
   logic               q_load;
@@ -85,20 +92,31 @@ module butterfly #(
   logic               transform_done;
   logic               clamp;
 
-  // operands
-  assign ur = u_word[31:16];
-  assign ui = u_word[15:0];
-  assign vr = v_word[31:16];
-  assign vi = v_word[15:0];
+  // operand words, registered off the memory read registers
+  always_ff @(posedge clk) begin
+    if (transform_valid) begin
+      u_read <= u_word;
+      v_read <= v_word;
+    end else if (load_valid) begin
+      u_read <= segment_word;
+      v_read[15:0] <= window_word;
+    end
+  end
+
+  assign ur = u_read[31:16];
+  assign ui = u_read[15:0];
+  assign vr = v_read[31:16];
+  assign vi = v_read[15:0];
   assign dvr = ur - vr;
   assign dvi = ui - vi;
-  assign sample_a = 17'($signed(segment_word[31:16]));
-  assign sample_b = 17'($signed(segment_word[15:0]));
-  assign window = $signed({1'b0, window_word});
+  assign sample_a = 17'(ur);
+  assign sample_b = 17'(ui);
+  assign window = $signed({1'b0, v_read[15:0]});
 
-  // twiddle register, aligns the early twiddle read with the operands
+  // twiddle, read a cycle ahead and delayed to meet the registered words
   always_ff @(posedge clk) begin
-    twiddle <= twiddle_word;
+    twiddle_ahead <= twiddle_word;
+    twiddle <= twiddle_ahead;
   end
 
   assign wr = twiddle[31:16];
@@ -108,7 +126,7 @@ module butterfly #(
   assign total_real = ur + vr + 17'sd1;
   assign total_imag = ui + vi + 17'sd1;
 
-  assign sum_shift = transform_valid || o_transform || p_transform || q_transform;
+  assign sum_shift = n_transform || o_transform || p_transform || q_transform;
 
   always_ff @(posedge clk) begin
     if (sum_shift) begin
@@ -122,20 +140,24 @@ module butterfly #(
   assign sum_result = sum_line[SUM_DELAY - 1];
 
   // split slot sequence
-  assign split_next = split_valid || (o_split && (o_slot != LAST_SLOT));
+  assign split_turn = o_split && (o_slot != LAST_SLOT);
+  assign split_next = split_valid || split_turn;
   assign slot_next = split_valid ? 2'd0 : o_slot + 2'd1;
 
   // stage tags
+  // o_round and p_round mark transform products, which carry the rounding half.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      o_busy <= 1'b0;
+      n_load <= 1'b0;
+      n_transform <= 1'b0;
       o_load <= 1'b0;
       o_transform <= 1'b0;
+      o_round <= 1'b0;
       o_split <= 1'b0;
       o_slot <= '0;
-      p_busy <= 1'b0;
       p_load <= 1'b0;
       p_transform <= 1'b0;
+      p_round <= 1'b0;
       p_split <= 1'b0;
       p_slot <= '0;
       q_load <= 1'b0;
@@ -143,14 +165,16 @@ module butterfly #(
       q_split <= 1'b0;
       q_slot <= '0;
     end else begin
-      o_busy <= load_valid || transform_valid || split_next || ((MULTIPLIERS == 2) && o_transform);
-      o_load <= load_valid;
-      o_transform <= transform_valid;
+      n_load <= load_valid;
+      n_transform <= transform_valid;
+      o_load <= n_load;
+      o_transform <= n_transform;
+      o_round <= n_transform || ((MULTIPLIERS == 2) && o_transform);
       o_split <= split_next;
       o_slot <= split_next ? slot_next : o_slot;
-      p_busy <= o_busy;
       p_load <= o_load;
       p_transform <= o_transform;
+      p_round <= o_round;
       p_split <= o_split;
       p_slot <= o_slot;
       q_load <= p_load;
@@ -191,141 +215,188 @@ module butterfly #(
   end
 
   // operand registers by multiplier count
+  // The transform operands are the default, so the registers load in every cycle
+  // and need no hold. The other sources never meet in one cycle, so their cases
+  // are unique and the selects stay parallel instead of forming a priority chain.
   generate
     if (MULTIPLIERS == 4) begin : g_operands_four
-      always_ff @(posedge clk) begin
-        if (load_valid) begin
-          x[0] <= 18'(sample_a);
-          y[0] <= window;
-          x[1] <= 18'(sample_b);
-          y[1] <= window;
-        end else if (transform_valid) begin
-          x[0] <= 18'(dvr);
-          y[0] <= 17'(wr);
-          x[1] <= 18'(dvi);
-          y[1] <= 17'(wi);
-          x[2] <= 18'(dvr);
-          y[2] <= 17'(wi);
-          x[3] <= 18'(dvi);
-          y[3] <= 17'(wr);
-        end else if (split_valid) begin
-          x[0] <= 18'(split_ar);
-          y[0] <= split_ar;
-          x[1] <= 18'(split_ai);
-          y[1] <= split_ai;
-          x[2] <= 18'(split_br);
-          y[2] <= split_br;
-          x[3] <= 18'(split_bi);
-          y[3] <= split_bi;
-        end else if (split_next) begin
-          // second slot of a bin: y turns to the cross terms, x stays
-          y[0] <= y[2];
-          y[1] <= y[3];
-          y[2] <= y[1];
-          y[3] <= y[0];
-        end
+      always_comb begin
+        x_next[0] = 18'(dvr);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(dvi);
+        y_next[1] = 17'(wi);
+        x_next[2] = 18'(dvr);
+        y_next[2] = 17'(wi);
+        x_next[3] = 18'(dvi);
+        y_next[3] = 17'(wr);
+        unique case (1'b1)
+          n_load: begin
+            x_next[0] = 18'(sample_a);
+            y_next[0] = window;
+            x_next[1] = 18'(sample_b);
+            y_next[1] = window;
+          end
+          split_valid: begin
+            x_next[0] = 18'(split_ar);
+            y_next[0] = split_ar;
+            x_next[1] = 18'(split_ai);
+            y_next[1] = split_ai;
+            x_next[2] = 18'(split_br);
+            y_next[2] = split_br;
+            x_next[3] = 18'(split_bi);
+            y_next[3] = split_bi;
+          end
+          split_turn: begin
+            // second slot of a bin: y turns to the cross terms, x stays
+            for (int m = 0; m < 4; m++) begin
+              x_next[m] = x[m];
+            end
+            y_next[0] = y[2];
+            y_next[1] = y[3];
+            y_next[2] = y[1];
+            y_next[3] = y[0];
+          end
+          default: begin
+          end
+        endcase
       end
     end else if (MULTIPLIERS == 3) begin : g_operands_three
-      always_ff @(posedge clk) begin
-        if (load_valid) begin
-          x[0] <= 18'(sample_a);
-          y[0] <= window;
-          x[1] <= 18'(sample_b);
-          y[1] <= window;
-        end else if (transform_valid) begin
-          // dvr + dvi needs 18 bits, so the first multiplier is one bit wider in this build
-          x[0] <= 18'(dvr) + 18'(dvi);
-          y[0] <= 17'(wr);
-          x[1] <= 18'(dvr);
-          y[1] <= 17'(wi) - 17'(wr);
-          x[2] <= 18'(dvi);
-          y[2] <= 17'(wr) + 17'(wi);
-        end else if (split_next) begin
-          x[0] <= 18'(pair_x0);
-          y[0] <= pair_y0;
-          x[1] <= 18'(pair_x1);
-          y[1] <= pair_y1;
-        end
+      always_comb begin
+        // k1, k3 and k2 in that order, so that the subtracted product is always the second
+        // dvr + dvi needs 18 bits, so the first multiplier is one bit wider in this build
+        x_next[0] = 18'(dvr) + 18'(dvi);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(dvi);
+        y_next[1] = 17'(wr) + 17'(wi);
+        x_next[2] = 18'(dvr);
+        y_next[2] = 17'(wi) - 17'(wr);
+        unique case (1'b1)
+          n_load: begin
+            x_next[0] = 18'(sample_a);
+            y_next[0] = window;
+            x_next[1] = 18'(sample_b);
+            y_next[1] = window;
+          end
+          split_next: begin
+            x_next[0] = 18'(pair_x0);
+            y_next[0] = pair_y0;
+            x_next[1] = 18'(pair_x1);
+            y_next[1] = pair_y1;
+          end
+          default: begin
+          end
+        endcase
       end
     end else begin : g_operands_two
-      always_ff @(posedge clk) begin
-        if (load_valid) begin
-          x[0] <= 18'(sample_a);
-          y[0] <= window;
-          x[1] <= 18'(sample_b);
-          y[1] <= window;
-        end else if (transform_valid) begin
-          x[0] <= 18'(dvr);
-          y[0] <= 17'(wr);
-          x[1] <= 18'(dvi);
-          y[1] <= 17'(wi);
-        end else if (o_transform) begin
-          y[0] <= y[1];
-          y[1] <= y[0];
-        end else if (split_next) begin
-          x[0] <= 18'(pair_x0);
-          y[0] <= pair_y0;
-          x[1] <= 18'(pair_x1);
-          y[1] <= pair_y1;
-        end
+      always_comb begin
+        x_next[0] = 18'(dvr);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(dvi);
+        y_next[1] = 17'(wi);
+        unique case (1'b1)
+          n_load: begin
+            x_next[0] = 18'(sample_a);
+            y_next[0] = window;
+            x_next[1] = 18'(sample_b);
+            y_next[1] = window;
+          end
+          o_transform: begin
+            // second half of a butterfly: the words are still held, y swaps
+            y_next[0] = y[1];
+            y_next[1] = y[0];
+          end
+          split_next: begin
+            x_next[0] = 18'(pair_x0);
+            y_next[0] = pair_y0;
+            x_next[1] = 18'(pair_x1);
+            y_next[1] = pair_y1;
+          end
+          default: begin
+          end
+        endcase
       end
     end
   endgenerate
 
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      x[m] <= x_next[m];
+      y[m] <= y_next[m];
+    end
+  end
+
   // multipliers
-  // each product is formed as two 17 x 9 partial products on the halves of y and
-  // their sum, one register stage each, because a whole 17 x 17 product leaves too
-  // little margin in one cycle at the slow corner.
+  // A product is split into six partial products (x in 9 bits, y in 6) for one
+  // register stage and summed in the next. The sum takes the rounding half of a
+  // transform product, and a product that is subtracted later is stored inverted
+  // with its carry-in beside it, so that the stage after is a plain addition.
   generate
     for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
       localparam int X_BITS = (MULTIPLIERS == 3 && m == 0) ? 18 : 17;
 
-      logic signed [X_BITS+8:0]  high;
-      logic signed [X_BITS+8:0]  low;
+      logic signed [9:0]         x_low;
+      logic signed [X_BITS-10:0] x_high;
+      logic signed [6:0]         y_low;
+      logic signed [6:0]         y_middle;
+      logic signed [4:0]         y_high;
+      logic signed [16:0]        part [6];
+      logic signed [X_BITS+16:0] half;
       logic signed [X_BITS+16:0] whole;
+      logic                      rounding;
+      logic                      negate;
+
+      assign x_low = $signed({1'b0, x[m][8:0]});
+      assign x_high = x[m][X_BITS-1:9];
+      assign y_low = $signed({1'b0, y[m][5:0]});
+      assign y_middle = $signed({1'b0, y[m][11:6]});
+      assign y_high = y[m][16:12];
 
       always_ff @(posedge clk) begin
-        if (o_busy) begin
-          high <= $signed(x[m][X_BITS-1:0]) * $signed(y[m][16:8]);
-          low <= $signed(x[m][X_BITS-1:0]) * $signed({1'b0, y[m][7:0]});
-        end
-        if (p_busy) begin
-          whole <= ((X_BITS+17)'(high) <<< 8) + (X_BITS+17)'(low);
-        end
+        part[0] <= x_low * y_low;
+        part[1] <= x_low * y_middle;
+        part[2] <= x_low * y_high;
+        part[3] <= x_high * y_low;
+        part[4] <= x_high * y_middle;
+        part[5] <= x_high * y_high;
       end
 
-      assign product[m] = 35'(whole);
+      assign rounding = p_round && (m == 0 || (MULTIPLIERS == 4 && m == 2));
+      assign half = rounding ? (X_BITS+17)'(32768) : '0;
+
+      if (m == 1) begin : g_negate_lower
+        assign negate = p_transform || (p_split && (p_slot == 2'd3) && (MULTIPLIERS != 4));
+      end else if (m == 3) begin : g_negate_cross
+        assign negate = p_split && (p_slot == 2'd1);
+      end else begin : g_negate_none
+        assign negate = 1'b0;
+      end
+
+      assign whole = (X_BITS+17)'(part[0]) + ((X_BITS+17)'(part[1]) <<< 6) + ((X_BITS+17)'(part[2]) <<< 12)
+                     + ((X_BITS+17)'(part[3]) <<< 9) + ((X_BITS+17)'(part[4]) <<< 15)
+                     + ((X_BITS+17)'(part[5]) <<< 21) + half;
+
+      always_ff @(posedge clk) begin
+        product[m] <= 35'($signed(whole ^ {(X_BITS+17){negate}}));
+        negated[m] <= negate;
+      end
     end
   endgenerate
 
   // product sums
   generate
     if (MULTIPLIERS == 4) begin : g_sums_four
-      logic negate_first;
-      logic negate_second;
-
-      assign negate_first = q_transform;
-      assign negate_second = q_split && q_slot[0];
-      assign first = 36'(product[0]) + (36'(product[1]) ^ {36{negate_first}}) + 36'(negate_first);
-      assign second = 36'(product[2]) + (36'(product[3]) ^ {36{negate_second}}) + 36'(negate_second);
+      assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
+      assign second = 36'(product[2]) + 36'(product[3]) + 36'(negated[3]);
     end else if (MULTIPLIERS == 3) begin : g_sums_three
-      logic               negate_first;
-      logic signed [34:0] subtrahend;
-
-      assign negate_first = q_transform || (q_split && (q_slot == 2'd3));
-      assign subtrahend = q_transform ? product[2] : product[1];
-      assign first = 36'(product[0]) + (36'(subtrahend) ^ {36{negate_first}}) + 36'(negate_first);
-      assign second = 36'(product[0]) + 36'(product[1]);
+      assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
+      assign second = 36'(product[0]) + 36'(product[2]);
     end else begin : g_sums_two
-      logic negate_first;
-
-      assign negate_first = q_transform || (q_split && (q_slot == 2'd3));
-      assign first = 36'(product[0]) + (36'(product[1]) ^ {36{negate_first}}) + 36'(negate_first);
+      assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = '0;
     end
   endgenerate
 
-  assign first_clamped = round_clamp(first);
+  assign first_clamped = clamp_rounded(first[35:16]);
 
   // lower output
   generate
@@ -353,7 +424,7 @@ module butterfly #(
     end else begin : g_lower_one
       logic [16:0] second_clamped;
 
-      assign second_clamped = round_clamp(second);
+      assign second_clamped = clamp_rounded(second[35:16]);
       assign transform_done = q_transform;
       assign difference_result = {first_clamped[15:0], second_clamped[15:0]};
       assign clamp = first_clamped[16] || second_clamped[16];

@@ -11,40 +11,37 @@ module drift_remover (
 );
 
   logic               error_ready;
-  logic               sum_step;
   logic               freq_step;
   logic               phase_step;
   logic        [6:0]  sample_count;
   logic               acquiring;
   logic        [4:0]  shift;
+  logic               borrow;
+  logic signed [31:0] error_whole;
   logic signed [47:0] error;
-  logic signed [47:0] term;
   logic signed [47:0] phase_estimate;
   logic signed [47:0] freq_estimate;
   logic signed [47:0] addend_a;
   logic signed [47:0] addend_b;
   logic signed [47:0] sum;
-  logic signed [31:0] error_whole;
   logic               error_fits;
 
   // step sequence
-  // One adder serves the error and the three state updates in turn, so
-  // samples must be at least five cycles apart.
+  // The error has its own subtractor. One adder serves the three state updates,
+  // with its operands loaded a cycle ahead, so samples must be at least four
+  // cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_ready <= 1'b0;
-      sum_step <= 1'b0;
       freq_step <= 1'b0;
       phase_step <= 1'b0;
     end else if (restart) begin
       error_ready <= 1'b0;
-      sum_step <= 1'b0;
       freq_step <= 1'b0;
       phase_step <= 1'b0;
     end else begin
       error_ready <= in_valid;
-      sum_step <= error_ready;
-      freq_step <= sum_step;
+      freq_step <= error_ready;
       phase_step <= freq_step;
     end
   end
@@ -62,41 +59,40 @@ module drift_remover (
 
   assign acquiring = !sample_count[6];
 
-  always_comb begin
-    if (error_ready) begin
-      shift = acquiring ? 5'd6 : freq_shift;
-    end else begin
-      shift = acquiring ? 5'd2 : {1'b0, phase_shift};
-    end
-  end
-
-  // shared adder
-  always_comb begin
-    if (in_valid) begin
-      addend_a = {phase_in, 16'h0000};
-      addend_b = ~phase_estimate;
-    end else if (sum_step) begin
-      addend_a = phase_estimate;
-      addend_b = freq_estimate;
-    end else if (freq_step) begin
-      addend_a = freq_estimate;
-      addend_b = term;
-    end else begin
-      addend_a = phase_estimate;
-      addend_b = term;
-    end
-    sum = addend_a + addend_b + 48'(in_valid);
-  end
-
-  // phase error and shifted term
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      error <= sum;
-    end
-    if (error_ready || freq_step) begin
-      term <= error >>> shift;
+      shift <= acquiring ? 5'd6 : freq_shift;
+    end else if (error_ready) begin
+      shift <= acquiring ? 5'd2 : {1'b0, phase_shift};
     end
   end
+
+  // phase error, P * 2^16 - H
+  assign borrow = (phase_estimate[15:0] != 16'h0000);
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      error[47:16] <= phase_in - phase_estimate[47:16] - 32'(borrow);
+      error[15:0] <= 16'h0000 - phase_estimate[15:0];
+    end
+  end
+
+  // update operands
+  // H + F, then F + (E >>> k2), then the new H + (E >>> k1).
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      addend_a <= phase_estimate;
+      addend_b <= freq_estimate;
+    end else if (error_ready) begin
+      addend_a <= freq_estimate;
+      addend_b <= error >>> shift;
+    end else if (freq_step) begin
+      addend_a <= phase_estimate;
+      addend_b <= error >>> shift;
+    end
+  end
+
+  assign sum = addend_a + addend_b;
 
   // loop state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,7 +102,7 @@ module drift_remover (
     end else if (restart) begin
       phase_estimate <= '0;
       freq_estimate <= '0;
-    end else if (sum_step || phase_step) begin
+    end else if (error_ready || phase_step) begin
       phase_estimate <= sum;
     end else if (freq_step) begin
       freq_estimate <= sum;
