@@ -200,8 +200,18 @@ module core_control (
     end
   end
 
-  assign nco_word_a = adc_clock_select ? nco_a_syn_q : nco_a_ref_q;
-  assign nco_word_b = adc_clock_select ? nco_b_syn_q : nco_b_ref_q;
+  // nco words of the running source
+  // registered to take the select's buffer tree off the accumulator path; the
+  // source only changes in a handover, 16 cycles ahead of the restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_word_a <= '0;
+      nco_word_b <= '0;
+    end else begin
+      nco_word_a <= adc_clock_select ? nco_a_syn_q : nco_a_ref_q;
+      nco_word_b <= adc_clock_select ? nco_b_syn_q : nco_b_ref_q;
+    end
+  end
 
   // running source and select
   sync_cell u_select_sync (
