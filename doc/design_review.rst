@@ -32,7 +32,7 @@ and passes.
      - testbench run test=switch (clk_syn stopped before the switch, select
        written, rst_n pulsed, core clock and APB checked); testbench run
        test=reset_both with clk_syn never toggling
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-2
      - presetn falls while an NCO word crosses, and the core captures a reset
        or partly reset word and pulses a strobe that nobody wrote. rst_n
@@ -45,7 +45,7 @@ and passes.
      - testbench runs test=reset_apb, test=reset_core and test=reset_both,
        each reset in each cycle of a field crossing, with the NCO frequency
        in the output compared against the registers
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-3
      - rst_n is held longer than the APB timeout. A window write times out
        but stays pending, the core performs it when rst_n is released, and
@@ -60,7 +60,7 @@ and passes.
        access in the first cycle after rst_n ends); testbench run
        test=memories (window write with the core clock stopped, entry
        unchanged when the clock returns)
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-4
      - A full-scale tone at a bin centre adds 2^28 to the cross-spectrum
        entry every segment, so the signed 48-bit word wraps without any sign
@@ -70,7 +70,7 @@ and passes.
        memory (FLAGS.acc_saturation_aa to _im).
      - unit test of the saturating accumulation and a model test, because
        the worst case needs 2^13 segments and no testbench run reaches that
-     - open
+     - passes (engine unit bench and model test)
    * - DR-5
      - A 50% clk_syn has phases of exactly 4.348 ns. Cells with unequal rise
        and fall times trim one phase by about 40 ps a stage, so a pulse probe
@@ -83,7 +83,7 @@ and passes.
      - item 9 switch simulation (testbench run test=switch) on the RTL, the
        zero-delay netlist and the netlist with delays at both corners; STA
        minimum pulse width at the mux output in syn and ref
-     - open
+     - partly: RTL and zero-delay netlist pass at 4.348 ns; timed netlist and pulse-width STA open
    * - DR-6
      - After a switch the loop converges again and accumulation continues
        into the same sums, adding bins spaced 3,509 Hz (115 MHz) to bins
@@ -94,7 +94,7 @@ and passes.
        spectra.
      - testbench run test=switch (flag set, SEGMENT_COUNT stops at the
        switch, no segment added before the next arm)
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-7
      - A rectangular window, which can be loaded over APB, with a = b =
        24,000 and a swing at bin 1 gives 33,941 after the twiddle multiply
@@ -103,7 +103,7 @@ and passes.
      - The butterfly saturates and sets butterfly_saturation.
      - testbench run test=design_review (rectangular window and a large
        low-frequency swing against the model, flag read back)
-     - open
+     - passes (bench and engine unit bench)
    * - DR-8
      - With the twiddle memory beside bank1, the bank rows take 1,200 um and
        leave 73 um of a 1,910 um core for the phase path, register file and
@@ -115,7 +115,7 @@ and passes.
        unchanged.
      - floorplan check script in CI (macro orientation and pin sides) from
        the first placement on, with its congestion map
-     - open
+     - passes (floorplan check, run 007)
    * - DR-9
      - The insertion budget summed to exactly 2.70 ns before the 5% late
        derate (2.835 ns after it), had no root buffer (0.16 ns) and gave the
@@ -128,7 +128,7 @@ and passes.
        sinks is split over two gates.
      - clock-tree trial at the first placement; insertion and skew script
        on every routed run, syn and ref at the slow corner with the derate
-     - open
+     - fails: trial insertion 4.40 ns (clk_syn) and 5.63 ns (clk_ref), skew 1.01 ns (run 007)
    * - DR-10
      - The ceiling of 63,000 cells lets synthesis reach 94,500 cells before
        the size check trips, three times the planned 31,500.
@@ -138,7 +138,7 @@ and passes.
        TRANSFORM_MULTIPLIERS to bring the count nearest 31,500, and the
        specification records the count and its run.
      - trial synthesis cell-count table in runs/, logic cells against 31,500
-     - open
+     - done: 69,933 logic cells at TRANSFORM_MULTIPLIERS = 2 (run 005)
    * - DR-11
      - The core was sized from cell area before scan. Scan replacement adds
        16.3 um2 a flop (about 100,000 um2 for 6,000 flops), so the placed
@@ -148,7 +148,7 @@ and passes.
        plus the macros. The first estimate of the core becomes about 1,975 x
        1,315 um.
      - floorplan check script in CI (utilization of the placed design)
-     - open
+     - passes: 52.92% (floorplan check, run 007)
    * - DR-12
      - In shift mode scan_clk reaches the core tree and the pclk tree through
        separate test muxes, and nothing balances the two (not shown to fail).
@@ -159,7 +159,7 @@ and passes.
      - insertion and skew script in shift mode on routed runs; scan shift
        simulation through every chain on the final netlist, hold met at the
        fast corner
-     - open
+     - open: scan flush passes on the placed netlist; shift-mode skew 2.73 ns at the trial (run 007)
    * - DR-13
      - Nothing at the boundary tells the ADC or the residual receiver which
        clock is selected. After presetn alone the select returns to clk_ref
@@ -172,7 +172,7 @@ and passes.
        Clock switching).
      - testbench run test=switch; testbench run test=reset_apb (presetn
        alone while the core runs on clk_syn)
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-14
      - The converged flag falls and rises again without a switch. The
        segment writer keeps counting, so unaligned samples enter a segment.
@@ -182,7 +182,7 @@ and passes.
        already begun completes and is counted (specification, Segment
        writer).
      - testbench run test=design_review (loss of convergence in mid-segment)
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-15
      - rst_n asynchronously clears pclk flops that the running register file
        reads, so an APB access under way can hang the bus.
@@ -192,7 +192,7 @@ and passes.
        counts that synchronizer (specification, Resets).
      - testbench run test=reset_core (rst_n falling in each pclk cycle of an
        APB access)
-     - open
+     - passes (bench, commit 9f20da6)
    * - DR-16
      - An APB request that timed out while the core clock was stopped is
        still carried out when the clock returns.
@@ -203,7 +203,7 @@ and passes.
        cancel (specification, Register file and crossings).
      - testbench run test=memories (core clock stopped under a window write,
        entry checked after the clock returns)
-     - open
+     - passes (bench and register file unit bench)
    * - DR-17
      - rst_n can cut a clock pulse at the SRAMs and corrupt the loaded
        tables, while the RTL memory model keeps its contents, so no
@@ -215,4 +215,4 @@ and passes.
        Resets).
      - testbench runs test=reset_core and test=memories (arm refused until
        both tables are reloaded and a clear has run)
-     - open
+     - passes (bench, commit 9f20da6)
