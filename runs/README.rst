@@ -73,3 +73,11 @@ DRC count exists yet.
      - 0
      -
      - 1,860,625
+   * - :doc:`008 <008-placement-registered-apb>`
+     - placement with registered APB answers, clock-tree trial
+     - -0.035
+     - -0.1
+     - -0.264
+     - not run
+     -
+     - 1,861,906

@@ -8,7 +8,7 @@ accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAM
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk.
 
-![placed design, run 005](runs/005-placement.png)
+![placed design, run 008](runs/008-placement.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the register description in
@@ -19,8 +19,10 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is not signed off. The RTL, the reference model and the testbench are complete at full size, and
-the flow reaches a legal placement with scan. Routing, the final views and the whole sign-off run are not done
-yet. The figures below come from commit `HEAD` of this file's history unless a run is named.
+the flow reaches a legal placement with scan in which setup in all three modes is within the trial target. The
+clock tree misses its insertion and skew budget at the trial, and routing, the final views and the whole
+sign-off run are not done yet. Function and own-check figures are from commit 9f20da6; each layout figure
+names its run in [runs/](runs/README.rst), whose record gives the commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,13 +34,13 @@ yet. The figures below come from commit `HEAD` of this file's history unless a r
 | item 9: reconvergence after a switch | 512 decimated samples | 243 at most | `make check-switch` |
 | four-state reset simulation | no unknown control output | pass | `make check-fourstate` |
 | scan flush through every chain (placed netlist) | all 8 chains | 8 of 8, 1,104 to 1,105 flops | `make check-scan` |
-| logic cells at synthesis | 31,500 planned, 94,500 ceiling | 69,933 | run 005 |
-| utilization at placement | 53% | 52.92% | run 005 |
+| logic cells at synthesis | 31,500 planned, 94,500 ceiling | 70,090 | run 008 |
+| utilization at placement | 53% | 52.94% | run 008 |
 | die | 3:2 | 2,262.72 x 1,508.22 um | run 005 |
-| placed setup WNS, mode syn, slow corner | -0.43 ns (trial target) | -2.271 (APB ports), -0.637 (core) | run 005 |
-| insertion delay, clk_syn and clk_ref | 2.7 ns | 4.47 and 5.69 (clock-tree trial) | run 005 |
-| skew in each mode | 0.6 ns | 1.07 (core tree) | run 005 |
-| hold, fast corner | 0 | not judged before the tree | |
+| placed setup WNS, modes syn / ref / shift, slow corner | -0.43 ns (trial target) | -0.035 / +1.229 / +6.678 | run 008 |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 4.09 and 5.20 (clock-tree trial) | run 008 |
+| skew in each mode | 0.6 ns | 0.84 (core tree), 2.56 (all trees in shift) | run 008 |
+| hold, fast corner | 0 | -0.264 with ideal clocks, no hold repair yet | run 008 |
 | idle standard-cell power | 15% of full load | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
 | DRC, LVS, antenna | clean | not run (no routing yet) | |
