@@ -427,9 +427,15 @@ adc_clock_select changes. restart is high in the 4 core cycles that follow
 edges E0 + 16 to E0 + 19, and the ADC sample registered at edge E0 + 21 is
 the first sample of the new stream (sample 0), which meets NCO phase 0. Every
 later edge registers the next sample. The testbench relies on this to align
-its stimulus with the reference model. The residual resumes once the loop converges again,
-within 512 decimated samples for the register settings of the workload, and
-the host clears and re-arms the spectra.
+its stimulus with the reference model.
+
+The residual resumes once the loop converges again, and the host clears and
+re-arms the spectra. Reconvergence within 512 decimated samples depends on the
+loop settings. With those of the workload (DRIFT = 0x0A04, ALIGN_STEP =
+0x0905, ALIGN_CONV and ALIGN_INIT at their reset values) the loop converges in
+183 decimated samples on clk_syn and 243 on clk_ref. With the reset values of
+DRIFT (6 and 14) the drift removal alone takes 700 to 1,040 samples to settle,
+so the host must program faster settings before a switch.
 
 Clock gating
 ~~~~~~~~~~~~
