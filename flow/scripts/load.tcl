@@ -28,6 +28,7 @@ proc stage_file {name} {
 proc place_fixed {name x y} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
     set width [[$inst getMaster] getWidth]
     set x [ord::microns_to_dbu $x]
     set y [ord::microns_to_dbu $y]
