@@ -115,7 +115,7 @@ and passes.
        unchanged.
      - floorplan check script in CI (macro orientation and pin sides) from
        the first placement on, with its congestion map
-     - passes (floorplan check, run 007)
+     - passes (floorplan check, run 009)
    * - DR-9
      - The insertion budget summed to exactly 2.70 ns before the 5% late
        derate (2.835 ns after it), had no root buffer (0.16 ns) and gave the
@@ -128,7 +128,7 @@ and passes.
        sinks is split over two gates.
      - clock-tree trial at the first placement; insertion and skew script
        on every routed run, syn and ref at the slow corner with the derate
-     - fails: trial insertion 4.40 ns (clk_syn) and 5.63 ns (clk_ref), skew 1.01 ns (run 007)
+     - fails: trial insertion 4.31 ns (clk_syn) and 5.51 ns (clk_ref), skew 0.89 ns (run 009)
    * - DR-10
      - The ceiling of 63,000 cells lets synthesis reach 94,500 cells before
        the size check trips, three times the planned 31,500.
@@ -138,7 +138,7 @@ and passes.
        TRANSFORM_MULTIPLIERS to bring the count nearest 31,500, and the
        specification records the count and its run.
      - trial synthesis cell-count table in runs/, logic cells against 31,500
-     - done: 69,933 logic cells at TRANSFORM_MULTIPLIERS = 2 (run 005)
+     - done: 71,317 logic cells at TRANSFORM_MULTIPLIERS = 2 (run 009)
    * - DR-11
      - The core was sized from cell area before scan. Scan replacement adds
        16.3 um2 a flop (about 100,000 um2 for 6,000 flops), so the placed
@@ -148,7 +148,7 @@ and passes.
        plus the macros. The first estimate of the core becomes about 1,975 x
        1,315 um.
      - floorplan check script in CI (utilization of the placed design)
-     - passes: 52.92% (floorplan check, run 007)
+     - passes: 53.08% (floorplan check, run 009)
    * - DR-12
      - In shift mode scan_clk reaches the core tree and the pclk tree through
        separate test muxes, and nothing balances the two (not shown to fail).
@@ -159,7 +159,7 @@ and passes.
      - insertion and skew script in shift mode on routed runs; scan shift
        simulation through every chain on the final netlist, hold met at the
        fast corner
-     - open: scan flush passes on the placed netlist; shift-mode skew 2.73 ns at the trial (run 007)
+     - open: scan flush passes on the placed netlist; shift-mode skew 2.70 ns at the trial (run 009)
    * - DR-13
      - Nothing at the boundary tells the ADC or the residual receiver which
        clock is selected. After presetn alone the select returns to clk_ref

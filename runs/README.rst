@@ -81,3 +81,11 @@ DRC count exists yet.
      - not run
      -
      - 1,861,906
+   * - :doc:`009 <009-placement-datapath-timing>`
+     - placement with the datapath timing changes, clock-tree trial
+     - -0.300
+     - -2.9
+     - -0.267
+     - not run
+     -
+     - 1,895,456

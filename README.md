@@ -8,7 +8,7 @@ accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAM
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk.
 
-![placed design, run 008](runs/008-placement.png)
+![placed design, run 009](runs/009-placement.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the register description in
@@ -21,7 +21,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 The design is not signed off. The RTL, the reference model and the testbench are complete at full size, and
 the flow reaches a legal placement with scan in which setup in all three modes is within the trial target. The
 clock tree misses its insertion and skew budget at the trial, and routing, the final views and the whole
-sign-off run are not done yet. Function and own-check figures are from commit 9f20da6; each layout figure
+sign-off run are not done yet. Function and own-check figures are from commit 9f20da6, whose RTL is the one landed; each layout figure
 names its run in [runs/](runs/README.rst), whose record gives the commit.
 
 | target | limit | measured | run |
@@ -30,17 +30,17 @@ names its run in [runs/](runs/README.rst), whose record gives the commit.
 | testbench runs | all pass | 12 of 12 | signoff `--only lock,design,bench` |
 | mutants | 26 of 30, 14 of 20 control | pass | signoff `--only mutants` |
 | line and branch coverage | 90% | pass | signoff `--only coverage` |
-| item 9: shortest mux-output pulse, RTL and zero-delay netlist | 4.348 ns | 4.348 ns | `make check-switch`, `make check-switch-netlist` |
+| item 9: shortest mux-output pulse, RTL and zero-delay synthesized netlist | 4.348 ns | 4.348 ns | `make check-switch`, `make check-switch-netlist` on run 009 |
 | item 9: reconvergence after a switch | 512 decimated samples | 243 at most | `make check-switch` |
 | four-state reset simulation | no unknown control output | pass | `make check-fourstate` |
-| scan flush through every chain (placed netlist) | all 8 chains | 8 of 8, 1,104 to 1,105 flops | `make check-scan` |
-| logic cells at synthesis | 31,500 planned, 94,500 ceiling | 70,090 | run 008 |
-| utilization at placement | 53% | 52.94% | run 008 |
-| die | 3:2 | 2,262.72 x 1,508.22 um | run 005 |
-| placed setup WNS, modes syn / ref / shift, slow corner | -0.43 ns (trial target) | -0.035 / +1.229 / +6.678 | run 008 |
-| insertion delay, clk_syn and clk_ref | 2.7 ns | 4.09 and 5.20 (clock-tree trial) | run 008 |
-| skew in each mode | 0.6 ns | 0.84 (core tree), 2.56 (all trees in shift) | run 008 |
-| hold, fast corner | 0 | -0.264 with ideal clocks, no hold repair yet | run 008 |
+| scan flush through every chain (placed netlist) | all 8 chains | 8 of 8, 1,153 to 1,154 flops, 5 lockup latches | `make check-scan` on run 009 |
+| logic cells at synthesis | 31,500 planned, 94,500 ceiling | 71,317 | run 009 |
+| utilization at placement | 53% | 53.08% | run 009 |
+| die | 3:2 | 2,280.00 x 1,519.56 um | run 009 |
+| placed setup WNS, modes syn / ref / shift, slow corner | -0.43 ns (trial target) | -0.300 / +0.964 / +6.661 | run 009 |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 4.31 and 5.51 (clock-tree trial) | run 009 |
+| skew in each mode | 0.6 ns | 0.89 (core tree), 2.70 (all trees in shift) | run 009 |
+| hold, fast corner | 0 | -0.267 with ideal clocks, no hold repair yet | run 009 |
 | idle standard-cell power | 15% of full load | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
 | DRC, LVS, antenna | clean | not run (no routing yet) | |
