@@ -16,7 +16,7 @@ STAGE = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(OPENROAD)
 
 include checks/checks.mk tests/registers.mk
 
-.PHONY: test synth floorplan pdn place cts-trial congestion timing check-floorplan picture early flow signoff lint openroad clean
+.PHONY: test synth floorplan pdn place cts grt route final cts-trial congestion timing check-floorplan picture early flow power-sources signoff lint openroad clean
 
 test: check-registers
 	python3 -m pytest -q model
@@ -62,9 +62,46 @@ cts-trial: $(FLOW_DIR)/5_cts_trial.odb
 $(FLOW_DIR)/5_cts_trial.odb: $(FLOW_DIR)/4_place.odb flow/scripts/cts_trial.tcl flow/scripts/load.tcl
 	$(STAGE) flow/scripts/cts_trial.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_cts_trial.log
 	for mode in syn ref shift; do \
-	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/scripts/clock_report.tcl > $(FLOW_DIR)/logs/5_clock_$$mode.log 2>&1 & \
+	  SIGNOFF_MODE=$$mode STAGE_ODB=$(FLOW_DIR)/5_cts_trial.odb $(OPENROAD) flow/scripts/clock_report.tcl > $(FLOW_DIR)/logs/5_clock_$$mode.log 2>&1 & \
 	done; wait
 	grep -h "^mode" $(FLOW_DIR)/logs/5_clock_*.log
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_1_cts_tree.odb: $(FLOW_DIR)/4_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl flow/scripts/load.tcl
+	$(STAGE) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_cts_tree.log
+
+# Two rounds of balancing in each mode: the first inserts delay chains from the cells' nominal delays, the
+# second corrects them from what the tree then gives.
+$(FLOW_DIR)/5_2_cts_balanced.odb: $(FLOW_DIR)/5_1_cts_tree.odb flow/scripts/cts_balance.tcl
+	export SIGNOFF_MODE=syn BALANCE_IN=5_1_cts_tree.odb BALANCE_OUT=5_2_cts_syn_1.odb BALANCE_SHARE=0.8; $(STAGE) flow/scripts/cts_balance.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_cts_syn_1.log
+	export SIGNOFF_MODE=syn BALANCE_IN=5_2_cts_syn_1.odb BALANCE_OUT=5_2_cts_syn_2.odb BALANCE_SHARE=1.0; $(STAGE) flow/scripts/cts_balance.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_cts_syn_2.log
+	export SIGNOFF_MODE=shift BALANCE_IN=5_2_cts_syn_2.odb BALANCE_OUT=5_2_cts_shift_1.odb BALANCE_SHARE=0.8; $(STAGE) flow/scripts/cts_balance.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_cts_shift_1.log
+	export SIGNOFF_MODE=shift BALANCE_IN=5_2_cts_shift_1.odb BALANCE_OUT=5_2_cts_balanced.odb BALANCE_SHARE=1.0; $(STAGE) flow/scripts/cts_balance.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_cts_shift_2.log
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_2_cts_balanced.odb flow/scripts/cts_repair.tcl
+	$(STAGE) flow/scripts/cts_repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_cts_repair.log
+
+grt: $(FLOW_DIR)/5_1_grt.odb
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl
+	$(STAGE) flow/scripts/grt.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_grt.log
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/scripts/drt.tcl
+	$(STAGE) flow/scripts/drt.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_5_route.log
+
+final: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/scripts/final.tcl
+	$(STAGE) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+
+# The kit's stream-out goes through the flow's own klayout step, which reads the DEF from its results folder.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	cp $(FLOW_DIR)/6_final.def $(SYNTH_RESULTS)/6_final.def
+	$(ORFS) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
+	cp $(SYNTH_RESULTS)/6_1_merged.gds $@
 
 check-floorplan:
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
@@ -83,9 +120,22 @@ lint:
 	  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
 
-signoff:
-	@echo "make signoff: routing, the final views and the whole sign-off run are not scripted yet"
-	@false
+power-sources:
+	SOURCES_ODB=$(FLOW_DIR)/3_pdn.odb $(OPENROAD) flow/scripts/power_sources.tcl
+
+# The whole sign-off run and every own check on the final views; each runs, and the target fails if any failed.
+OWN_CHECKS = check-clock-tree check-utilization check-scan check-fourstate check-switch check-switch-netlist \
+             check-switch-timed check-power
+
+signoff: final
+	status=0; \
+	signoff run signoff/canakkale_pns.toml -j $(NUM_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_DIR)/6_final.odb SWITCH_NETLIST=$(FLOW_DIR)/6_final.v \
+	    || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 openroad:
 	$(STAGE) $(SCRIPT)

@@ -2,7 +2,10 @@ FLOW_DIR ?= build/flow
 SWITCH_NETLIST ?= $(FLOW_DIR)/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v
 SCAN_ODB ?= $(FLOW_DIR)/4_place.odb
 
-.PHONY: check-fourstate check-switch check-switch-netlist check-scan
+CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
+
+.PHONY: check-fourstate check-switch check-switch-netlist check-scan check-clock-tree check-utilization
 
 # every check fails on its bad input from tests/cases:
 #   make check-fourstate FOURSTATE_PATCH=tests/cases/fourstate_select_reset.patch
@@ -10,6 +13,7 @@ SCAN_ODB ?= $(FLOW_DIR)/4_place.odb
 #   make check-switch SWITCH_REGISTERS=tests/cases/switch_slow_loop_registers.hex
 #   make check-switch-netlist SWITCH_FAULT=tests/cases/switch_mux_gate_open.pl
 #   make check-scan SCAN_FAULT=tests/cases/scan_enable_lost.pl
+#   make check-clock-tree CLOCK_ODB=build/flow/5_cts_trial.odb CLOCK_SPEF= (the stock builder's tree)
 
 check-fourstate:
 	python3 checks/fourstate.py $(if $(FOURSTATE_PATCH),--patch $(FOURSTATE_PATCH))
@@ -23,3 +27,29 @@ check-switch-netlist:
 
 check-scan:
 	python3 checks/scan_flush.py --odb $(SCAN_ODB) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+# insertion and skew on the routed database, with its extracted parasitics, in every mode
+check-clock-tree:
+	mkdir -p $(FLOW_DIR)/logs
+	status=0; for mode in syn ref shift; do \
+	  SIGNOFF_MODE=$$mode STAGE_ODB=$(CLOCK_ODB) STAGE_SPEF=$(CLOCK_SPEF) $(OPENROAD) flow/scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/logs/clock_tree_$$mode.log 2>&1 || status=1; \
+	  grep -h "^mode\|^FAIL\|^Error" $(FLOW_DIR)/logs/clock_tree_$$mode.log || status=1; \
+	done; exit $$status
+
+# utilization, keep-outs, pin sides, orientations, chains and layers of a placed or routed database
+check-utilization:
+	CHECK_ODB=$(CLOCK_ODB) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+SWITCH_TIMED_ODB ?= $(FLOW_DIR)/6_final.odb
+SWITCH_TIMED_NETLIST ?= $(FLOW_DIR)/6_final.v
+
+.PHONY: check-switch-timed
+
+# fails on its bad input from tests/cases:
+#   make check-switch-timed SWITCH_TIMED_SDF_FAULT=tests/cases/switch_timed_late_enable.pl
+check-switch-timed:
+	python3 checks/switch_timed.py --odb $(SWITCH_TIMED_ODB) --netlist $(SWITCH_TIMED_NETLIST) \
+	  $(if $(SWITCH_TIMED_SPEF),--spef $(SWITCH_TIMED_SPEF)) $(if $(SWITCH_TIMED_FAULT),--fault $(SWITCH_TIMED_FAULT)) \
+	  $(if $(SWITCH_TIMED_SDF_FAULT),--sdf-fault $(SWITCH_TIMED_SDF_FAULT)) \
+	  $(if $(SWITCH_TIMED_WORK),--work $(SWITCH_TIMED_WORK))

@@ -55,6 +55,10 @@ export MACRO_STRAP_LAYER = Metal5
 # Repair builds fanout trees from the smallest buffer it may use, and chains of sg13g2_buf_1 cost up to 0.4 ns a
 # stage at the slow corner, so repair starts at sg13g2_buf_2.
 export RESIZE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1
+# Liberty allows 2.5 ns and 0.3 pF, under which run 009 left wires of 0.15 pF and 1.9 ns slews on its worst paths,
+# so repair holds nets to 40% of those limits.
+export REPAIR_SLEW_MARGIN = 60
+export REPAIR_CAP_MARGIN = 60
 export PLACE_DENSITY = 0.70
 export GATE_OFFSET = 25
 export PLACE_REPAIR = 1
@@ -65,10 +69,24 @@ export SCAN_ENABLE = scan_en
 export LOCKUP_CELL = sg13g2_dllrq_1
 
 # clock tree
+# The stock builder's trial (runs 004 and 009) balanced the gates against the always-on registers and stacked 8 to
+# 11 levels under each gate, so the branches below the root are built by script and the stock builder only buffers
+# the trunks from the clock pins.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 250
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_LEAF_BUF = sg13g2_buf_8
+export CTS_BALANCE_STEP = 0.06
 export INSERTION_LIMIT = 2.7
 export SKEW_LIMIT = 0.6
+export HOLD_MARGIN = 0.05
+
+# routing
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER = 0.15
+export CLOCK_MIN_LAYER = Metal3
+export DRT_END_ITERATION = 64
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -145,6 +145,8 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max $core_half_period [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    # scan_en is held low in syn and ref and has the shift budget in shift, so the flow times it for hold alone
+    set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay {*}$core_outside -max $core_half_period [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]

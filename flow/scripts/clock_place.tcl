@@ -13,6 +13,11 @@ proc overlaps_placed {inst others} {
 
 lassign [center [clock_root]] root_x root_y
 set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        lappend placed $inst
+    }
+}
 foreach inst [architectural_gates] {
     set sum_x 0.0
     set sum_y 0.0

@@ -1,8 +1,12 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 set ::clock_tree_built 1
 set mode $::env(SIGNOFF_MODE)
-load_stage [stage_file 5_cts_trial.odb]
-estimate_parasitics -placement
+load_stage $::env(STAGE_ODB)
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    read_spef $::env(STAGE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 report_worst_slack -max
 
 # The latency of a rising edge of the clock at a pin, at the slow corner, late (max) or early (min), derates included.
@@ -60,6 +64,7 @@ if {$mode ne "shift"} {
 }
 
 set late_all {}
+set failed 0
 foreach {tree clock} $clocks {
     set late {}
     set early {}
@@ -71,18 +76,34 @@ foreach {tree clock} $clocks {
         }
     }
     if {![llength $late]} {
-        puts "mode $mode: $clock reaches none of the $tree sinks"
+        puts "FAIL mode $mode: $clock reaches none of the $tree sinks"
+        set failed 1
         continue
     }
     lappend late_all {*}$late
     set insertion [expr {1e9 * [tcl::mathfunc::max {*}$late]}]
     set shortest [expr {1e9 * [tcl::mathfunc::min {*}$late]}]
     set earliest [expr {1e9 * [tcl::mathfunc::min {*}$early]}]
-    puts [format "mode %s: %s through %s, %d sinks, insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f), late max to early min %.3f ns" \
-        $mode $clock $tree [llength $late] $insertion $::env(INSERTION_LIMIT) [expr {$insertion - $shortest}] \
-        $::env(SKEW_LIMIT) [expr {$insertion - $earliest}]]
+    set skew [expr {$insertion - $shortest}]
+    set verdict [expr {$insertion <= $::env(INSERTION_LIMIT) && $skew <= $::env(SKEW_LIMIT) ? "pass" : "FAIL"}]
+    if {$mode eq "shift"} {
+        set verdict "-"
+    } elseif {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    puts [format "mode %s: %s through %s, %d sinks, insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f), late max to early min %.3f ns, %s" \
+        $mode $clock $tree [llength $late] $insertion $::env(INSERTION_LIMIT) $skew \
+        $::env(SKEW_LIMIT) [expr {$insertion - $earliest}] $verdict]
 }
 if {$mode eq "shift"} {
     set skew [expr {1e9 * ([tcl::mathfunc::max {*}$late_all] - [tcl::mathfunc::min {*}$late_all])}]
-    puts [format "mode shift: scan_clk over every tree, skew %.3f ns (limit %.2f)" $skew $::env(SKEW_LIMIT)]
+    set verdict [expr {$skew <= $::env(SKEW_LIMIT) ? "pass" : "FAIL"}]
+    puts [format "mode shift: scan_clk over every tree, skew %.3f ns (limit %.2f), %s" $skew $::env(SKEW_LIMIT) $verdict]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+}
+if {$failed} {
+    puts "FAIL clock tree in mode $mode"
+    exit 1
 }

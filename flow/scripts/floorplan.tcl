@@ -40,7 +40,14 @@ puts [format "floorplan: cells %.0f um2 after scan replacement, macros %.0f um2,
     $cell_area $macro_area $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-source $::env(PLATFORM_DIR)/make_tracks.tcl
+# routing tracks
+# The platform's tracks miss the cells' pin grid (0.48 um across, 0.42 um up), which slows pin access in detailed
+# routing, so Metal1 to Metal5 get tracks on that grid in both directions.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source $::env(PROJECT_ROOT)/flow/scripts/macro_place.tcl
@@ -51,6 +58,17 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_
 source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
 
 # clock root at the centre
-place_fixed [[clock_root] getName] [expr {$die_width / 2.0}] [expr {$die_height / 2.0}]
+set root_x [expr {$die_width / 2.0}]
+set root_y [expr {$die_height / 2.0}]
+place_fixed [[clock_root] getName] $root_x $root_y
+
+# glitch-free mux and source test muxes just south of the root, on the way to the clock pins
+# Left to the placer, the mux went 150 um towards its own flops, off the clock path.
+set mux u_clock_control/u_clock_mux
+place_fixed $mux/u_output_or $root_x [expr {$root_y - 3.78}]
+place_fixed $mux/u_syn_and [expr {$root_x - 6.0}] [expr {$root_y - 7.56}]
+place_fixed $mux/u_ref_and [expr {$root_x + 6.0}] [expr {$root_y - 7.56}]
+place_fixed u_clock_control/u_test_mux_syn/u_cell [expr {$root_x - 8.0}] [expr {$root_y - 11.34}]
+place_fixed u_clock_control/u_test_mux_ref/u_cell [expr {$root_x + 8.0}] [expr {$root_y - 11.34}]
 
 write_db [stage_file 2_floorplan.odb]

@@ -66,15 +66,24 @@ proc architectural_gates {} {
     return $gates
 }
 
-# The root of the core tree drives the clock pins of the architectural gates.
+# The root of the core tree drives the clock pins of the architectural gates, through balancing delays if any.
 proc clock_root {} {
     set roots {}
     foreach gate [architectural_gates] {
-        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend roots [$iterm getInst]
+        set input [$gate findITerm CLK]
+        while {$input ne ""} {
+            set driver ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set input ""
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+                set input [$driver findITerm A]
             }
         }
+        lappend roots $driver
     }
     set roots [lsort -unique $roots]
     if {[llength $roots] != 1} {

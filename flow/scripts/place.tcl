@@ -17,7 +17,7 @@ global_connect
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # setup repair before the tree
 # CI places without it, since it only needs the placed database for the structural checks.
@@ -44,6 +44,8 @@ if {$::env(PLACE_REPAIR)} {
     puts "rebuffer chains: [llength $chained] buffers removed"
     if {[llength $chained]} {
         remove_buffers {*}$chained
+        estimate_parasitics -placement
+        repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
         estimate_parasitics -placement
         repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns $::env(PLACE_REPAIR_TNS)
     }

@@ -1,0 +1,17 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_stage [stage_file 5_1_grt.odb]
+
+# detailed routing
+set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $::env(FLOW_DIR)/reports/5_route_drc.rpt]
+detailed_route {*}$route_args
+
+# antennas
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(FLOW_DIR)/reports/5_route_antennas.rpt
+global_connect
+write_db [stage_file 5_2_route.odb]
