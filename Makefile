@@ -106,9 +106,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 check-floorplan:
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 
+PICTURE_STAGE ?= 4_place
+
 picture:
-	PICTURE_ODB=$(FLOW_DIR)/4_place.odb PICTURE_BOXES=$(FLOW_DIR)/4_place.boxes $(OPENROAD) flow/scripts/picture.tcl
-	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_DIR)/4_place.boxes $(FLOW_DIR)/reports/4_place.png
+	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_DIR)/$(PICTURE_STAGE).boxes $(OPENROAD) flow/scripts/picture.tcl
+	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_DIR)/$(PICTURE_STAGE).boxes $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 
 early:
 	signoff run signoff/canakkale_pns.toml --early $(FLOW_DIR)/4_place.odb

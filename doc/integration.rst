@@ -177,9 +177,12 @@ Power and metal
 The block's supply pins are its VDD and VSS straps on TopMetal1, which run
 north to south. The chip feeds them from its own TopMetal2 straps running
 east to west across the block, one VDD and one VSS strap every 150 um, each
-10 um wide and at least 5 um from its neighbor, with a via array at every
-crossing with a TopMetal1 strap of the same net. The block's static IR-drop
-analysis places its sources at these crossings. Its limit of 3% per rail
+10 um wide and 5 um from its neighbor, with a via array at every crossing
+with a TopMetal1 strap of the same net. The straps are centered 67.5 um (VDD)
+and 82.5 um (VSS) above the block's south edge and every 150 um above that.
+The block's static IR-drop analysis places its sources at these crossings,
+one at the center of each crossing (``make power-sources`` writes them into
+the sign-off configuration from the grid). Its limit of 3% per rail
 therefore covers the drop inside the block only, and the drop in the chip's
 network down to the crossings adds to it.
 

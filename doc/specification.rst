@@ -709,3 +709,28 @@ halos of 20 um or more.
 The grid uses Metal1 rails, Metal5 straps (which also cross the macros'
 Metal4 supply pins) and TopMetal1 straps, with the block's supply pins on
 TopMetal1. Nothing is drawn on TopMetal2. Signals use Metal1 to Metal5.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first routed run (run 010). Later RTL changes need
+a reason from a report, a review or a failing test. The figures below are
+from that run's synthesis and floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - logic cells at synthesis
+     - 71,317 (9,230 registers)
+   * - standard-cell area at synthesis
+     - 1,059,610 um2
+   * - standard-cell area after scan replacement
+     - 1,145,070 um2
+   * - macro area (nine SRAMs)
+     - 633,268 um2
+   * - core outline at 53% utilization
+     - 2,249.28 x 1,489.32 um
+   * - die outline
+     - 2,280.00 x 1,519.56 um

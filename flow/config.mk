@@ -70,8 +70,8 @@ export LOCKUP_CELL = sg13g2_dllrq_1
 
 # clock tree
 # The stock builder's trial (runs 004 and 009) balanced the gates against the always-on registers and stacked 8 to
-# 11 levels under each gate, so the branches below the root are built by script and the stock builder only buffers
-# the trunks from the clock pins.
+# 11 levels under each gate, so the trunks and the branches below the root are built by script. The cluster
+# settings serve the trial alone.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 250

@@ -1,5 +1,6 @@
 include = "signoff/canakkale_pns.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v"

@@ -155,11 +155,13 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and presetn are asynchronous and reach only the reset synchronizers (in shift every register, through the
-# test bypass). Their release is bounded by one core period and their hold is not checked.
+# test bypass). Their release is bounded by two core periods and their hold is not checked. The external delay
+# counts from the registers' mean clock arrival while the bound ignores latency, so one period would leave the
+# wire from the pin less than the tree's insertion delay.
 set_input_delay {*}$core_outside -max $core_half_period [get_ports {rst_n presetn}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n presetn}]
 # bound on the asynchronous resets, as above
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] [expr {2.0 * $core_half_period}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] [expr {4.0 * $core_half_period}]
 # the asynchronous resets are not held, as above
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -252,3 +252,44 @@ proc insert_delay {inst pin master} {
     lassign [center $inst] x y
     place_near $cell $x $y
 }
+
+# A trunk from a clock pin: a chain of buffers a fixed distance apart along the way to the centroid of the pin's
+# loads, the last of which drives them all.
+proc build_trunk {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [center [$iterm getInst]] x y
+            lappend items [list $iterm $x $y]
+        }
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set margin [ord::microns_to_dbu 5]
+    set x0 [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y0 [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    lassign [centroid $items] x1 y1
+    set rise [expr {abs($y1 - $y0)}]
+    set length [expr {$rise + abs($x1 - $x0)}]
+    set count [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $::env(CTS_BUF_DISTANCE)])))}]
+    set current $net
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {double($length) * $index / $count}]
+        if {$along <= $rise} {
+            set x $x0
+            set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $along)}]
+        } else {
+            set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise))}]
+            set y $y1
+        }
+        set current [clock_buffer trunk_${port}_$index $::env(CTS_ROOT_BUF) $current $x $y]
+    }
+    foreach item $items {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $current
+    }
+    puts "clock trunk $port: $count buffers over [format %.0f [ord::dbu_to_microns $length]] um to [llength $items] loads"
+}

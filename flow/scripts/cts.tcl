@@ -26,9 +26,11 @@ foreach gate $gates {
 build_branch apb [[$block findInst u_clock_control/u_test_mux_apb/u_cell] findITerm X]
 
 # trunks
-# The clock pins are 760 um from the mux at the centre, and the tree builder buffers those nets alone.
-clock_tree_synthesis -clk_nets {clk_syn clk_ref pclk scan_clk} -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+# The clock pins are 760 um south of the mux. The stock builder's latency balancing put a chain of delay buffers
+# on the clk_ref trunk (0.75 ns), so each trunk is a plain repeater chain.
+foreach port {clk_syn clk_ref pclk scan_clk} {
+    build_trunk $port
+}
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 load_stage [stage_file 5_1_grt.odb]
 
 # detailed routing
-set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+set route_args [list \
     -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $::env(FLOW_DIR)/reports/5_route_drc.rpt]
 detailed_route {*}$route_args
 

@@ -8,6 +8,9 @@ set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+        continue
+    }
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
         set unit memory
