@@ -8,8 +8,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # branches
-# In syn mode each subtree below a branch's first buffers is balanced against the latest one, which leaves the
-# spread inside the subtrees as the skew. In shift mode scan_clk reaches the
+# In syn mode each buffer that drives leaf buffers is balanced against the latest one, which leaves the spread
+# among its leaves as the skew. In shift mode scan_clk reaches the
 # core tree through its gates and the register file and reset synchronizer trees through their own test muxes,
 # which get delay on their scan_clk inputs alone, so that their functional clocks stay as they are.
 set root [clock_root]
@@ -23,14 +23,13 @@ if {$mode eq "shift"} {
     set reference ""
     set branches {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_*_root* [$inst getName]] && ![string match clkbuf_apb_* [$inst getName]]} {
-            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend branches [[$iterm getInst] getName]
-                }
-            }
+        if {[[$inst getMaster] getName] eq $::env(CTS_LEAF_BUF) && [string match clkbuf_* [$inst getName]]
+            && ![string match clkbuf_apb_* [$inst getName]]} {
+            set driver [[driver_of [[$inst findITerm A] getNet]] getInst]
+            lappend branches [$driver getName]
         }
     }
+    set branches [lsort -unique $branches]
     set sinks [clock_sinks $branches]
 }
 set latencies [branch_latencies $sinks $clock]
