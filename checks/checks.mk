@@ -51,5 +51,17 @@ SWITCH_TIMED_NETLIST ?= $(FLOW_DIR)/6_final.v
 check-switch-timed:
 	python3 checks/switch_timed.py --odb $(SWITCH_TIMED_ODB) --netlist $(SWITCH_TIMED_NETLIST) \
 	  $(if $(SWITCH_TIMED_SPEF),--spef $(SWITCH_TIMED_SPEF)) $(if $(SWITCH_TIMED_FAULT),--fault $(SWITCH_TIMED_FAULT)) \
-	  $(if $(SWITCH_TIMED_SDF_FAULT),--sdf-fault $(SWITCH_TIMED_SDF_FAULT)) \
+	  $(foreach fault,$(SWITCH_TIMED_SDF_FAULT),--sdf-fault $(fault)) \
 	  $(if $(SWITCH_TIMED_WORK),--work $(SWITCH_TIMED_WORK))
+
+POWER_NETLIST ?= $(FLOW_DIR)/6_final.v
+POWER_SPEF ?= $(FLOW_DIR)/6_final.spef
+
+.PHONY: check-power
+
+# fails on its bad input from tests/cases:
+#   make check-power POWER_FAULT=tests/cases/power_gates_open.pl
+# an empty POWER_SPEF runs on pin capacitances alone, which the check prints
+check-power:
+	python3 checks/power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  $(if $(POWER_FAULT),--fault $(POWER_FAULT)) $(if $(POWER_WORK),--work $(POWER_WORK))
