@@ -87,14 +87,17 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/scripts/grt.tcl
 	$(STAGE) flow/scripts/grt.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_grt.log
 
-route: $(FLOW_DIR)/5_2_route.odb
+route: $(FLOW_DIR)/5_3_antenna.odb
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/scripts/drt.tcl
 	$(STAGE) flow/scripts/drt.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_5_route.log
 
+$(FLOW_DIR)/5_3_antenna.odb: $(FLOW_DIR)/5_2_route.odb flow/scripts/antenna.tcl
+	$(STAGE) flow/scripts/antenna.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_6_antenna.log
+
 final: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/scripts/final.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_antenna.odb flow/scripts/final.tcl
 	$(STAGE) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 
 # The kit's stream-out goes through the flow's own klayout step, which reads the DEF from its results folder.

@@ -3,15 +3,7 @@ set ::clock_tree_built 1
 load_stage [stage_file 5_1_grt.odb]
 
 # detailed routing
-set route_args [list \
-    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $::env(FLOW_DIR)/reports/5_route_drc.rpt]
-detailed_route {*}$route_args
-
-# antennas
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
+detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $::env(FLOW_DIR)/reports/5_route_drc.rpt
 check_antennas -report_file $::env(FLOW_DIR)/reports/5_route_antennas.rpt
 global_connect
 write_db [stage_file 5_2_route.odb]
