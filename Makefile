@@ -128,18 +128,23 @@ lint:
 power-sources:
 	SOURCES_ODB=$(FLOW_DIR)/3_pdn.odb $(OPENROAD) flow/scripts/power_sources.tcl
 
-# The whole sign-off run and every own check on the final views; each runs, and the target fails if any failed.
+# The whole sign-off run, and every own check on the final views beside it, one after another; the target fails
+# if any of them failed, and the checks' lines go to the log named below.
 OWN_CHECKS = check-clock-tree check-utilization check-scan check-fourstate check-switch check-switch-netlist \
              check-switch-timed check-power
 
 signoff: final
+	mkdir -p $(FLOW_DIR)/logs
+	( status=0; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_DIR)/6_final.odb SWITCH_NETLIST=$(FLOW_DIR)/6_final.v \
+	      || { echo "== $$check FAILED"; status=1; }; \
+	  done; exit $$status ) > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
 	signoff run signoff/canakkale_pns.toml -j $(NUM_CORES) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_DIR)/6_final.odb SWITCH_NETLIST=$(FLOW_DIR)/6_final.v \
-	    || { echo "== $$check FAILED"; status=1; }; \
-	done; \
+	wait $$own || status=1; \
+	grep "^== " $(FLOW_DIR)/logs/own_checks.log; \
 	exit $$status
 
 openroad:

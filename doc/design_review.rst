@@ -83,7 +83,7 @@ and passes.
      - item 9 switch simulation (testbench run test=switch) on the RTL, the
        zero-delay netlist and the netlist with delays at both corners; STA
        minimum pulse width at the mux output in syn and ref
-     - partly: RTL and zero-delay netlist pass at 4.348 ns; timed netlist and pulse-width STA open
+     - passes: RTL and zero-delay final netlist at 4.348 ns; with delays, no pulse around a switch shorter than the steady 4.218 ns (slow) and 4.297 ns (fast) of clk_syn's low phase, STA duty distortion +0.135 ns (slow), clock gating checks at both mux gates met (run 011)
    * - DR-6
      - After a switch the loop converges again and accumulation continues
        into the same sums, adding bins spaced 3,509 Hz (115 MHz) to bins
@@ -128,7 +128,7 @@ and passes.
        sinks is split over two gates.
      - clock-tree trial at the first placement; insertion and skew script
        on every routed run, syn and ref at the slow corner with the derate
-     - fails: trial insertion 4.31 ns (clk_syn) and 5.51 ns (clk_ref), skew 0.89 ns (run 009)
+     - fails: insertion 2.943 ns (clk_syn) and 2.933 ns (clk_ref), skew 0.741 ns, routed and extracted (run 011)
    * - DR-10
      - The ceiling of 63,000 cells lets synthesis reach 94,500 cells before
        the size check trips, three times the planned 31,500.
@@ -148,7 +148,7 @@ and passes.
        plus the macros. The first estimate of the core becomes about 1,975 x
        1,315 um.
      - floorplan check script in CI (utilization of the placed design)
-     - passes: 53.08% (floorplan check, run 009)
+     - passes: 53.10% on the routed database (run 011)
    * - DR-12
      - In shift mode scan_clk reaches the core tree and the pclk tree through
        separate test muxes, and nothing balances the two (not shown to fail).

@@ -96,3 +96,11 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0 (global route)
      -
      - 1,973,909 at global route
+   * - :doc:`011 <011-routed>`
+     - routed, antenna repair, fill, GDS, whole sign-off and own checks
+     - -0.696 (syn, sign-off)
+     - -9.0
+     - -0.055
+     - 0
+     - 0
+     - 1,973,979

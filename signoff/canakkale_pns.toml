@@ -45,6 +45,67 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word aligned; the byte offset bits are not decoded (interface, register map)"
+
+[[timing.offset]]
+name = ["u_reset_control/u_ref_reset/meta_q*"]
+reason = "first stage of the clk_ref reset synchronizer, clocked from the clk_ref pin ahead of the mux and the core tree; its only port is the asynchronous rst_n, which has no port budget, so the early clock changes no pin timing"
+
+[[retimed]]
+registers = ["u_cordic_vector.stage[0].z_q[21]", "u_cordic_vector.stage[1].z_q[0]", "u_cordic_vector.stage[2].z_q[0]", "u_cordic_vector.stage[3].z_q[0]", "u_cordic_vector.stage[4].z_q[0]", "u_cordic_vector.stage[5].z_q[0]", "u_cordic_vector.stage[6].z_q[0]", "u_cordic_vector.stage[7].z_q[0]", "u_cordic_vector.stage[8].z_q[0]", "u_cordic_vector.stage[10].z_q[0]", "u_cordic_vector.stage[11].z_q[0]", "u_cordic_vector.stage[12].z_q[0]", "u_cordic_vector.stage[13].z_q[0]", "u_cordic_vector.stage[14].z_q[0]", "u_cordic_vector.stage[15].z_q[0]", "u_cordic_vector.stage[16].z_q[0]", "u_cordic_vector.stage[17].z_q[0]", "u_cordic_vector.stage[18].z_q[0]", "u_cordic_vector.stage[19].z_q[0]", "u_cordic_vector.stage[20].z_q[0]", "u_cordic_vector.stage[10].z_in[0]", "phase_a[0]", "phase_b[0]"]
+reason = "angle-accumulator bits of the vectoring CORDIC (and the phase outputs' bit 0 that they feed) that synthesis proved constant and removed"
+
+# clock domain crossings (specification, register file and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_access.acknowledge_q", "u_cdc_access.cancel_q", "u_cdc_access.request_q", "u_cdc_access.u_confirm_sync.q", "u_cdc_bundle.acknowledge_q", "u_cdc_bundle.request_q", "u_cdc_snapshot.acknowledge_q", "u_cdc_snapshot.request_q", "u_core_control.core_held", "u_core_control.flags", "u_core_control.unit_status_q"]
+reason = "request and acknowledge toggles of the three handshakes, the access cancel and confirm, and the status and flag bits, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regfile.select"]
+to = ["u_core_control.u_select_sync.meta_q"]
+reason = "the clock select into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regfile.select", "u_clock_control.u_clock_mux.syn_meta_q", "u_clock_control.u_clock_mux.ref_meta_q"]
+to = ["u_clock_control.u_clock_mux.syn_meta_q", "u_clock_control.u_clock_mux.ref_meta_q"]
+reason = "glitch-free mux: each side's first stage takes the select together with the other side's first stage and enable, on the falling edge of its own source, so that a reversal within a switch never starts both sides (specification, glitch-free mux); the switch simulations on RTL and netlists cover it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_reset.meta_q", "u_reset_control.u_core_reset.release_q", "u_reset_control.u_ref_reset.meta_q", "u_reset_control.u_ref_reset.release_q", "u_reset_control.u_syn_reset.meta_q", "u_reset_control.u_syn_reset.release_q", "u_reset_control.core_apb_meta_q"]
+modes = ["syn", "ref"]
+reason = "rst_n asserts asynchronously and is released through a two-flop synchronizer in each clock domain, and into pclk as well (specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_control.u_apb_reset.meta_q", "u_reset_control.u_apb_reset.release_q"]
+modes = ["syn", "ref"]
+reason = "presetn asserts asynchronously and is released through the pclk reset synchronizer (specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc_access.cancel_q", "u_core_control.core_reset_q", "u_core_control.res_clock_select"]
+reason = "flags that clear or set a synchronizer of the other domain asynchronously: the access cancel clears the core-side request synchronizer, and the core's reset flag and clock select are taken into pclk as reset flags (specification, register file and crossings)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode high every reset synchronizer passes its raw input, and the tester holds both resets inactive while shifting"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_access.mem_write", "u_cdc_access.mem_wdata", "u_cdc_access.mem_addr", "u_cdc_access.error", "u_cdc_access.rdata", "u_cdc_snapshot.hold_q", "u_cdc_bundle.data"]
+reason = "held data of the access, snapshot and register-bundle handshakes: it is stable from before the request toggles until the acknowledge returns, and is taken only on the synchronized toggle"
+
 # written by flow/scripts/power_sources.tcl (make power-sources) from the block's TopMetal1 straps
 [power]
 sources.VDD = [

@@ -18,34 +18,47 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete at full size, and
-the flow reaches a legal placement with scan in which setup in all three modes is within the trial target. The
-clock tree misses its insertion and skew budget at the trial, and routing, the final views and the whole
-sign-off run are not done yet. Function and own-check figures are from commit 9f20da6, whose RTL is the one landed; each layout figure
-names its run in [runs/](runs/README.rst), whose record gives the commit.
+The design is not signed off. The RTL is frozen (run 010, figures in the specification's RTL freeze section),
+and the flow takes it from a clean checkout through synthesis, floorplan, grid, scan, placement, a scripted
+clock tree, routing, antenna repair and fill to a GDS (`make final`). `make signoff` builds that and then runs
+the whole sign-off and every own check. Its one run so far is run 011, recorded in
+[runs/](runs/011-routed.rst), and each of its misses stands in [signoff/pending](signoff/pending) with its
+figure and cause. The database it judged was built stage by stage in the working copy with the committed
+scripts, not from a clean checkout in one go.
+
+![routed design, run 011](runs/011-routed.png)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | signoff bench, test=workload |
-| testbench runs | all pass | 12 of 12 | signoff `--only lock,design,bench` |
-| mutants | 26 of 30, 14 of 20 control | pass | signoff `--only mutants` |
-| line and branch coverage | 90% | pass | signoff `--only coverage` |
-| item 9: shortest mux-output pulse, RTL and zero-delay synthesized netlist | 4.348 ns | 4.348 ns | `make check-switch`, `make check-switch-netlist` on run 009 |
+| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 011, signoff bench |
+| testbench runs, RTL | all pass | 12 of 12 | run 011, signoff bench |
+| testbench runs, synthesized and final netlists | all pass | pass | run 011, signoff gatesim |
+| mutants | 26 of 30, 14 of 20 control | pass | CI rehearsal of this landing, signoff mutants |
+| line and branch coverage | 90% | pass | run 011, signoff coverage |
+| equivalence with the synthesized netlist | proven | pass (scan_en = 0) | run 011, signoff equiv |
+| final netlist against the RTL | proven | pass, 388 of 29,914 points on random runs | signoff `--only rtl` after run 011 |
+| crossings | every crossing listed and of its scheme | pass | signoff `--only crossings` after run 011 |
+| item 9: shortest mux-output pulse, RTL and zero-delay final netlist | 4.348 ns | 4.348 ns | run 011, `make check-switch`, `make check-switch-netlist` |
+| item 9 with delays: pulses around a switch against the source's steady pulses, slow and fast | none shorter | none shorter (steady low phase of clk_syn 4.218 ns slow, 4.297 ns fast) | run 011, `make check-switch-timed` |
+| four-state reset simulation | no unknown control output | pass | run 011, `make check-fourstate` |
+| scan flush through every chain, final netlist | all 8 chains | 9,226 of 9,226 scan flops | run 011, `make check-scan` |
 | item 9: reconvergence after a switch | 512 decimated samples | 243 at most | `make check-switch` |
-| four-state reset simulation | no unknown control output | pass | `make check-fourstate` |
-| scan flush through every chain (placed netlist) | all 8 chains | 8 of 8, 1,153 to 1,154 flops, 5 lockup latches | `make check-scan` on run 009 |
-| logic cells at synthesis | 31,500 planned, 94,500 ceiling | 71,317 | run 009 |
-| utilization at placement | 53% | 53.08% | run 009 |
-| die | 3:2 | 2,280.00 x 1,519.56 um | run 009 |
-| placed setup WNS, modes syn / ref / shift, slow corner | -0.43 ns (trial target) | -0.300 / +0.964 / +6.661 | run 009 |
-| insertion delay, clk_syn and clk_ref | 2.7 ns | 4.31 and 5.51 (clock-tree trial) | run 009 |
-| skew in each mode | 0.6 ns | 0.89 (core tree), 2.70 (all trees in shift) | run 009 |
-| hold, fast corner | 0 | -0.267 with ideal clocks, no hold repair yet | run 009 |
-| idle standard-cell power | 15% of full load | not measured yet | |
-| static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, antenna | clean | not run (no routing yet) | |
+| logic cells at synthesis | 31,500 planned, 94,500 ceiling | 71,317 | run 010 |
+| utilization | 53% | 53.10% (58.93% with the flow's buffers, ties and tree) | run 011, `make check-utilization` |
+| die | 3:2 | 2,280.00 x 1,519.56 um | run 011 |
+| setup WNS, slow corner, syn / ref / shift | 0 | -0.696 / met / met | run 011, signoff slack |
+| hold WNS, every corner and mode | 0 | -0.055 (2 to 6 scan-shift endpoints) | run 011, signoff slack |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.943 and 2.933 ns | run 011, `make check-clock-tree` |
+| skew in each mode | 0.6 ns | 0.741 ns | run 011, `make check-clock-tree` |
+| clock-pin slew, typical corner | 150 ps | 192 ps at 8 of 9,235 pins | run 011, signoff clocks |
+| idle standard-cell power | 15% of the workload's | 8.6% (7.234 against 84.095 mW, typical corner) | run 011, `make check-power` |
+| static IR drop | 3% per rail | 0.05% (VDD), 0.04% (VSS), sources at the chip's strap crossings | run 011, signoff ir |
+| LVS | clean | pass (SRAMs as the kit's black boxes) | run 011, signoff lvs |
+| DRC | clean | not finished when this was written | run 011, signoff drc |
+| antenna, router DRC | clean | clean, 0 router violations | run 011 |
 
-Open items are listed in [signoff/pending](signoff/pending).
+Open items are listed in [signoff/pending](signoff/pending). The SDC sets no `set_max_transition -clock_path`,
+so the own clock-slew measurement that such a setting calls for is not part of the own checks.
 
 ## Tools
 
@@ -58,8 +71,23 @@ OpenROAD and Yosys, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Icarus Verilog
     make test
 
 runs the reference model's tests, the register description check, and the unit benches. CI (`.ci/run`) runs
-it, then `signoff run signoff/canakkale_pns.toml --only lock,design,bench,mutants`, the flow through global
-placement with its checks, `signoff run --early` on the placed database, and the floorplan check.
+it, then `signoff run signoff/canakkale_pns.toml --only lock,design,bench,coverage,mutants`, the flow through
+global placement with its checks, `signoff run --early` on the placed database, and the floorplan check.
+
+## Own checks
+
+`make signoff` runs these beside the sign-off, on the final views, and fails if any fails. Each one fails on the bad
+input named in checks/checks.mk, and check-clock-tree fails on run 011's own database.
+
+| target | what it checks |
+|---|---|
+| check-clock-tree | insertion from clk_syn and clk_ref to every register and memory clock pin (slow corner, late derate, extracted parasitics) and skew in syn, ref and shift |
+| check-utilization | utilization as the specification counts it, outline, keep-outs, pin sides, macro orientation, scan chains, routing layers |
+| check-scan | a shift through every chain of the final netlist |
+| check-fourstate | no unknown control output after reset (Icarus, four-state) |
+| check-switch, check-switch-netlist | item 9 on the RTL and on the zero-delay final netlist |
+| check-switch-timed | item 9 on the final netlist with delays at the slow and fast corners, against the same source's steady pulses |
+| check-power | idle against workload standard-cell power from the two runs' activity on the final netlist, typical corner |
 
 ## Layout of the repository
 
@@ -69,12 +97,14 @@ placement with its checks, `signoff run --early` on the placed database, and the
 | tb/ | the top-level testbench |
 | model/ | the bit-exact reference model and its tests |
 | tests/ | unit benches, the register check, vector generator and vectors in tests/cases/ |
-| checks/ | the project's own checks: four-state reset, item 9 switch simulation, scan flush |
+| checks/ | the project's own checks (see above) |
 | flow/ | constraints and the flow's Tcl stages |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, register description |
 | runs/ | run table and records, layout picture |
 
 `build/` is a link into /var/cache in a working copy and is never committed. `make synth`, `make floorplan`,
-`make pdn`, `make place`, `make timing`, `make cts-trial` and `make check-floorplan` rebuild each stage from
-the committed files.
+`make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make final` and `make signoff` rebuild each
+stage from the committed files, each from the database of the stage before. `make timing`, `make cts-trial`,
+`make picture` and `make power-sources` report on a stage or regenerate the IR-drop sources in
+signoff/canakkale_pns.toml.
