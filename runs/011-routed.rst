@@ -48,8 +48,8 @@ Two rounds (12 diodes, then 1) left no antenna violation and no router violation
 Sign-off
 --------
 
-``signoff run`` took about 40 minutes. The figures below are from its report; the pending list carries each
-miss.
+Every check but drc finished within 27 minutes. The figures below are from its log, since drc's extra rules
+were still running after an hour and the report is written at the end; the pending list carries each miss.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +65,11 @@ miss.
    * - slack
      - setup -0.696 ns in syn at the slow corner (26 endpoints), hold -0.055 ns at 2 to 6 scan-shift endpoints
    * - clocks
-     - clock-pin slew 192 ps at 8 pins, and the clk_ref reset synchronizer's first stage 1.82 ns from the mean of the port registers
-   * - drc, lvs
-     - see below
+     - clock-pin slew 192 ps at 8 pins, and the clk_ref reset synchronizer's first stage 1.82 ns from the mean of the port registers; with the [[timing.offset]] entry below, ``--only clocks`` leaves the slew alone
+   * - lvs
+     - pass, the SRAMs as the kit's black boxes
+   * - drc
+     - 0 markers in the front-end, back-end and well rules and in four of the six extra-rule groups; two extra-rule groups had not finished after an hour
 
 The setup miss is one fanout tree. ``u_split/split_valid`` selects the butterfly's operands through chains of
 ``sg13g2_buf_2`` that the routed wires load with up to 0.27 pF:
@@ -113,7 +115,7 @@ remaining checks were run side by side with the same make targets and views.
    * - check-power
      - passes: idle 7.234 mW against 84.095 mW, 8.6%, typical corner, 99.9% of pins annotated
    * - check-utilization
-     - 53.10% counted, 58.93% with the flow's buffers, ties and tree; see the log line in the pending list if it did not finish
+     - 53.10% counted (58.93% with the flow's buffers, ties and tree), and the outline, keep-out, placement, pin and grid lines pass; its scan of every routed wire for layers above Metal5 had not finished after 75 minutes, so the routing-layer and chain lines have no verdict (sign-off's routing check found no signal wire above Metal5)
 
 The clock trunks from the pins are plain repeater chains, so the glitch-free mux's gates and its enable flops
 take their clock from one buffer. On the stock builder's trial tree the same timed check found clk_ref runts of
@@ -124,4 +126,5 @@ Not run or not finished
 -----------------------
 
 No repair round on the routed database was run, so the setup and hold misses above stand as routed. The
-design was not rebuilt from a clean checkout in one ``make signoff``.
+design was not rebuilt from a clean checkout in one ``make signoff``. drc's last two extra-rule groups and
+check-utilization's wire scan had not finished when this record was written.

@@ -44,17 +44,18 @@ scripts, not from a clean checkout in one go.
 | scan flush through every chain, final netlist | all 8 chains | 9,226 of 9,226 scan flops | run 011, `make check-scan` |
 | item 9: reconvergence after a switch | 512 decimated samples | 243 at most | `make check-switch` |
 | logic cells at synthesis | 31,500 planned, 94,500 ceiling | 71,317 | run 010 |
-| utilization | 53% | 53.10% (58.93% with the flow's buffers, ties and tree) | run 011, `make check-utilization` |
+| utilization | 53% | 53.10% (58.93% with the flow's buffers, ties and tree) | run 011, `make check-utilization` (its routing-layer scan unfinished) |
 | die | 3:2 | 2,280.00 x 1,519.56 um | run 011 |
 | setup WNS, slow corner, syn / ref / shift | 0 | -0.696 / met / met | run 011, signoff slack |
 | hold WNS, every corner and mode | 0 | -0.055 (2 to 6 scan-shift endpoints) | run 011, signoff slack |
 | insertion delay, clk_syn and clk_ref | 2.7 ns | 2.943 and 2.933 ns | run 011, `make check-clock-tree` |
 | skew in each mode | 0.6 ns | 0.741 ns | run 011, `make check-clock-tree` |
 | clock-pin slew, typical corner | 150 ps | 192 ps at 8 of 9,235 pins | run 011, signoff clocks |
+| port registers against the mean clock arrival | 500 ps | met (the clk_ref reset synchronizer listed as an offset) | signoff `--only clocks` after run 011 |
 | idle standard-cell power | 15% of the workload's | 8.6% (7.234 against 84.095 mW, typical corner) | run 011, `make check-power` |
 | static IR drop | 3% per rail | 0.05% (VDD), 0.04% (VSS), sources at the chip's strap crossings | run 011, signoff ir |
 | LVS | clean | pass (SRAMs as the kit's black boxes) | run 011, signoff lvs |
-| DRC | clean | not finished when this was written | run 011, signoff drc |
+| DRC | clean | 0 markers in the front-end, back-end and well rules and four of six extra-rule groups; two extra groups unfinished | run 011, signoff drc |
 | antenna, router DRC | clean | clean, 0 router violations | run 011 |
 
 Open items are listed in [signoff/pending](signoff/pending). The SDC sets no `set_max_transition -clock_path`,
