@@ -48,8 +48,9 @@ Two rounds (12 diodes, then 1) left no antenna violation and no router violation
 Sign-off
 --------
 
-Every check but drc finished within 27 minutes. The figures below are from its log, since drc's extra rules
-were still running after an hour and the report is written at the end; the pending list carries each miss.
+Every check but drc finished within 27 minutes, and drc with its extra rules took 84 minutes. The figures
+below are from its log; the pending list carries each miss. The run was made without ``--record``, so
+runs/signoff.csv has no row yet and the check ``record`` stays open.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +70,7 @@ were still running after an hour and the report is written at the end; the pendi
    * - lvs
      - pass, the SRAMs as the kit's black boxes
    * - drc
-     - 0 markers in the front-end, back-end and well rules and in four of the six extra-rule groups; two extra-rule groups had not finished after an hour
+     - pass: 0 markers in the kit's main and extra rules (density not checked, the SRAMs as the kit's black boxes)
 
 The setup miss is one fanout tree. ``u_split/split_valid`` selects the butterfly's operands through chains of
 ``sg13g2_buf_2`` that the routed wires load with up to 0.27 pF:
@@ -126,5 +127,5 @@ Not run or not finished
 -----------------------
 
 No repair round on the routed database was run, so the setup and hold misses above stand as routed. The
-design was not rebuilt from a clean checkout in one ``make signoff``. drc's last two extra-rule groups and
-check-utilization's wire scan had not finished when this record was written.
+design was not rebuilt from a clean checkout in one ``make signoff``. check-utilization's wire scan had not
+finished when it was stopped.
