@@ -7,6 +7,8 @@ export PROJECT_ROOT := $(CURDIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 export FLOW_DIR ?= build/flow
 export NUM_CORES ?= 8
+# sign-off's own job count; the stages keep NUM_CORES so that they repeat exactly
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs
 SYNTH_RESULTS = $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -145,7 +147,7 @@ signoff: final
 	      || { echo "== $$check FAILED"; status=1; }; \
 	  done; exit $$status ) > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
-	signoff run signoff/canakkale_pns.toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/canakkale_pns.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	wait $$own || status=1; \
 	grep "^== " $(FLOW_DIR)/logs/own_checks.log; \
 	exit $$status

@@ -165,6 +165,57 @@ proc clock_buffer {name master net x y} {
     return $output
 }
 
+# A leaf group whose centroid falls on a memory or its halo has sinks on both sides of it. Run 012 put such a
+# leaf at the centroid, legalization moved it out past the macro's far edge, and its wires ran around the macro to
+# the sinks on the other side (clk_engine_0_2_3_7: 0.20 pF, 184.8 ps at three registers at typical against 150).
+# The group is split across the macro's longer axis: the larger side keeps the leaf at its own centroid, and the
+# smaller side gets a buffer of its own at its centroid, driven by the leaf, so that one wire crosses instead of
+# several and no buffer drives more than eight pins. Returns the group, or its larger and smaller side.
+proc split_at_macro {group} {
+    if {![info exists ::clock_macro_boxes]} {
+        set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+        set ::clock_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::clock_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            }
+        }
+    }
+    lassign [centroid $group] x y
+    foreach box $::clock_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        if {$x1 - $x0 >= $y1 - $y0} {
+            set axis 2
+            set middle [expr {($y0 + $y1) / 2}]
+        } else {
+            set axis 1
+            set middle [expr {($x0 + $x1) / 2}]
+        }
+        set low {}
+        set high {}
+        foreach item $group {
+            if {[lindex $item $axis] < $middle} {
+                lappend low $item
+            } else {
+                lappend high $item
+            }
+        }
+        if {[llength $low] == 0 || [llength $high] == 0} {
+            return [list $group]
+        }
+        if {[llength $low] >= [llength $high]} {
+            return [list $low $high]
+        }
+        return [list $high $low]
+    }
+    return [list $group]
+}
+
 # A tree of fanout eight, built from the top: the sinks are split into eight compact groups, each group gets a
 # buffer where its region is nearest to the parent and is split again, down to leaf buffers of eight sinks at
 # their centroid.
@@ -194,17 +245,39 @@ proc grow {name net items parent_x parent_y} {
         } else {
             lassign [nearest_point $group $parent_x $parent_y] x y
         }
-        set output [clock_buffer ${name}_$index $master $net $x $y]
         if {$leaves <= 8} {
-            foreach item $group {
+            set parts [split_at_macro $group]
+            lassign [centroid [lindex $parts 0]] x y
+            set output [clock_buffer ${name}_$index $master $net $x $y]
+            foreach item [lindex $parts 0] {
                 [lindex $item 0] disconnect
                 [lindex $item 0] connect $output
             }
+            if {[llength $parts] == 2} {
+                lassign [centroid [lindex $parts 1]] far_x far_y
+                set far_output [clock_buffer ${name}_${index}_far $master $output $far_x $far_y]
+                foreach item [lindex $parts 1] {
+                    [lindex $item 0] disconnect
+                    [lindex $item 0] connect $far_output
+                }
+                incr ::clock_split_leaves
+            }
         } else {
+            set output [clock_buffer ${name}_$index $master $net $x $y]
             grow ${name}_$index $output $group $x $y
         }
         incr index
     }
+}
+
+# Where a sink's clock pin is: a register's pin lies within a few microns of its centre, a memory's clock pins on
+# its bottom edge, 68 um below its centre.
+proc sink_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [center [$iterm getInst]]
 }
 
 # A branch starts with buffers beside its driver, four top groups each, and grows its tree below them.
@@ -213,11 +286,12 @@ proc build_branch {name driver_iterm} {
     set items {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [center [$iterm getInst]] x y
+            lassign [sink_point $iterm] x y
             lappend items [list $iterm $x $y]
         }
     }
     set ::clock_buffers 0
+    set ::clock_split_leaves 0
     set leaves [expr {([llength $items] + 7) / 8}]
     set per_group 8
     while {$per_group * 8 < $leaves} {
@@ -232,7 +306,8 @@ proc build_branch {name driver_iterm} {
         grow ${name}_$index $output $part $x $y
         incr index
     }
-    puts "clock tree $name: [llength $items] sinks, $::clock_buffers buffers, $drivers beside the driver"
+    puts "clock tree $name: [llength $items] sinks, $::clock_buffers buffers, $drivers beside the driver,\
+        $::clock_split_leaves leaves split at a macro"
 }
 
 # A delay cell ahead of one clock input, beside its cell.

@@ -9,7 +9,8 @@ report_worst_slack -max
 
 # branches
 # In syn mode each buffer that drives leaf buffers is balanced against the latest one, which leaves the spread
-# among its leaves as the skew. In shift mode scan_clk reaches the
+# among its leaves as the skew; a buffer on a macro's far side (clkbuf_*_far, driven by its leaf) is part of its
+# leaf's branch, not a branch of its own. In shift mode scan_clk reaches the
 # core tree through its gates and the register file and reset synchronizer trees through their own test muxes,
 # which get delay on their scan_clk inputs alone, so that their functional clocks stay as they are.
 set root [clock_root]
@@ -24,7 +25,7 @@ if {$mode eq "shift"} {
     set branches {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $::env(CTS_LEAF_BUF) && [string match clkbuf_* [$inst getName]]
-            && ![string match clkbuf_apb_* [$inst getName]]} {
+            && ![string match clkbuf_apb_* [$inst getName]] && ![string match *_far [$inst getName]]} {
             set driver [[driver_of [[$inst findITerm A] getNet]] getInst]
             lappend branches [$driver getName]
         }
