@@ -129,7 +129,7 @@ and passes.
        sinks is split over two gates.
      - clock-tree trial at the first placement; insertion and skew script
        on every routed run, syn and ref at the slow corner with the derate
-     - passes: insertion 2.340 ns (clk_syn) and 2.326 ns (clk_ref), skew 0.336 ns in every mode, routed and extracted (run 012; run 011 failed at 2.943 ns and 0.741 ns)
+     - passes: insertion 2.413 ns (clk_syn) and 2.405 ns (clk_ref), skew 0.418 ns in every mode, routed and extracted (run 013, whose leaves split at the memories cost 0.08 ns of skew against run 012's 0.336 ns; run 013b 2.403, 2.395 and 0.408 ns; run 011 failed at 2.943 ns and 0.741 ns)
    * - DR-10
      - The ceiling of 63,000 cells lets synthesis reach 94,500 cells before
        the size check trips, three times the planned 31,500.
@@ -149,7 +149,7 @@ and passes.
        plus the macros. The first estimate of the core becomes about 1,975 x
        1,315 um.
      - floorplan check script in CI (utilization of the placed design)
-     - passes: 53.12% on the routed database (run 012)
+     - passes: 53.12% on the routed database (runs 012 and 013)
    * - DR-12
      - In shift mode scan_clk reaches the core tree and the pclk tree through
        separate test muxes, and nothing balances the two (not shown to fail).
@@ -160,7 +160,7 @@ and passes.
      - insertion and skew script in shift mode on routed runs; scan shift
        simulation through every chain on the final netlist, hold met at the
        fast corner
-     - passes: shift-mode skew 0.336 ns over every tree, scan flush through all eight chains of the final netlist, hold met at the fast corner in shift (run 012)
+     - passes: shift-mode skew 0.418 ns over every tree and scan flush through all eight chains of the final netlist (run 013); hold at the fast corner in shift missed by 0.003 ns at one SRAM data input in run 013 (the same endpoint in every mode) and is met in run 013b (+0.053 ns)
    * - DR-13
      - Nothing at the boundary tells the ADC or the residual receiver which
        clock is selected. After presetn alone the select returns to clk_ref

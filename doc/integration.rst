@@ -70,7 +70,7 @@ are described in `Power`_.
 
 The table below is generated from the final database by
 ``flow/scripts/port_table.tcl`` (``make port-table``), which rewrites it in
-this file. Its positions are those of run 012, given as pin centres in um
+this file. Its positions are those of run 013 (equal to run 012's), given as pin centres in um
 from the lower left corner of the die. The west and east edges are listed
 from north to south and the south edge from west to east.
 
@@ -507,8 +507,8 @@ own TopMetal2 straps running east to west across it:
 
 The analysis places one source at the centre of each of these crossings, 440
 for VDD and 450 for VSS. ``make power-sources`` writes them into
-signoff/canakkale_pns.toml from the grid. With that feed, run 012 gave a
-static drop of 0.04% on VDD and 0.04% on VSS against the specification's 3%
+signoff/canakkale_pns.toml from the grid. With that feed, run 013 gave a
+static drop of 0.043% on VDD and 0.042% on VSS against the specification's 3%
 per rail. The 3% covers the drop inside the block only. The drop in the
 chip's network down to the crossings adds to it, so the chip must share the
 rail budget between the two levels. A feed with other crossings changes the
@@ -556,7 +556,7 @@ flops of the glitch-free mux.
      - 9,229
      - 5
 
-The figures are those of run 012's final database. test_mode is held high
+The figures are those of run 013's final database (the same chains as run 012's). test_mode is held high
 for the whole test. It passes scan_clk through four test muxes to the core
 tree, the register file's tree and the clock pins of the clk_syn and clk_ref
 reset synchronizers, and it makes every reset synchronizer pass its raw input.
@@ -569,7 +569,7 @@ Each chain takes the flops of the small trees first (the register file and
 the reset synchronizers of clk_syn and clk_ref) and those of the core tree
 last. Where a chain passes from one tree to the next, a lockup latch
 (sg13g2_dllrq_1, transparent while the launching tree's clock is low) joins
-the two. In run 012 chain 4 has one after the clk_ref and one after the
+the two. In run 013 chain 4 has one after the clk_ref and one after the
 clk_syn reset synchronizer, and chains 5 to 7 have one after the register
 file.
 
@@ -587,11 +587,16 @@ the falling edges of the raw clk_syn and clk_ref and are cleared by rst_n.
 Open items
 ----------
 
-The block is not signed off. signoff/pending lists each miss of the last
-sign-off run with its figure and cause. After run 012 this is the slew at
-three clock pins, the read-data registers of u_bank0_ram, 184.8 ps against
-150 ps at the typical corner. Setup and hold are met in every mode and
-corner, and the clock tree meets the specification's insertion delay and
-skew. The timing at the pins in the Liberty views can change by a few
-picoseconds when the slew is mended. LVS and DRC in run 012 treated the
-SRAMs as the kit's black boxes, and the density rules were not checked.
+The block is not signed off, and no release is made. Run 013, a clean
+checkout through ``make signoff``, passed every check but slack: setup
+missed by 0.099 ns at 4 endpoints in syn at the slow corner (the select
+``tag_swap`` into the split's bin sums) and hold by 0.003 ns at one SRAM data
+input at the fast corner. A second ECO round on that database (run 013b)
+closed both, and the flow now runs two rounds, but no clean checkout has run
+with them yet. The clock-pin slew, open after run 012, passes (114.6 ps at
+the typical corner against 150 ps). The views that a release hands over are
+those of the release run still to come; the views of runs 013 and 013b
+each passed check-views against their own layout, and were not compared
+with each other. LVS and DRC
+treat the SRAMs as the kit's black boxes, and the density rules were not
+checked.

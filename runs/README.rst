@@ -112,3 +112,19 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,975,277
+   * - :doc:`013 <013-release>`
+     - clean checkout through ``make signoff`` (one ECO round), GDS, whole sign-off with record and own checks
+     - -0.099 (syn, sign-off)
+     - -0.295
+     - -0.003
+     - 0
+     - 0
+     - 1,973,700
+   * - :doc:`013b <013-release>`
+     - second ECO round on run 013's database, GDS, whole sign-off and the own checks on the layout
+     - +0.108 (syn, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 1,974,056

@@ -8,7 +8,7 @@ accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAM
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk.
 
-![routed design, run 012](runs/012-routed.png)
+![routed design, run 013](runs/013-routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the register description in
@@ -18,53 +18,78 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off: one check of the sign-off stays open (clock-pin slew at three pins, listed in
-[signoff/pending](signoff/pending)). The RTL was frozen at run 010 and changed twice since, each change for a
-reason from a report (copies of the split select, run 011's setup miss) or a test (the loop settings' reset
-values, item 9). The flow takes it from a clean checkout through synthesis, floorplan, grid, scan, placement, a
-scripted clock tree, routing, antenna repair, an ECO round on the routed database with sign-off's extraction, and
-fill to a GDS (`make final`). `make signoff` builds that, the hand-off views, the whole sign-off with
-`--record`, and every own check. The figures below are from run 012 ([runs/012-closure.rst](runs/012-closure.rst)),
-made with the scripts of commit 61ab6d2 by running the stages one at a time in the working copy and
-then `make signoff`; the layout was not rebuilt from a clean checkout in one go. That run's verdict was SIGNOFF
-FAIL only because two pending rows (slack and record) had nothing left under them; they are removed, which
-leaves the clock-pin slew as the one open check.
+The design is not signed off, and release 1.0 is not made. Run 013 ([runs/013-release.rst](runs/013-release.rst))
+is a clean checkout of commit 63efc9c taken through one `make signoff` (3 h 57 min): synthesis, floorplan, grid,
+scan, placement, the scripted clock tree, routing, antenna repair, one ECO round on the routed database, fill,
+GDS, the hand-off views, the whole sign-off with `--record`, and every own check. Its verdict:
+
+    SIGNOFF FAIL canakkale_pns (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup missed by 0.099 ns at 4 endpoints in syn at the slow corner and hold by 0.003 ns at one endpoint at the
+fast corner; every other check passed, the clock-pin slew (open after run 012) among them, and every own check
+passed. The misses are the cost of the ECO round's own new wires, which it judged from placement. A second ECO
+round on run 013's database (run 013b, same record) closed both: setup +0.108 ns, hold +0.045 ns (shift; +0.053 in syn and ref), and the whole
+sign-off on that layout passed every check but record (29 passed), which failed only because runs/signoff.csv
+holds run 013's figures (setup -0.099 ns recorded, +0.108 ns measured). `flow/eco.mk` now runs the two rounds (commit 4c64668), but
+no clean checkout has yet run through `make signoff` with them; that run is the release run still to come.
+[signoff/pending](signoff/pending) is empty: no check of the design is open on run 013b's layout.
+
+The RTL was frozen at run 010 and changed twice since, each change for a reason from a report (copies of the split
+select, run 011's setup miss) or a test (the loop settings' reset values, item 9). The figures below come from run
+013 (commit 63efc9c) where the table names it, and from run 013b where it names that.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 012, signoff bench |
-| testbench runs, RTL | all pass | 12 of 12 | run 012, signoff bench |
-| testbench runs, synthesized and final netlists | all pass | pass | run 012, signoff gatesim |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30 caught (one proved equivalent), 20 of 20 control, no survivor | run 012, signoff mutants |
+| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 013, signoff bench |
+| testbench runs, RTL | all pass | 12 of 12 | run 013, signoff bench |
+| testbench runs, synthesized and final netlists | all pass | pass | runs 013 and 013b, signoff gatesim |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30 caught (one proved equivalent), 20 of 20 control, no survivor | run 013, signoff mutants |
 | line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | signoff coverage on this RTL |
-| equivalence with the synthesized netlist | proven | pass (scan_en = 0) | run 012, signoff equiv |
-| final netlist against the RTL | proven | pass, 388 of 29,917 points on random runs | run 012, signoff rtl |
-| crossings | every crossing listed and of its scheme | pass | run 012, signoff crossings |
-| item 9: shortest mux-output pulse, RTL and zero-delay final netlist | 4.348 ns | 4.348 ns in both runs on the RTL and on the zero-delay final netlist | run 012, `make check-switch`, `make check-switch-netlist` |
-| item 9 with delays: pulses around a switch against the source's steady pulses, slow and fast | none shorter | none shorter (steady low phase of clk_syn 4.239 ns slow, 4.305 ns fast) | run 012, `make check-switch-timed` |
-| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | `make check-switch` (both runs) |
-| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 012, `make check-fourstate` |
-| scan flush through every chain, final netlist | all 8 chains | 9,229 of 9,229 scan flops | run 012, `make check-scan` |
+| equivalence with the synthesized netlist | proven | pass (scan_en = 0) | run 013, signoff equiv |
+| final netlist against the RTL | proven | pass, 385 of 29,917 points on random runs | run 013, signoff rtl |
+| crossings | every crossing listed and of its scheme | pass | runs 013 and 013b, signoff crossings |
+| item 9: shortest mux-output pulse, RTL and zero-delay final netlist | 4.348 ns | 4.348 ns in both runs on the RTL and on the zero-delay final netlist | run 013, `make check-switch`, `make check-switch-netlist` |
+| item 9 with delays: pulses around a switch against the source's steady pulses, slow and fast | none shorter | none shorter (steady low phase of clk_syn 4.239 ns slow, 4.305 ns fast) | run 013, `make check-switch-timed` |
+| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 013, `make check-switch` (both runs) |
+| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 013, `make check-fourstate` |
+| scan flush through every chain, final netlist | all 8 chains | 9,229 of 9,229 scan flops | runs 013 and 013b, `make check-scan` |
 | logic cells at synthesis | 31,500 planned, 94,500 ceiling | 71,317 | run 010 |
-| utilization | 53% | 53.12% (58.97% with the flow's buffers and ties) | run 012, `make check-utilization` |
-| die | 3:2, at most 3,470,000 um2 | 2,280.00 x 1,519.56 um (3,464,597 um2, 1.500) | run 012 |
-| setup WNS, slow corner, syn / ref / shift | 0 | +0.091 / +1.355 / +6.450 ns | run 012, signoff slack |
-| hold WNS, slow / typical / fast, every mode | 0 | +0.114 / +0.070 / +0.009 ns | run 012, signoff slack |
-| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.340 and 2.326 ns | run 012, `make check-clock-tree` |
-| skew in each mode | 0.6 ns | 0.336 ns | run 012, `make check-clock-tree` |
-| clock-pin slew, typical corner | 150 ps | 184.8 ps at 3 of 9,238 pins | run 012, signoff clocks |
-| port registers against the mean clock arrival | 500 ps | met (the clk_ref reset synchronizer listed as an offset) | run 012, signoff clocks |
-| idle standard-cell power | 15% of the workload's | 8.4% (7.051 against 83.444 mW, typical corner) | run 012, `make check-power` |
-| static IR drop | 3% per rail | 0.04% (VDD), 0.04% (VSS), sources at the chip's strap crossings | run 012, signoff ir |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | run 012, signoff lvs |
-| DRC | clean | clean, the kit's main and extra rules (density not checked, SRAMs as black boxes) | run 012, signoff drc |
-| antenna, router DRC | clean | clean, 0 router violations | run 012 |
-| whole sign-off run recorded | a row in runs/signoff.csv | 20 figures written | run 012, `make signoff` |
-| hand-off views against the layout | 5% or 20 ps; outline and pins equal | pass: worst 12.8 ps (prdata[9] clock to output, slow); outline and 174 pins equal | run 012, `make check-views` |
-| TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 012, `make check-topmetal2` |
+| utilization | 53% | 53.12% (58.92% with the flow's buffers and ties) | run 013, `make check-utilization` |
+| die | 3:2, at most 3,470,000 um2 | 2,280.00 x 1,519.56 um (3,464,597 um2, 1.500) | run 013, signoff goals |
+| setup WNS, slow corner, syn / ref / shift | 0 | run 013: -0.099 (4 endpoints) / +1.165 / +6.458 ns; run 013b: +0.108 / +1.372 / +6.458 ns | runs 013 and 013b, signoff slack |
+| hold WNS, every mode, fast corner | 0 | run 013: -0.003 ns (1 endpoint); run 013b: +0.053 ns (syn, ref), +0.045 ns (shift) | runs 013 and 013b, signoff slack |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.413 and 2.405 ns (run 013b: 2.403 and 2.395) | runs 013 and 013b, `make check-clock-tree` |
+| skew in each mode | 0.6 ns | 0.418 ns (run 013b: 0.408) | runs 013 and 013b, `make check-clock-tree` |
+| clock-pin slew, typical corner | 150 ps | 114.62 ps at the worst of 9,238 pins, none over (run 012: 184.8 ps at 3 pins) | runs 013 and 013b, signoff clocks |
+| port registers against the mean clock arrival | 500 ps | met (the clk_ref reset synchronizer listed as an offset) | runs 013 and 013b, signoff clocks |
+| idle standard-cell power | 15% of the workload's | 8.4% (7.048 against 83.453 mW, typical corner) | run 013, `make check-power` |
+| static IR drop | 3% per rail | 0.043% (VDD), 0.042% (VSS), sources at the chip's strap crossings | runs 013 and 013b, signoff ir |
+| LVS | clean | pass (SRAMs as the kit's black boxes) | runs 013 and 013b, signoff lvs |
+| DRC | clean | clean in both runs, the kit's main and extra rules (density not checked, SRAMs as black boxes) | runs 013 and 013b, signoff drc |
+| antenna, router DRC | clean | clean, 0 router violations | runs 013 and 013b |
+| whole sign-off run recorded | a row in runs/signoff.csv | 20 figures written; record passes against them (run again with `--only slack,power,record`) | run 013, `make signoff` |
+| hand-off views against the layout | 5% or 20 ps; outline and pins equal | pass: worst 12.9 ps (prdata[9] clock to output, slow); outline and 174 pins equal | run 013, `make check-views` |
+| TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 013, `make check-topmetal2` |
 
-Open items are listed in [signoff/pending](signoff/pending). The SDC sets no `set_max_transition -clock_path`,
-so the own clock-slew measurement that such a setting calls for is not part of the own checks.
+Open items are listed in [signoff/pending](signoff/pending) and in the release section below. The SDC sets no
+`set_max_transition -clock_path`, so the own clock-slew measurement that such a setting calls for is not part of
+the own checks.
+
+## Release
+
+Release 1.0 is not made. Its rule: the commit on which one `make signoff` from a clean checkout, views included,
+has run, with its outcome recorded in runs/ and matching this file. The candidate was commit 63efc9c (run 013),
+and its sign-off failed on slack as above, so it is not released. The next release run is a clean checkout of
+the commit that carries the two ECO rounds, through the same command:
+
+    make signoff NUM_CORES=8 SIGNOFF_JOBS=14
+
+It takes about four hours here (run 013: 3 h 57 min). Its views, from `make views`, are the GDS, the LEF abstract,
+Liberty models for syn and ref at slow, typical and fast, the final netlist, SPEF for each corner, SDC for syn, ref
+and shift, and the register description; the integration notes say how each is made and which check judged it.
+Known weaknesses of the views: `write_timing_model` gives one clock-to-output value per arc, so the early clock to
+output at the outputs is below the model's value by up to 478.5 ps at res_valid (slow corner, run 013); the models
+carry no on-chip variation; shift has constraints only, no model; the LEF carries no antenna data.
 
 ## Tools
 
