@@ -9,7 +9,8 @@ folder, and one command built everything from the committed files and signed it 
    make signoff NUM_CORES=8 SIGNOFF_JOBS=14
 
 Every stage ran at 8 threads (NUM_CORES, pinned, as in run 012); the sign-off run took 14 jobs. Nothing was run
-by hand between the stages, and no stage was restarted.
+by hand between the stages, and no stage was restarted. A first clone, of 41f4809 with the pending row still in, was stopped in
+synthesis after a minute, since a pending row with nothing under it fails its check; 63efc9c takes the row off.
 
 .. image:: 013-routed.png
 
