@@ -84,7 +84,7 @@ and passes.
      - item 9 switch simulation (testbench run test=switch) on the RTL, the
        zero-delay netlist and the netlist with delays at both corners; STA
        minimum pulse width at the mux output in syn and ref
-     - passes: RTL and zero-delay final netlist at 4.348 ns; with delays, no pulse around a switch shorter than the steady 4.239 ns (slow) and 4.305 ns (fast) of clk_syn's low phase, STA duty distortion +0.115 ns (slow), clock gating checks at both mux gates met (run 012)
+     - passes: RTL and zero-delay final netlist at 4.348 ns; with delays, no pulse around a switch shorter than the steady 4.239 ns (slow) and 4.305 ns (fast) of clk_syn's low phase, STA duty distortion +0.115 ns (slow), clock gating checks at both mux gates met (run 012; the same figures in run 014, release 1.0)
    * - DR-6
      - After a switch the loop converges again and accumulation continues
        into the same sums, adding bins spaced 3,509 Hz (115 MHz) to bins
@@ -129,7 +129,7 @@ and passes.
        sinks is split over two gates.
      - clock-tree trial at the first placement; insertion and skew script
        on every routed run, syn and ref at the slow corner with the derate
-     - passes: insertion 2.413 ns (clk_syn) and 2.405 ns (clk_ref), skew 0.418 ns in every mode, routed and extracted (run 013, whose leaves split at the memories cost 0.08 ns of skew against run 012's 0.336 ns; run 013b 2.403, 2.395 and 0.408 ns; run 011 failed at 2.943 ns and 0.741 ns)
+     - passes: insertion 2.403 ns (clk_syn) and 2.395 ns (clk_ref), skew 0.408 ns in every mode, routed and extracted (run 014, release 1.0; run 013 2.413, 2.405 and 0.418 ns, whose leaves split at the memories cost 0.08 ns of skew against run 012's 0.336 ns; run 011 failed at 2.943 ns and 0.741 ns)
    * - DR-10
      - The ceiling of 63,000 cells lets synthesis reach 94,500 cells before
        the size check trips, three times the planned 31,500.
@@ -160,7 +160,7 @@ and passes.
      - insertion and skew script in shift mode on routed runs; scan shift
        simulation through every chain on the final netlist, hold met at the
        fast corner
-     - passes: shift-mode skew 0.418 ns over every tree and scan flush through all eight chains of the final netlist (run 013); hold at the fast corner in shift missed by 0.003 ns at one SRAM data input in run 013 (the same endpoint in every mode) and is met in run 013b (+0.053 ns)
+     - passes: shift-mode skew 0.408 ns over every tree and scan flush through all eight chains of the final netlist, hold at the fast corner in shift +0.045 ns (run 014, release 1.0); run 013 had missed that hold by 0.003 ns at one SRAM data input (the same endpoint in every mode) before the second ECO round
    * - DR-13
      - Nothing at the boundary tells the ADC or the residual receiver which
        clock is selected. After presetn alone the select returns to clk_ref

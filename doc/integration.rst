@@ -6,8 +6,9 @@ on a die of 2,280.00 x 1,519.56 um. The ADC neighbor connects to its west
 edge, the residual receiver and the APB host to its east edge, and the clock
 sources, rst_n and the scan controller to its south edge. Nothing connects to
 the north edge. The ports and registers are specified in :doc:`interface`, and
-the block's behaviour in :doc:`specification`. The block is not signed off
-(see `Open items`_).
+the block's behaviour in :doc:`specification`. The block is signed off at
+release 1.0 (commit 6a0aa3d, run 014); the items still open are listed in
+`Open items`_.
 
 Hand-off views
 --------------
@@ -15,7 +16,9 @@ Hand-off views
 ``make views`` builds every view below except the register description from
 the final database into ``build/views``.
 
-Source commit: the commit named in the README's release section.
+Source commit: 6a0aa3d, release 1.0. The views of the release were made by
+``make views`` inside run 014, a clean checkout of that commit through
+``make signoff``, and each passed check-views against that run's layout.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +73,7 @@ are described in `Power`_.
 
 The table below is generated from the final database by
 ``flow/scripts/port_table.tcl`` (``make port-table``), which rewrites it in
-this file. Its positions are those of run 013 (equal to run 012's), given as pin centres in um
+this file. Its positions are those of run 014 (equal to runs 012 and 013), given as pin centres in um
 from the lower left corner of the die. The west and east edges are listed
 from north to south and the south edge from west to east.
 
@@ -507,7 +510,7 @@ own TopMetal2 straps running east to west across it:
 
 The analysis places one source at the centre of each of these crossings, 440
 for VDD and 450 for VSS. ``make power-sources`` writes them into
-signoff/canakkale_pns.toml from the grid. With that feed, run 013 gave a
+signoff/canakkale_pns.toml from the grid. With that feed, run 014 gave a
 static drop of 0.043% on VDD and 0.042% on VSS against the specification's 3%
 per rail. The 3% covers the drop inside the block only. The drop in the
 chip's network down to the crossings adds to it, so the chip must share the
@@ -556,7 +559,7 @@ flops of the glitch-free mux.
      - 9,229
      - 5
 
-The figures are those of run 013's final database (the same chains as run 012's). test_mode is held high
+The figures are those of run 014's final database (the same chains as runs 012 and 013). test_mode is held high
 for the whole test. It passes scan_clk through four test muxes to the core
 tree, the register file's tree and the clock pins of the clk_syn and clk_ref
 reset synchronizers, and it makes every reset synchronizer pass its raw input.
@@ -569,7 +572,7 @@ Each chain takes the flops of the small trees first (the register file and
 the reset synchronizers of clk_syn and clk_ref) and those of the core tree
 last. Where a chain passes from one tree to the next, a lockup latch
 (sg13g2_dllrq_1, transparent while the launching tree's clock is low) joins
-the two. In run 013 chain 4 has one after the clk_ref and one after the
+the two. In run 014 chain 4 has one after the clk_ref and one after the
 clk_syn reset synchronizer, and chains 5 to 7 have one after the register
 file.
 
@@ -587,16 +590,23 @@ the falling edges of the raw clk_syn and clk_ref and are cleared by rst_n.
 Open items
 ----------
 
-The block is not signed off, and no release is made. Run 013, a clean
-checkout through ``make signoff``, passed every check but slack: setup
-missed by 0.099 ns at 4 endpoints in syn at the slow corner (the select
-``tag_swap`` into the split's bin sums) and hold by 0.003 ns at one SRAM data
-input at the fast corner. A second ECO round on that database (run 013b)
-closed both, and the flow now runs two rounds, but no clean checkout has run
-with them yet. The clock-pin slew, open after run 012, passes (114.6 ps at
-the typical corner against 150 ps). The views that a release hands over are
-those of the release run still to come; the views of runs 013 and 013b
-each passed check-views against their own layout, and were not compared
-with each other. LVS and DRC
-treat the SRAMs as the kit's black boxes, and the density rules were not
-checked.
+Release 1.0 is signed off: run 014, a clean checkout of commit 6a0aa3d
+through ``make signoff``, said SIGNOFF PASS, and every own check passed.
+What stays open or was not checked:
+
+- LVS and DRC treat the SRAMs as the kit's black boxes, and the density
+  rules were not checked. Sign-off's clock-pin slew check does not count the
+  SRAMs' clock pins (u_bank0_ram A_CLK read 0.229 ns at the slow corner
+  before the ECO rounds; the ECO rounds hold the clock pins they read under
+  0.185 ns at slow, worst 0.183 ns).
+- The Liberty models give one clock-to-output value per arc, so the early
+  clock to output is below the model's value by up to 478.5 ps (res_valid,
+  syn, slow corner; 178.1 ps at fast; run 014), which the chip's hold
+  analysis must allow for at the registers that capture the outputs. The
+  models carry no on-chip variation, shift has constraints only, and the
+  LEF carries no antenna data (no gate or diffusion area on its pins).
+- The select ``tag_swap`` fans out over the butterfly's operand field
+  through buffer chains; its setup is met by the flow's repair (+0.108 ns at
+  the slow corner in syn), not by a register structure.
+- The flow's global-route estimate of setup does not correlate with the
+  extracted figure (-0.83 ns against -0.60 ns before the ECO rounds).

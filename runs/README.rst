@@ -128,3 +128,11 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,056
+   * - :doc:`014 <014-release>`
+     - release 1.0: clean checkout of 6a0aa3d through ``make signoff`` (two ECO rounds), GDS, views, whole sign-off with record and own checks
+     - +0.108 (syn, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 1,974,056

@@ -5,17 +5,17 @@ canakkale_pns,bench_pass_cycles_bound,6354
 canakkale_pns,bench_segment_cycles,16384
 canakkale_pns,bench_workload_end_ns,934057
 canakkale_pns,bench_workload_start_ns,506737
-canakkale_pns,cell_area_um2,1.34043e+06
+canakkale_pns,cell_area_um2,1.34079e+06
 canakkale_pns,core_area_um2,3.3499e+06
 canakkale_pns,die_area_um2,3.4646e+06
 canakkale_pns,die_aspect,1.50043
 canakkale_pns,excepted_endpoints,8944
 canakkale_pns,exceptions,25
-canakkale_pns,hold_slack_ns,-0.003119
+canakkale_pns,hold_slack_ns,0.044981
 canakkale_pns,max_delays_ns,136.088
 canakkale_pns,period_ns,8.696
-canakkale_pns,power_mw,54.3103
-canakkale_pns,setup_slack_ns,-0.099156
+canakkale_pns,power_mw,54.3123
+canakkale_pns,setup_slack_ns,0.108096
 canakkale_pns,synth_cells,75652
 canakkale_pns,timed_endpoints,66020
-canakkale_pns,wire_length_um,3.85353e+06
+canakkale_pns,wire_length_um,3.8538e+06
