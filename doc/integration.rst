@@ -610,3 +610,12 @@ What stays open or was not checked:
   the slow corner in syn), not by a register structure.
 - The flow's global-route estimate of setup does not correlate with the
   extracted figure (-0.83 ns against -0.60 ns before the ECO rounds).
+- With the loop settings' reset values the alignment loop reconverges
+  within 512 decimated samples only from half to four times the workload's
+  phase deviation in the reference model (:doc:`specification`, Clock
+  switching); a host whose level lies outside that range
+  must program ALIGN_STEP. The model's test at a small fluctuation level is
+  kept as an expected failure and listed as a miss.
+- The own checks write their scratch files to the fixed folder
+  /var/cache/pns_checks, so two checkouts running them at once on one
+  machine share it.
