@@ -606,8 +606,9 @@ What stays open or was not checked:
   models carry no on-chip variation, shift has constraints only, and the
   LEF carries no antenna data (no gate or diffusion area on its pins).
 - The select ``tag_swap`` fans out over the butterfly's operand field
-  through buffer chains; its setup is met by the flow's repair (+0.108 ns at
-  the slow corner in syn), not by a register structure.
+  through buffer chains; its paths are met by the flow's repair (syn's
+  worst setup path at the slow corner, +0.108 ns, is no longer one of
+  them), not by a register structure.
 - The flow's global-route estimate of setup does not correlate with the
   extracted figure (-0.83 ns against -0.60 ns before the ECO rounds).
 - With the loop settings' reset values the alignment loop reconverges
