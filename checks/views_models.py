@@ -12,6 +12,10 @@ parser.add_argument("--design", default="canakkale_pns")
 parser.add_argument("--modes", nargs="+", default=["syn", "ref"])
 parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"])
 parser.add_argument("--fault", help="model fault from tests/cases, a perl substitution")
+parser.add_argument("--models", help="folder of the model pairs, NAME_MODE_CORNER_max.lib and _min.lib (default: --views)")
+parser.add_argument("--single", action="store_true",
+                    help="read one model NAME_MODE_CORNER.lib as both sides, as release 1.0 gave them")
+parser.add_argument("--chip", default="chip", help="prefix of the chip session's figures in --work")
 arguments = parser.parse_args()
 
 RELATIVE = 0.05
@@ -121,18 +125,24 @@ def numbers(text):
     return [float(value) for value in re.split(r"[,\s]+", " ".join(text) if isinstance(text, list) else text) if value]
 
 
-def table_at_zero(table):
+# A clock-to-output table is indexed by the whole load on the block's output, in which the model's own pin
+# capacitance stands for the block's output wire, so the arc is read at that load.
+def table_at(table, load):
     values = numbers(table.attributes["values"])
     if "index_1" not in table.attributes:
         if len(values) != 1:
             fail(f"a scalar table with {len(values)} values")
         return values[0]
     axis = numbers(table.attributes["index_1"])
+    if load is None:
+        fail("a load-indexed table on a pin without a capacitance")
     if len(axis) != len(values) or len(axis) < 2:
         fail("a one-dimensional table whose index and values differ in length")
-    # linear extrapolation to an unloaded output, as the timer does below the first index
+    # linear between the first two points, and beyond them below the first index as the timer does
     slope = (values[1] - values[0]) / (axis[1] - axis[0])
-    return values[0] - slope * axis[0]
+    if load > axis[1]:
+        fail(f"a pin load of {load} pF beyond the table's second index")
+    return values[0] + slope * (load - axis[0])
 
 
 def model_arcs(path):
@@ -168,15 +178,15 @@ def model_arcs(path):
                     key = ("through", related, name)
                 else:
                     continue
-                arcs[key] = table_at_zero(table)
+                load = pin.attributes.get("capacitance")
+                arcs[key] = table_at(table, None if load is None else float(load))
     return pins, arcs
 
 
 def flat_figures(path):
     if not Path(path).is_file():
         fail(f"{path} not found")
-    figures = {}
-    early = {}
+    figures = {"max": {}, "min": {}}
     untimed = []
     launch = defaultdict(set)
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -185,30 +195,43 @@ def flat_figures(path):
             continue
         if words[0] in ("setup", "hold") and len(words) == 7:
             check, port, transition, clock, edge, value, endpoint = words
-            figures[(check, port, transition, clock, edge)] = (float(value), endpoint)
+            for side in SIDES:
+                figures[side][(check, port, transition, clock, edge)] = (float(value), endpoint)
         elif words[0] == "output" and len(words) == 7:
             _, port, transition, clock, edge, side, value = words
-            if side == "max":
-                figures[("output", port, transition, clock, edge)] = (float(value), "")
-            else:
-                early[("output", port, transition, clock, edge)] = float(value)
+            figures[side][("output", port, transition, clock, edge)] = (float(value), "")
         elif words[0] == "insertion" and len(words) == 4:
             _, clock, side, value = words
-            figures[("insertion", clock, side)] = (float(value), "")
+            for model_side in SIDES:
+                figures[model_side][("insertion", clock, side)] = (float(value), "")
         elif words[0] == "through" and len(words) == 6:
             _, port, transition, side, output, value = words
-            if side == "max":
-                key = ("through", port, output)
-                figures[key] = (max(float(value), figures.get(key, (float(value), ""))[0]), "")
+            key = ("through", port, output)
+            pick = max if side == "max" else min
+            figures[side][key] = (pick(float(value), figures[side].get(key, (float(value), ""))[0]), "")
         elif words[0] == "untimed" and len(words) == 2:
             untimed.append(words[1])
         elif words[0] == "launch" and len(words) == 3:
             launch[words[1]].add(words[2])
         else:
             fail(f"{path}:{number}: unparsed line {line!r}")
-    if not figures:
+    if not figures["max"] or not figures["min"]:
         fail(f"{path} holds no figures")
-    return figures, early, untimed, launch
+    return figures, untimed, launch
+
+
+def chip_figures(path):
+    if not Path(path).is_file():
+        fail(f"{path} not found")
+    figures = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 5 or words[0] not in ("chip", "derated", "twice"):
+            fail(f"{path}:{number}: unparsed line {line!r}")
+        if words[4] == "none":
+            fail(f"{path}:{number}: the chip session found no path at u_block/{words[1]}")
+        figures[tuple(words[:4])] = float(words[4])
+    return figures
 
 
 # False paths of the constraints, as (check, sources, sinks) with clock and port names; no sinks means any.
@@ -250,76 +273,126 @@ def group_of(key):
     return re.sub(r"\[\d+\]$", "", port)
 
 
+# Which way a difference misleads the chip: a late arc below the layout, or an early arc above it, is optimistic.
+def optimistic(kind, side, difference):
+    if kind in ("setup", "through") or (kind == "output" and side == "max"):
+        return difference < 0
+    if kind == "hold":
+        return difference < 0
+    if kind == "output":
+        return difference > 0
+    return False
+
+
+def model_path(mode, corner, side):
+    folder = Path(arguments.models or arguments.views)
+    if arguments.single:
+        return folder / f"{arguments.design}_{mode}_{corner}.lib"
+    return folder / f"{arguments.design}_{mode}_{corner}_{side}.lib"
+
+
+SIDES = ("max", "min")
 changed_by_fault = False
 summary = []
 for mode in arguments.modes:
     for corner in arguments.corners:
-        library = Path(arguments.views) / f"{arguments.design}_{mode}_{corner}.lib"
-        if not library.is_file():
-            fail(f"{library} not found")
-        if arguments.fault:
-            copy = faulty_copy(library, arguments.fault)
-            changed_by_fault |= copy.read_bytes() != library.read_bytes()
-            library = copy
-        pins, arcs = model_arcs(library)
-        figures, early, untimed, launch = flat_figures(Path(arguments.work) / f"flat_{mode}_{corner}.txt")
         label = f"{mode} {corner}"
-
-        worst = {}
-        for key, (flat, endpoint) in figures.items():
-            kind = key[0]
-            group = key[1] if kind == "insertion" else group_of(key)
-            if key not in arcs:
-                failures.append(f"{label}: the model has no {kind} arc for {' '.join(key[1:])} (flat {flat:.3f} ns)")
-                continue
-            difference = arcs[key] - flat
-            excess = abs(difference) - tolerance(flat)
-            if excess > 0:
-                where = f" ({endpoint})" if endpoint else ""
-                failures.append(f"{label}: {kind} {' '.join(key[1:])} model {arcs[key]:.3f} ns, flat {flat:.3f} ns{where}")
-            entry = (kind, group)
-            if entry not in worst or abs(difference) > abs(worst[entry][0]):
-                worst[entry] = (difference, flat, key[1])
+        figures, untimed, launch = flat_figures(Path(arguments.work) / f"flat_{mode}_{corner}.txt")
         exceptions = false_paths(Path(arguments.views) / f"{arguments.design}_{mode}.sdc")
-        exempted = []
-        for key, value in arcs.items():
-            if key in figures:
+        worst = {}
+        for side in SIDES:
+            library = model_path(mode, corner, side)
+            if not library.is_file():
+                fail(f"{library} not found")
+            if arguments.fault:
+                copy = faulty_copy(library, arguments.fault)
+                changed_by_fault |= copy.read_bytes() != library.read_bytes()
+                library = copy
+            pins, arcs = model_arcs(library)
+            flat = figures[side]
+
+            for key, (value, endpoint) in flat.items():
+                kind = key[0]
+                group = key[1] if kind == "insertion" else group_of(key)
+                if key not in arcs:
+                    failures.append(f"{label} {side}: the model has no {kind} arc for {' '.join(key[1:])}"
+                                    f" (flat {value:.3f} ns)")
+                    continue
+                difference = arcs[key] - value
+                excess = abs(difference) - tolerance(value)
+                if excess > 0:
+                    where = f" ({endpoint})" if endpoint else ""
+                    way = "optimistic" if optimistic(kind, side, difference) else "pessimistic"
+                    failures.append((excess, f"{label} {side}: {kind} {' '.join(key[1:])} model {arcs[key]:.3f} ns,"
+                                             f" flat {value:.3f} ns{where}, {way} by {1000 * abs(difference):.1f} ps"))
+                entry = (kind, side, group)
+                if entry not in worst or abs(difference) > abs(worst[entry][0]):
+                    worst[entry] = (difference, value, key[1])
+            exempted = []
+            for key, value in arcs.items():
+                if key in flat:
+                    continue
+                if key[0] in ("setup", "hold") and exempt(key, exceptions, launch):
+                    exempted.append(key)
+                else:
+                    failures.append(f"{label} {side}: the model has a {key[0]} arc for {' '.join(key[1:])}"
+                                    f" ({value:.3f} ns) that flat timing does not have")
+
+            timed_ports = {key[1] for key in arcs} | {key[2] for key in arcs if key[0] == "through"}
+            for port in untimed:
+                if port in timed_ports:
+                    failures.append(f"{label} {side}: {port} has model arcs but no flat timing")
+            silent = sorted(set(pins) - timed_ports - set(untimed))
+            for port in silent:
+                failures.append(f"{label} {side}: {port} has neither model arcs nor a flat figure")
+
+        # the chip session: the late model sets the max arrival at the block's outputs, the early model the min
+        chip = chip_figures(Path(arguments.work) / f"{arguments.chip}_{mode}_{corner}.txt")
+        chip_worst = {}
+        for (kind, port, transition, side), value in chip.items():
+            candidates = [entry[0] for key, entry in figures[side].items()
+                          if key[0] == "output" and key[1] == port and key[2] == transition and key[4] == "rise"]
+            if not candidates:
+                failures.append(f"{label}: no flat {side} figure for {port} {transition} beside the chip's")
                 continue
-            if key[0] in ("setup", "hold") and exempt(key, exceptions, launch):
-                exempted.append(key)
-            else:
-                failures.append(f"{label}: the model has a {key[0]} arc for {' '.join(key[1:])} ({value:.3f} ns)"
-                                f" that flat timing does not have")
+            reference = max(candidates) if side == "max" else min(candidates)
+            if kind == "chip":
+                difference = value - reference
+                excess = abs(difference) - tolerance(reference)
+                if excess > 0:
+                    way = "optimistic" if optimistic("output", side, difference) else "pessimistic"
+                    failures.append((excess, f"{label} chip: {side} arrival at u_block/{port} {transition}"
+                                             f" {value:.3f} ns, flat {reference:.3f} ns, {way} by"
+                                             f" {1000 * abs(difference):.1f} ps"))
+                if side not in chip_worst or abs(difference) > abs(chip_worst[side][0]):
+                    chip_worst[side] = (difference, port)
+            elif kind == "derated":
+                plain = chip[("chip", port, transition, side)]
+                if abs(value - plain) > 0.0005:
+                    failures.append(f"{label} chip: the chip's derate moved u_block/{port} {transition} {side}"
+                                    f" from {plain:.4f} to {value:.4f} ns with the block taken out")
 
-        timed_ports = {key[1] for key in arcs} | {key[2] for key in arcs if key[0] == "through"}
-        for port in untimed:
-            if port in timed_ports:
-                failures.append(f"{label}: {port} has model arcs but no flat timing")
-        silent = sorted(set(pins) - timed_ports - set(untimed))
-        for port in silent:
-            failures.append(f"{label}: {port} has neither model arcs nor a flat figure")
-
-        hold_gap = 0.0
-        hold_port = ""
-        for key, value in early.items():
-            if key in arcs and arcs[key] - value > hold_gap:
-                hold_gap = arcs[key] - value
-                hold_port = key[1]
-
-        print(f"== {label}: {len(arcs)} arcs against {len(figures)} flat figures")
-        print(f"{'kind':10} {'group':18} {'worst ps':>9} {'flat ns':>8} {'at':20}")
-        for (kind, group), (difference, flat, port) in sorted(worst.items()):
-            print(f"{kind:10} {group:18} {1000 * difference:9.1f} {flat:8.3f} {port:20}")
+        print(f"== {label}: flat figures against the max and min models")
+        print(f"{'kind':10} {'side':4} {'group':18} {'worst ps':>9} {'flat ns':>8} {'at':20}")
+        for (kind, side, group), (difference, value, port) in sorted(worst.items()):
+            print(f"{kind:10} {side:4} {group:18} {1000 * difference:9.1f} {value:8.3f} {port:20}")
         print(f"ports without timing in this mode: {' '.join(untimed) if untimed else 'none'}")
         if exempted:
             kinds = "/".join(sorted({key[0] for key in exempted}))
             pairs = " ".join(sorted({f"{key[1]}>{key[3]}" for key in exempted}))
             print(f"model {kinds} arcs whose check the constraints false-path: {len(exempted)} ({pairs})")
-        print(f"early clock to output below the model's single value by up to {1000 * hold_gap:.1f} ps"
-              f"{' at ' + hold_port if hold_port else ''}")
-        if worst:
-            (kind, group), (difference, flat, port) = max(worst.items(), key=lambda item: abs(item[1][0]))
-            summary.append(f"{label}: worst {1000 * difference:+.1f} ps ({kind} {port}, flat {flat:.3f} ns)")
+        for side, (difference, port) in sorted(chip_worst.items()):
+            print(f"chip session, {side} arrival at the block's outputs: worst {1000 * difference:+.1f} ps at {port}")
+        twice = [chip[("twice", port, transition, "max")] / chip[("chip", port, transition, "max")]
+                 for (kind, port, transition, side) in chip if kind == "chip" and side == "max"]
+        if twice:
+            print(f"chip session, late arrival with the chip's derate over the block too: x{max(twice):.3f}")
+        for side in SIDES:
+            entries = [(difference, kind, port, value) for (kind, model_side, group), (difference, value, port)
+                       in worst.items() if model_side == side]
+            if entries:
+                difference, kind, port, value = max(entries, key=lambda entry: abs(entry[0]))
+                summary.append(f"{label} {side}: worst {1000 * difference:+.1f} ps ({kind} {port}, flat {value:.3f} ns)")
 
 print("== summary")
 for line in summary:
@@ -327,10 +400,12 @@ for line in summary:
 if arguments.fault and not changed_by_fault:
     fail(f"{arguments.fault} changes no model")
 if failures:
-    for line in failures[:60]:
-        print(f"FAIL: {line}")
-    if len(failures) > 60:
-        print(f"FAIL: and {len(failures) - 60} more")
+    ranked = sorted(failures, key=lambda entry: -entry[0] if isinstance(entry, tuple) else -1e9)
+    for entry in ranked[:60]:
+        print(f"FAIL: {entry[1] if isinstance(entry, tuple) else entry}")
+    if len(ranked) > 60:
+        print(f"FAIL: and {len(ranked) - 60} more")
     fail(f"{len(failures)} model figures differ from flat timing by more than {100 * RELATIVE:.0f}% or "
          f"{1000 * ABSOLUTE:.0f} ps, or lack a counterpart")
-print(f"PASS: every model arc within {100 * RELATIVE:.0f}% or {1000 * ABSOLUTE:.0f} ps of flat timing")
+print(f"PASS: every arc of both models, and the chip session's arrivals, within {100 * RELATIVE:.0f}% or "
+      f"{1000 * ABSOLUTE:.0f} ps of flat timing")

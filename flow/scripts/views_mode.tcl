@@ -22,8 +22,8 @@ set ::clock_tree_built 1
 set ::views_bare_ports 1
 read_sdc $::env(SDC_FILE)
 
-if {[info exists ::env(VIEWS_LIB)]} {
-    set model $::env(VIEWS_LIB).new
+if {[info exists ::env(VIEWS_MODEL)]} {
+    set model $::env(VIEWS_MODEL).new
     write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_$corner -cell_name $::env(DESIGN_NAME) $model
     set file [open $model]
     set text [read $file]
@@ -47,10 +47,17 @@ if {[info exists ::env(VIEWS_LIB)]} {
         }
     }
     regsub {\n( *)nom_voltage} $text "\n$maps\\1nom_voltage" text
-    set file [open $::env(VIEWS_LIB) w]
+    set file [open $::env(VIEWS_MODEL) w]
     puts -nonewline $file $text
     close $file
     file delete $model
+
+    # write_timing_model sets the derates aside and gives only the late clock to output, so the figures of both
+    # sides are taken with the derates and again without them, for views_pair.py
+    source $::env(PROJECT_ROOT)/flow/scripts/views_figures.tcl
+    write_view_figures $::env(VIEWS_MODEL).derated {inputs outputs insertion}
+    unset_timing_derate
+    write_view_figures $::env(VIEWS_MODEL).bare {outputs insertion}
 }
 if {[info exists ::env(VIEWS_SDC)]} {
     write_sdc -no_timestamp -digits 4 $::env(VIEWS_SDC)
