@@ -18,7 +18,7 @@ STAGE = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(OPENROAD)
 
 include checks/checks.mk tests/registers.mk flow/eco.mk flow/views.mk
 
-.PHONY: test synth floorplan pdn place cts grt route final cts-trial congestion timing check-floorplan picture early flow power-sources port-table signoff lint openroad clean
+.PHONY: test synth floorplan pdn place cts grt route final cts-trial congestion timing check-floorplan picture early flow power-sources port-table signoff release checksums lint openroad clean
 
 test: check-registers
 	python3 -m pytest -q model
@@ -151,6 +151,29 @@ signoff: final
 	wait $$own || status=1; \
 	grep "^== " $(FLOW_DIR)/logs/own_checks.log; \
 	exit $$status
+
+# A release run: the whole sign-off with its record, then the release bars on the same build, and the checksums
+# of what is handed off. The summary gives both verdicts and the wall time of each part.
+RELEASE_DIR = build/release
+RELEASE_FILES = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(VIEWS_FILES)
+
+release:
+	mkdir -p $(RELEASE_DIR)
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
+	middle=$$(date +%s); \
+	signoff run signoff/canakkale_pns.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release \
+	  > $(RELEASE_DIR)/release.log 2>&1 || status=1; \
+	end=$$(date +%s); \
+	python3 flow/scripts/checksums.py $(RELEASE_FILES) > $(RELEASE_DIR)/checksums.txt || status=1; \
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	  echo "make signoff: $$((middle - start)) s"; grep -h "^SIGNOFF\|^== " $(RELEASE_DIR)/signoff.log; \
+	  echo "signoff run --release: $$((end - middle)) s"; grep -h "^SIGNOFF" $(RELEASE_DIR)/release.log; \
+	  echo "wall time: $$((end - start)) s"; } | tee $(RELEASE_DIR)/summary.txt; \
+	exit $$status
+
+checksums:
+	python3 flow/scripts/checksums.py $(RELEASE_FILES)
 
 openroad:
 	$(STAGE) $(SCRIPT)

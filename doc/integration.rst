@@ -35,7 +35,8 @@ Source commit: 6a0aa3d, release 1.0. The views of the release were made by
        on TopMetal2.
      -
    * - Liberty
-     - timing model of the block at its pins
+     - timing models of the block at its pins, a late (``_max``) and an
+       early (``_min``) model that are read as a pair
      - functional mode (syn, ref) and corner (slow, typical, fast)
    * - netlist
      - final Verilog netlist, with the scan chains stitched and the flow's
@@ -55,6 +56,70 @@ Source commit: 6a0aa3d, release 1.0. The views of the release were made by
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V). At the fast corner the kit's standard cells are characterized at
 -40 C and its SRAM macros at -55 C, and the fast views combine the two.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each mode and corner has two models of the cell canakkale_pns, for example
+``canakkale_pns_syn_slow_1p08V_125C_max.lib`` and ``..._min.lib``. They
+have the same pins and arcs and differ only in clock to output. The late
+model gives the latest arrival at each output, and the early model the
+earliest, which can be several hundred picoseconds earlier (res_valid in
+syn at the slow corner: 3.41 ns late, 2.63 ns early). The chip must read
+them as a pair, the late model for max analysis and the early model for min
+analysis. In OpenSTA and OpenROAD this is
+
+.. code-block:: tcl
+
+   read_liberty -max canakkale_pns_syn_slow_1p08V_125C_max.lib
+   read_liberty -min canakkale_pns_syn_slow_1p08V_125C_min.lib
+
+and in tools that use ``set_min_library``, the late model is the max library
+and the early model its min library. Setup at the chip's registers that
+capture the outputs then uses the late clock to output, and hold uses the
+early one. Read alone, either model gives one side of the outputs wrongly.
+
+The setup and hold arcs at the inputs are the same in both models. Setup is
+the latest data path from the pin against the earliest capture clock, hold
+the earliest data path against the latest capture clock, each plus the
+register's library margin and the worst over every register of that clock
+edge. The models also carry the clock latency to the block's registers as
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs. With ideal clocks
+OpenSTA takes that latency out of clock to output, so the chip's outputs
+timing is only right with propagated clocks.
+
+Every figure contains the block's own derate of 5% (0.95 early, 1.05 late, on
+cell and wire delays), with which the block was signed off. The chip must not
+derate the block's arcs again. Where the chip derates its own cells with a
+global ``set_timing_derate``, the block's instance is set back to 1.0:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 [get_cells u_pns]
+   set_timing_derate -late 1.0 [get_cells u_pns]
+
+If this is left out, the block's late arcs grow by another 5% and its early
+arcs shrink by 5%, which is pessimistic on both sides. The chip's derate still
+applies to its own wires and cells up to the block's pins.
+
+Clock to output is a table over the whole load on the block's output pin.
+The pin's own capacitance in the model stands for the block's wire from its
+output buffer to the pin, and the chip adds its load on top. At the pin's
+own capacitance the table gives the derated arrival of the final layout, and
+its slope is that of the output buffer, scaled by the derate.
+
+The models are made by ``write_timing_model`` in an OpenROAD session with
+one corner loaded, the final database and that corner's SPEF read, and the
+mode's constraints without driving cells or loads on the ports.
+``write_timing_model`` sets the derates aside and gives only the late clock
+to output, so ``flow/scripts/views_pair.py`` rewrites its values from the
+port figures of the same session, taken once with the derates and once
+without. check-views compares every arc of both models with flat timing of
+the final netlist, SPEF and SDC at the same corner and mode, and reads each
+pair in a chip-level session (``checks/views_chip.tcl``) whose arrivals at
+the block's outputs must match flat timing on both sides. Where a
+constraint false-paths a check, the model keeps write_timing_model's value
+without derates (scan_in[4] to scan_in[7] hold in syn).
 
 Ports
 -----
