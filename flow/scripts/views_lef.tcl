@@ -47,6 +47,100 @@ if {[$die xMin] != 0 || [$die yMin] != 0} {
     error "the die does not start at the origin"
 }
 
+# antenna figures of the cell and SRAM pins
+# A pin given on several layers is taken at its largest figure, the one seen from its top layer, as OpenROAD's
+# antenna checker takes it.
+foreach lef [concat $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $::env(ADDITIONAL_LEFS)] {
+    set file [open $lef]
+    set macro ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        switch -- [lindex $words 0] {
+            MACRO {
+                set macro [lindex $words 1]
+            }
+            PIN {
+                set pin [lindex $words 1]
+            }
+            ANTENNAGATEAREA - ANTENNADIFFAREA {
+                set key [lindex $words 0]/$macro/$pin
+                if {![info exists cell_area($key)] || [lindex $words 1] > $cell_area($key)} {
+                    set cell_area($key) [lindex $words 1]
+                }
+            }
+        }
+    }
+    close $file
+}
+
+# antenna figures of the signal pins, summed over the cell pins on each pin's net
+# No ANTENNAMODEL line is written, because OXIDE1 is the LEF default and the only oxide in the kit's rules.
+array set found {ANTENNAGATEAREA {} ANTENNADIFFAREA {}}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set layers {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    set layers [lsort -unique $layers]
+    if {[llength $layers] != 1} {
+        error "pin $name is drawn on layers {$layers}, not on one"
+    }
+    set area(ANTENNAGATEAREA) 0.0
+    set area(ANTENNADIFFAREA) 0.0
+    if {[$bterm getNet] ne ""} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            set cell_pin [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            set known 0
+            foreach kind {ANTENNAGATEAREA ANTENNADIFFAREA} {
+                if {[info exists cell_area($kind/$cell_pin)]} {
+                    set area($kind) [expr {$area($kind) + $cell_area($kind/$cell_pin)}]
+                    set known 1
+                }
+            }
+            if {!$known} {
+                error "$cell_pin on the net of pin $name has no antenna figure in the LEFs"
+            }
+        }
+    }
+    set antenna($name) ""
+    foreach kind {ANTENNADIFFAREA ANTENNAGATEAREA} {
+        if {$area($kind) > 0} {
+            set value [format %.5f $area($kind)]
+            append antenna($name) "    $kind $value LAYER $layers ;\n"
+            lappend found($kind) [list $value $name]
+        }
+    }
+}
+
+# figures go after each pin's USE line, ahead of its ports
+set lines {}
+set pin ""
+foreach line [split $text "\n"] {
+    lappend lines $line
+    regexp {^  PIN (\S+)$} $line -> pin
+    if {$line eq "    USE SIGNAL ;" && [info exists antenna($pin)]} {
+        if {$antenna($pin) ne ""} {
+            lappend lines [string trimright $antenna($pin) "\n"]
+        }
+        unset antenna($pin)
+    }
+}
+if {[array size antenna]} {
+    error "no USE SIGNAL line in the abstract for pins [lsort [array names antenna]]"
+}
+set text [join $lines "\n"]
+foreach kind {ANTENNAGATEAREA ANTENNADIFFAREA} {
+    lassign [lindex [lsort -real -index 0 -decreasing $found($kind)] 0] value name
+    puts "$kind on [llength $found($kind)] pins, largest $value on $name"
+}
+
 set file [open $::env(VIEWS_LEF) w]
 puts -nonewline $file $text
 close $file
