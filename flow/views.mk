@@ -66,6 +66,7 @@ $(VIEW)_%.sdc: $(VIEW)_slow_1p08V_125C.spef $(VIEWS_SOURCE) $(SDC_FILE) flow/scr
 # checks on the views, each failing on its bad input from tests/cases:
 #   make check-views VIEWS_MODEL_FAULT=tests/cases/views_model_slow_outputs.pl
 #   make check-views VIEWS_LEF_FAULT=tests/cases/views_lef_faults.pl
+#   make check-views VIEWS_LEF_FAULT=tests/cases/views_lef_antenna.pl
 #   make check-topmetal2 TOPMETAL2_CASE=tests/cases/topmetal2_close_lines.py
 VIEWS_FIGURES = $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/flat_$(mode)_$(corner).txt))
 VIEWS_STA = nice sta -no_init -no_splash -threads $(NUM_CORES) -exit checks/views_flat.tcl
@@ -90,8 +91,9 @@ check-views: $(VIEWS_MODELS) $(VIEWS_FIGURES) $(VIEWS_WORK)/shift_read.txt $(VIE
 	python3 checks/views_models.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --design $(DESIGN_NAME) \
 	  --modes $(VIEWS_MODEL_MODES) --corners $(VIEWS_CORNERS) $(if $(VIEWS_MODEL_FAULT),--fault $(VIEWS_MODEL_FAULT)) \
 	  || status=1; \
-	echo "== LEF against GDS"; \
+	echo "== LEF against GDS and netlist"; \
 	$(PYTHON_EXE) checks/views_lef.py --lef $(VIEW).lef --gds $(VIEW).gds --design $(DESIGN_NAME) --work $(VIEWS_WORK) \
+	  --netlist $(VIEW).v --cell-lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
 	  $(if $(VIEWS_LEF_FAULT),--fault $(VIEWS_LEF_FAULT)) || status=1; \
 	exit $$status
 
