@@ -30,9 +30,9 @@ Source commit: 6a0aa3d, release 1.0. The views of the release were made by
      - layout of canakkale_pns with the SRAM macros merged in
      -
    * - LEF
-     - abstract with the signal pins on Metal2 and Metal3, the supply pins on
-       TopMetal1 and the obstructions of the block's layers. Nothing is drawn
-       on TopMetal2.
+     - abstract with the signal pins on Metal2 and Metal3 and their antenna
+       figures, the supply pins on TopMetal1 and the obstructions of the
+       block's layers. Nothing is drawn on TopMetal2.
      -
    * - Liberty
      - timing model of the block at its pins
@@ -70,6 +70,18 @@ Every signal pin is a rectangle 0.20 um wide along the edge and 0.72 um deep,
 on Metal3 on the west and east edges and on Metal2 on the south edge. Pins
 stand at least 4 um apart and at least 30 um from a corner. The supply pins
 are described in `Power`_.
+
+Each signal pin of the LEF carries the antenna figures of its net inside the
+block, given on the pin's own layer, so that the chip's router can judge the
+wire it brings to the pin. ANTENNAGATEAREA is the gate area of the cell
+inputs that the net reaches, and ANTENNADIFFAREA the diffusion area of the
+output that drives it and of the antenna diodes on it, both summed from the
+kit's cell LEF. No port net reaches an SRAM pin. In release 1.0 every output
+is driven by a sg13g2_buf_2 (0.7068 um2) and reaches no gate. The inputs
+reach 0.1092 to 1.4508 um2 of gate, except test_mode, which reaches 7.6414
+um2 and carries 18 diodes (36.2772 um2), and paddr[1:0], which are not
+connected. The figures belong to the default oxide model, OXIDE1, the only
+one in the kit's rules.
 
 The table below is generated from the final database by
 ``flow/scripts/port_table.tcl`` (``make port-table``), which rewrites it in
@@ -603,8 +615,9 @@ What stays open or was not checked:
   clock to output is below the model's value by up to 478.5 ps (res_valid,
   syn, slow corner; 178.1 ps at fast; run 014), which the chip's hold
   analysis must allow for at the registers that capture the outputs. The
-  models carry no on-chip variation, shift has constraints only, and the
-  LEF carries no antenna data (no gate or diffusion area on its pins).
+  models carry no on-chip variation, and shift has constraints only. The
+  LEF of release 1.0 carries no antenna figures, which the views made
+  since carry (`Ports`_).
 - The select ``tag_swap`` fans out over the butterfly's operand field
   through buffer chains; its paths are met by the flow's repair (syn's
   worst setup path at the slow corner, +0.108 ns, is no longer one of

@@ -147,13 +147,13 @@ input named in checks/checks.mk, and check-clock-tree fails on run 011's own dat
 | check-switch, check-switch-netlist | item 9 on the RTL and on the zero-delay final netlist |
 | check-switch-timed | item 9 on the final netlist with delays at the slow and fast corners, against the same source's steady pulses |
 | check-power | idle against workload standard-cell power from the two runs' activity on the final netlist, typical corner |
-| check-views | each Liberty model against flat timing of the final layout at its corner and mode (5% or 20 ps), and the LEF's outline and pins against the GDS |
+| check-views | each Liberty model against flat timing of the final layout at its corner and mode (5% or 20 ps), and the LEF's outline and pins against the GDS and its antenna figures against the final netlist |
 | check-topmetal2 | the kit's TM2.bR spacing on the final GDS (the block draws nothing on TopMetal2) |
 
 ## Hand-off views
 
 `make views` writes the views for chip integration from the final database into build/views, and `make signoff`
-builds and checks them: the GDS, a LEF abstract (signal pins, TopMetal1 supply pins, obstructions on Metal1 to
+builds and checks them: the GDS, a LEF abstract (signal pins with antenna figures, TopMetal1 supply pins, obstructions on Metal1 to
 Metal5, nothing on TopMetal2), Liberty models for syn and ref at the slow, typical and fast corners (each written
 with one corner loaded and without the port driver and load), the final Verilog netlist, SPEF for each corner as
 sign-off extracts it, and the constraints of syn, ref and shift. The register description is
