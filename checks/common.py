@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-SCRATCH = Path("/var/cache/pns_checks")
+SCRATCH = ROOT / "build" / "checks"
 SIMULATOR_NOISE = ("$finish", "Not enough words", "- S i m u l a t i o n", "- Verilator:", "VCD info")
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
 
