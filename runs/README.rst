@@ -136,3 +136,74 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,056
+
+Own checks
+----------
+
+``make signoff`` runs these beside the sign-off, on the final views, and fails if any fails. Each one fails on the
+bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails on run 011's own database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - check-clock-tree
+     - insertion from clk_syn and clk_ref to every register and memory clock pin (slow corner, late derate,
+       extracted parasitics) and skew in syn, ref and shift
+   * - check-utilization
+     - utilization as the specification counts it, keep-outs, pin sides, macro orientation, scan chains, the
+       flow's routing-layer settings (routed layers, the outline and the grid's top layer are sign-off's)
+   * - check-scan
+     - a shift through every chain of the final netlist
+   * - check-fourstate
+     - no unknown control output after reset (Icarus, four-state)
+   * - check-switch, check-switch-netlist
+     - item 9 on the RTL and on the zero-delay final netlist
+   * - check-switch-timed
+     - item 9 on the final netlist with delays at the slow and fast corners, against the same source's steady
+       pulses
+   * - check-power
+     - idle against workload standard-cell power from the two runs' activity on the final netlist, typical corner
+   * - check-views
+     - both models of each mode and corner against derated flat timing of the final netlist, SPEF and SDC, late
+       arcs against late timing and early arcs against early timing (5% or 20 ps), each pair read in a chip-level
+       session, the LEF's outline and pins against the GDS, and its antenna figures against the final netlist
+   * - check-topmetal2
+     - the kit's TM2.bR spacing on the final GDS (the block draws nothing on TopMetal2)
+
+The own checks write their scratch files under ``build/checks``.
+
+Repository layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - rtl/
+     - SystemVerilog, one module per file; the top is canakkale_pns
+   * - tb/
+     - the top-level testbench
+   * - model/
+     - the bit-exact reference model and its tests
+   * - tests/
+     - unit benches, the register check, vector generator, vectors and the checks' bad inputs in tests/cases/
+   * - checks/
+     - the project's own checks
+   * - flow/
+     - constraints, the flow's Tcl stages and the views
+   * - signoff/
+     - the sign-off configuration, the locked limits and the pending list
+   * - doc/
+     - specification, interface, integration notes, design review, register description
+   * - runs/
+     - run table and records, layout pictures
+
+``build/`` is a link into /var/cache in a working copy and is never committed. ``make synth``, ``make floorplan``,
+``make pdn``, ``make place``, ``make cts``, ``make grt``, ``make route``, ``make eco``, ``make final``, ``make views``,
+``make signoff`` and ``make release`` rebuild each stage from the committed files, each from the database of the
+stage before. ``make timing``, ``make cts-trial``, ``make picture`` and ``make power-sources`` report on a stage or
+regenerate the IR-drop sources in signoff/canakkale_pns.toml, and ``make checksums`` gives the checksums of the
+final database, GDS, netlist and views.
