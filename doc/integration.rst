@@ -676,13 +676,22 @@ What stays open or was not checked:
   SRAMs' clock pins (u_bank0_ram A_CLK read 0.229 ns at the slow corner
   before the ECO rounds; the ECO rounds hold the clock pins they read under
   0.185 ns at slow, worst 0.183 ns).
-- The Liberty models give one clock-to-output value per arc, so the early
-  clock to output is below the model's value by up to 478.5 ps (res_valid,
-  syn, slow corner; 178.1 ps at fast; run 014), which the chip's hold
-  analysis must allow for at the registers that capture the outputs. The
-  models carry no on-chip variation, and shift has constraints only. The
-  LEF of release 1.0 carries no antenna figures, which the views made
-  since carry (`Ports`_).
+- Release 1.0's Liberty models gave one clock-to-output value per arc, from
+  late timing without the block's derates. Against derated flat timing their
+  early clock to output is late by up to 621.7 ps (res_valid, syn, slow
+  corner), and their setup arcs are short by up to 338.4 ps (paddr[2]), so a
+  chip that used them must move to the pairs of release 1.1. Release 1.0's
+  LEF carries no antenna figures, which the views of release 1.1 carry.
+- The models carry the block's 5% derate and no other on-chip variation.
+  Both models of a pair take the load slope of clock to output from
+  write_timing_model's table, which is that of the output buffer, and where
+  the constraints false-path a check (scan_in[4] to scan_in[7] hold in syn)
+  the arc keeps write_timing_model's value without derates. Shift has
+  constraints only and no model.
+- The LEF's antenna figures and their check read the kit's cell and SRAM
+  LEFs the same way (a pin listed on several layers counts with its largest
+  figure). Only the connections come from separate sources, the final
+  database for the figures and the final netlist for the check.
 - The select ``tag_swap`` fans out over the butterfly's operand field
   through buffer chains; its paths are met by the flow's repair (syn's
   worst setup path at the slow corner, +0.108 ns, is no longer one of
@@ -695,6 +704,3 @@ What stays open or was not checked:
   switching); a host whose level lies outside that range
   must program ALIGN_STEP. The model's test at a small fluctuation level is
   kept as an expected failure and listed as a miss.
-- The own checks write their scratch files to the fixed folder
-  /var/cache/pns_checks, so two checkouts running them at once on one
-  machine share it.
