@@ -7,8 +7,8 @@ edge, the residual receiver and the APB host to its east edge, and the clock
 sources, rst_n and the scan controller to its south edge. Nothing connects to
 the north edge. The ports and registers are specified in :doc:`interface`, and
 the block's behaviour in :doc:`specification`. The block is signed off at
-release 1.0 (commit 6a0aa3d, run 014); the items still open are listed in
-`Open items`_.
+release 1.1 (commit ac81ea8, run 015), whose layout is that of release 1.0
+(commit 6a0aa3d, run 014); the items still open are listed in `Open items`_.
 
 Hand-off views
 --------------
@@ -16,9 +16,12 @@ Hand-off views
 ``make views`` builds every view below except the register description from
 the final database into ``build/views``.
 
-Source commit: 6a0aa3d, release 1.0. The views of the release were made by
-``make views`` inside run 014, a clean checkout of that commit through
-``make signoff``, and each passed check-views against that run's layout.
+Source commit: ac81ea8, release 1.1. The views of the release were made by
+``make views`` inside run 015, a clean checkout of that commit through
+``make release``, and each passed check-views against that run's layout. The
+run's record gives the MD5 checksum of every view. Release 1.0's views
+(commit 6a0aa3d, run 014) have a single Liberty model for each mode and
+corner and no antenna figures in the LEF, and must be replaced.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +144,7 @@ block, given on the pin's own layer, so that the chip's router can judge the
 wire it brings to the pin. ANTENNAGATEAREA is the gate area of the cell
 inputs that the net reaches, and ANTENNADIFFAREA the diffusion area of the
 output that drives it and of the antenna diodes on it, both summed from the
-kit's cell LEF. No port net reaches an SRAM pin. In release 1.0 every output
+kit's cell LEF. No port net reaches an SRAM pin. In release 1.1 every output
 is driven by a sg13g2_buf_2 (0.7068 um2) and reaches no gate. The inputs
 reach 0.1092 to 1.4508 um2 of gate, except test_mode, which reaches 7.6414
 um2 and carries 18 diodes (36.2772 um2), and paddr[1:0], which are not
@@ -150,7 +153,7 @@ one in the kit's rules.
 
 The table below is generated from the final database by
 ``flow/scripts/port_table.tcl`` (``make port-table``), which rewrites it in
-this file. Its positions are those of run 014 (equal to runs 012 and 013), given as pin centres in um
+this file. Its positions are those of runs 014 and 015 (one final database, equal to runs 012 and 013), given as pin centres in um
 from the lower left corner of the die. The west and east edges are listed
 from north to south and the south edge from west to east.
 
@@ -667,9 +670,10 @@ the falling edges of the raw clk_syn and clk_ref and are cleared by rst_n.
 Open items
 ----------
 
-Release 1.0 is signed off: run 014, a clean checkout of commit 6a0aa3d
-through ``make signoff``, said SIGNOFF PASS, and every own check passed.
-What stays open or was not checked:
+Release 1.1 is signed off: run 015, a clean checkout of commit ac81ea8
+through ``make release``, said SIGNOFF PASS in the whole sign-off run and in
+``signoff run --release``, and every own check passed. What stays open or
+was not checked:
 
 - LVS and DRC treat the SRAMs as the kit's black boxes, and the density
   rules were not checked. Sign-off's clock-pin slew check does not count the

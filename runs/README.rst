@@ -136,6 +136,15 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,056
+   * - :doc:`015 <015-release>`
+     - release 1.1: clean checkout of ac81ea8 through ``make release``, the final database of run 014 again, views in
+       late and early pairs, whole sign-off with record, ``signoff run --release``, own checks, checksums
+     - +0.108 (syn, sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 1,974,056
 
 Own checks
 ----------
