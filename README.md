@@ -122,7 +122,8 @@ view.
 | SDC, syn, ref, shift | read by check-views' flat timing (shift with the final netlist and slow SPEF only) | read without an error | read without an error |
 | register description | `make check-registers` in `make test` | unchanged | unchanged |
 
-Pending rows that stand with release 1.1: none ([signoff/pending](signoff/pending) is empty).
+Pending rows that stand with release 1.1: none ([signoff/pending](signoff/pending) is empty). Later commits change only the CI
+script (`.ci/run`), documents and run records.
 
 ### Release 1.0
 
