@@ -1,4 +1,4 @@
-module align_loop (
+module align_loop #(parameter int SPEED_GRADE = 115) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               restart,

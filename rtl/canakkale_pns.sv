@@ -1,5 +1,5 @@
 module canakkale_pns #(
-  parameter int TRANSFORM_MULTIPLIERS = 2
+  parameter int TRANSFORM_MULTIPLIERS = 2, parameter int SPEED_GRADE = `ifdef CANAKKALE_PNS_125 125 `else 115 `endif
 ) (
   // west edge
   input  logic [13:0] adc_a_data,
@@ -591,7 +591,7 @@ module canakkale_pns #(
     .fluctuation (fluctuation_b)
   );
 
-  align_loop u_align_loop (
+  align_loop #(.SPEED_GRADE (SPEED_GRADE)) u_align_loop (
     .clk         (clk_phase),
     .rst_n       (rst_core_n),
     .restart     (restart_align),
@@ -648,7 +648,7 @@ module canakkale_pns #(
 
   // spectrum engine
   spectrum_engine #(
-    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS)
+    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS), .SPEED_GRADE (SPEED_GRADE)
   ) u_spectrum_engine (
     .clk                        (clk_engine),
     .clk_accumulate             (clk_accumulate),

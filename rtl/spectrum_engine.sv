@@ -1,5 +1,5 @@
 module spectrum_engine #(
-  parameter int TRANSFORM_MULTIPLIERS = 4
+  parameter int TRANSFORM_MULTIPLIERS = 4, parameter int SPEED_GRADE = 115
 ) (
   input  logic        clk,
   input  logic        clk_accumulate,
