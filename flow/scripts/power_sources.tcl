@@ -34,7 +34,7 @@ foreach {net_name offset} $centres {
 }
 
 # the table replaces the configuration's own, which is the last in the file
-set config_file $::env(PROJECT_ROOT)/signoff/canakkale_pns.toml
+set config_file $::env(PROJECT_ROOT)/signoff/canakkale_pns_common.toml
 set config [open $config_file]
 set text [read $config]
 close $config
