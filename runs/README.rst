@@ -145,6 +145,14 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,056
+   * - :doc:`016 <016-grade-timing-session>`
+     - timing session of release 1.1's final database and extraction with the 125 MHz grade's constraints
+     - -0.568 (syn, 8.000 ns)
+     - -17.66
+     -
+     -
+     -
+     - 1,974,056
 
 Own checks
 ----------
