@@ -217,3 +217,84 @@ and passes.
      - testbench runs test=reset_core and test=memories (arm refused until
        both tables are reloaded and a clear has run)
      - passes (bench, commit 9f20da6)
+
+125 MHz speed grade
+-------------------
+
+The plan of the 125 MHz grade (specification, 125 MHz speed grade) was reviewed once against its budgets and
+limits in each mode and corner, with the released layout's run records, the constraints, the units on the worst
+paths and the kit's slow Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - GR-1
+     - The segment buffer's DOUT into its read register had +0.137 ns at
+       115 MHz (run 012), so about -0.54 ns at 8.000 ns. Clocking the SRAM
+       earlier wins at most about 0.5 ns by spending the whole skew budget,
+       and costs setup at the SRAM's own inputs (up to 0.97 ns at slow).
+     - high
+     - The loader reads every other cycle and the read register takes DOUT
+       over two cycles, with the port idle in the cycle after each read.
+       The two-cycle path has a proof or a testbench assertion. Every SRAM
+       class gets its budget from the timing session on the released
+       layout.
+     - timing session on release 1.1's layout (run 016); the two-cycle
+       path's proof or assertion; the grade's sign-off slack in syn at slow
+     - open
+   * - GR-2
+     - One more register in the accumulate add moves the write onto the
+       next bin's read slot of the single-port accumulator at two
+       multipliers. The write has priority, so that bin's read is lost and
+       the spectra are wrong. At four multipliers any odd added latency
+       collides the same way.
+     - high
+     - The read-to-write distance is taken from a slot table in the
+       specification, never one that puts a write on a read slot.
+     - unit-bench assertion that no write meets a read, at two and four
+       multipliers; the locked testbench's spectrum runs on the grade
+     - open
+   * - GR-3
+     - The grade's added registers push utilization past the 53.0 +/- 0.5%
+       check on the fixed core, and the floorplan script sizes the die from
+       cell area, so the outline grows, the die-area goal fails and the
+       drop-in is lost. Nothing compares the grade's outline and pins with
+       release 1.1's.
+     - medium
+     - The grade's outline is release 1.1's, fixed by script, and its
+       utilization is reported instead of held to 53%. Routability is
+       judged at global route. The drop-in is checked against release
+       1.1's layout (pins, pin order, outline).
+     - floorplan check of the grade; sign-off goals (die area, aspect); the
+       pin and outline comparison, seen to fail once on a moved pin
+     - open
+   * - GR-4
+     - The plan left out the butterfly (its output at +0.091 ns at 115 MHz,
+       about -0.59 ns at 8.000 ns) and the alignment loop's multiplier
+       (near-critical in runs 008 to 011).
+     - medium
+     - A butterfly stage map within the bound of 8 cycles from operand read
+       to write-back, and the alignment multiplier pipelined within its
+       64-cycle sample period.
+     - timing session classes (run 016); the grade's sign-off slack; the
+       locked testbench's workload and switch runs on the grade
+     - open
+   * - GR-5
+     - A 4.000 ns bound on every mux-output pulse fails the timed netlist in
+       every cycle, because the steady duty distortion (about 0.11 ns,
+       DR-5) trims clk_syn's low phase to about 3.89 ns at 8.000 ns. The
+       switch checks also had 8.696 and 4.348 ns written into them.
+     - medium
+     - Item 9 keeps DR-5's form at the grade's clock: 4.000 ns on the RTL
+       and the zero-delay netlist, and with delays no pulse around a switch
+       shorter than the same source's steady pulses, with the duty
+       distortion from STA. The checks take the periods as parameters.
+     - check-switch, check-switch-netlist and check-switch-timed at 125 MHz
+     - open
