@@ -36,7 +36,7 @@ MACROS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
 ]
-MULTIPLIER_COUNTS = [2, 3, 4]
+MULTIPLIER_COUNTS = {115: [2, 3, 4], 125: [2, 4]}
 FULL_SCALE_48 = (1 << 47) - 1
 
 
@@ -112,7 +112,7 @@ def write_case(directory, window, twiddle, stream, preload):
     return flags
 
 
-def build(simulator, multipliers, directory, pdk):
+def build(simulator, grade, multipliers, directory, pdk):
     macros = pdk / "libs.ref" / "sg13g2_sram" / "verilog"
     sources = [str(ROOT / source) for source in ENGINE_SOURCES]
     sources += [str(macros / f"{macro}.v") for macro in MACROS]
@@ -120,12 +120,13 @@ def build(simulator, multipliers, directory, pdk):
         directory.mkdir(parents=True, exist_ok=True)
         binary = directory / "spectrum_engine_tb.vvp"
         command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(binary), "-s", "spectrum_engine_tb",
-                   "-P", f"spectrum_engine_tb.TRANSFORM_MULTIPLIERS={multipliers}", *sources]
+                   "-P", f"spectrum_engine_tb.TRANSFORM_MULTIPLIERS={multipliers}",
+                   "-P", f"spectrum_engine_tb.SPEED_GRADE={grade}", *sources]
         subprocess.run(command, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
         return ["vvp", "-n", str(binary)]
     command = [
         "verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-        "-DFUNCTIONAL", f"-GTRANSFORM_MULTIPLIERS={multipliers}",
+        "-DFUNCTIONAL", f"-GTRANSFORM_MULTIPLIERS={multipliers}", f"-GSPEED_GRADE={grade}",
         "--top-module", "spectrum_engine_tb", "--Mdir", str(directory), *sources,
     ]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
@@ -135,7 +136,10 @@ def build(simulator, multipliers, directory, pdk):
 def main():
     parser = argparse.ArgumentParser(description="spectrum engine unit testbench")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "unit" / "spectrum_engine")
-    parser.add_argument("--multipliers", type=int, nargs="*", default=MULTIPLIER_COUNTS)
+    parser.add_argument("--grades", type=int, nargs="*", choices=sorted(MULTIPLIER_COUNTS),
+                        default=sorted(MULTIPLIER_COUNTS))
+    parser.add_argument("--multipliers", type=int, nargs="*",
+                        help="multiplier counts for every grade, instead of each grade's own list")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
                         help="icarus runs the same cases with four-state values")
@@ -149,15 +153,19 @@ def main():
         print(f"case {name}: model flags butterfly {flags & 1} acc {flags >> 1:04b}")
 
     failures = 0
-    for multipliers in args.multipliers:
-        simulation = build(args.simulator, multipliers, args.build / f"{args.simulator}_{multipliers}", pdk)
+    configurations = [(grade, multipliers) for grade in args.grades
+                      for multipliers in (args.multipliers or MULTIPLIER_COUNTS[grade])]
+    for grade, multipliers in configurations:
+        directory = args.build / f"{args.simulator}_{grade}_{multipliers}"
+        simulation = build(args.simulator, grade, multipliers, directory, pdk)
         for name in cases:
             result = subprocess.run([*simulation, f"+case={args.build / 'cases' / name}"],
                                     capture_output=True, text=True, timeout=600)
             lines = result.stdout.splitlines()
             passed = result.returncode == 0 and "PASS" in lines
             failures += not passed
-            print(f"{args.simulator} multipliers {multipliers} case {name}: {'PASS' if passed else 'FAIL'}")
+            verdict = "PASS" if passed else "FAIL"
+            print(f"{args.simulator} grade {grade} multipliers {multipliers} case {name}: {verdict}")
             for line in lines:
                 if line.startswith("FIGURE") or not passed:
                     print("  " + line)

@@ -1,5 +1,6 @@
 module spectrum_engine_tb #(
-  parameter int TRANSFORM_MULTIPLIERS = 4
+  parameter int TRANSFORM_MULTIPLIERS = 4,
+  parameter int SPEED_GRADE = 115
 );
 
   localparam int STREAM_WORDS = 1024;
@@ -79,7 +80,8 @@ module spectrum_engine_tb #(
   logic [47:0] acc_rdata_im;
 
   spectrum_engine #(
-    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS)
+    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS),
+    .SPEED_GRADE           (SPEED_GRADE)
   ) dut (
     .clk            (clk_engine),
     .clk_accumulate (clk_accumulate),
