@@ -163,8 +163,8 @@ module spectrum_engine #(
     .ended_by_switch_pulse (ended_by_switch_pulse),
     .refused_pulse         (refused_pulse)
   );
-
-  engine_loader u_loader (
+  engine_loader #(.TWO_CYCLE_READ (SPEED_GRADE == 125))
+                u_loader (
     .clk            (clk),
     .rst_n          (rst_n),
     .pass_start     (pass_start),
