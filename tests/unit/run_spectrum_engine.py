@@ -3,6 +3,7 @@ import argparse
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -112,9 +113,27 @@ def write_case(directory, window, twiddle, stream, preload):
     return flags
 
 
-def build(simulator, grade, multipliers, directory, pdk):
+# a patch is applied to a scratch copy, never to rtl/
+def engine_sources(directory, patch):
+    if patch is None:
+        return [ROOT / source for source in ENGINE_SOURCES]
+    copy = directory / "patched"
+    shutil.rmtree(copy, ignore_errors=True)
+    for source in ENGINE_SOURCES:
+        (copy / source).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / source, copy / source)
+    with open(patch.resolve()) as text:
+        result = subprocess.run(["patch", "-p1", "-d", str(copy)], stdin=text, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(f"FAIL: {patch} does not apply: {result.stdout.strip()}")
+        sys.exit(1)
+    print(f"patched copy of the RTL from {patch}")
+    return [copy / source for source in ENGINE_SOURCES]
+
+
+def build(simulator, grade, multipliers, directory, pdk, engine):
     macros = pdk / "libs.ref" / "sg13g2_sram" / "verilog"
-    sources = [str(ROOT / source) for source in ENGINE_SOURCES]
+    sources = [str(source) for source in engine]
     sources += [str(macros / f"{macro}.v") for macro in MACROS]
     if simulator == "icarus":
         directory.mkdir(parents=True, exist_ok=True)
@@ -140,6 +159,7 @@ def main():
                         default=sorted(MULTIPLIER_COUNTS))
     parser.add_argument("--multipliers", type=int, nargs="*",
                         help="multiplier counts for every grade, instead of each grade's own list")
+    parser.add_argument("--patch", type=Path, help="RTL patch from tests/cases, applied to a scratch copy")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
                         help="icarus runs the same cases with four-state values")
@@ -152,12 +172,13 @@ def main():
         flags = write_case(args.build / "cases" / name, window, twiddle, stream, preload)
         print(f"case {name}: model flags butterfly {flags & 1} acc {flags >> 1:04b}")
 
+    engine = engine_sources(args.build, args.patch)
     failures = 0
     configurations = [(grade, multipliers) for grade in args.grades
                       for multipliers in (args.multipliers or MULTIPLIER_COUNTS[grade])]
     for grade, multipliers in configurations:
         directory = args.build / f"{args.simulator}_{grade}_{multipliers}"
-        simulation = build(args.simulator, grade, multipliers, directory, pdk)
+        simulation = build(args.simulator, grade, multipliers, directory, pdk, engine)
         for name in cases:
             result = subprocess.run([*simulation, f"+case={args.build / 'cases' / name}"],
                                     capture_output=True, text=True, timeout=600)

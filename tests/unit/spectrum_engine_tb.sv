@@ -148,6 +148,31 @@ module spectrum_engine_tb #(
   assign clk_engine = clk_core && engine_gate;
   assign clk_accumulate = clk_core && accumulate_gate;
 
+  // segment DOUT still moving
+  // At 125 MHz the segment macro's output settles only before the second edge after an access, so the
+  // bench drives it with a changing wrong word for the cycle after every access. A word taken one edge
+  // too early, or after a write in that cycle, then spoils the spectra.
+  logic        segment_moving;
+  logic [31:0] segment_junk;
+
+  always_ff @(posedge clk_engine) begin
+    segment_moving <= (SPEED_GRADE == 125) && seg_en;
+    segment_junk <= {segment_junk[30:0], segment_junk[31] ^ segment_junk[21] ^ segment_junk[1] ^ segment_junk[0]};
+  end
+
+  initial begin
+    segment_junk = 32'h9e37_79b9;
+    segment_moving = 1'b0;
+  end
+
+  always @(segment_moving) begin
+    if (segment_moving) begin
+      force u_segment_ram.dout = segment_junk;
+    end else begin
+      release u_segment_ram.dout;
+    end
+  end
+
   // case data
   logic [15:0] window_table [256];
   logic [31:0] twiddle_table [256];
