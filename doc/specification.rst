@@ -254,6 +254,69 @@ became ready. The window coefficient is ``w = WIN[n]`` for n < 256 and
 ``WIN[511 - n]`` otherwise (unsigned Q0.16). The engine stores
 ``z[n] = ((A*w) >>> 16) + j*((B*w) >>> 16)`` at transform address n.
 
+*Segment read.* Cycle R below is the cycle in which the loader presents a
+read address to the segment buffer (seg_en high, seg_we low). The window
+memory is read in the same cycle. At 115 MHz the loader reads in every cycle
+that the segment writer leaves free. At the 125 MHz grade
+(SPEED_GRADE = 125) the 512x32 macro's 6.4 ns clock-to-output leaves too
+little of the 8.000 ns period for the wire and setup of its read register,
+so the loader gives every read two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - 115 MHz
+     - 125 MHz
+   * - R
+     - read address at the port, window read
+     - same
+   * - R + 1
+     - macro read, word registered at the macro pins, next read possible
+     - macro read, no read presented, and the read register takes DOUT
+       while it still moves (a value that is never used)
+   * - R + 2
+     - load_valid, the butterfly takes the segment and window words
+     - word registered at the macro pins, next read possible
+   * - R + 3
+     -
+     - load_valid, the butterfly takes the segment and window words
+
+The segment writer keeps priority in every cycle, so its writes keep their
+cycle and address in both grades. At 125 MHz a write that falls in cycle
+R + 1 drops the read of cycle R. Its word is never used, and the loader
+presents the same address again in cycle R + 2. Every word that the engine
+uses therefore comes from a read followed by a cycle with no access at all.
+The window port is idle in R + 1 as well, so the window word taken in R + 3
+is still the one read in R. A write costs the load at most two cycles.
+Without writes the load takes 1,031 cycles (519 at 115 MHz), and with one
+write every 64 cycles up to about 1,065. The unit bench, whose writer races
+the loader with a write every third cycle, measures 1,288.
+
+The read register's input is therefore a two-cycle path at 125 MHz, in
+clk_syn and clk_ref, and the grade's constraints give it a multicycle
+exception (setup 2, hold 1) from the macro's A_DOUT pins to the D pins of
+the rdata register of u_segment_ram. The exception rests on a formal proof
+(``python3 tests/formal/run_segment_read.py``, SBY with abc pdr) on
+engine_loader and sram_sp. In the proof a model of the macro drives DOUT
+with unknown values for the whole cycle after any access, read or write,
+and with a word that names the read address after that. The proof shows
+that the writer's requests always reach the port unchanged, that every word
+taken with load_valid comes from a read three cycles earlier with no access
+in between, and that it is the settled word of the next sample in order
+(base + n), with the window read of the same sample. It assumes that a pass
+starts only after the previous one has delivered its 512 words, which the
+sequencer guarantees because a pass starts only while the engine is idle.
+
+The proof ends at seg_rdata and load_valid. The rest of the engine is
+covered by its unit bench, which at 125 MHz drives the macro's DOUT with a
+changing wrong word in the cycle after every access, so a word taken one
+edge early spoils the spectra that the bench compares with the model. The
+proof and the bench both fail on ``tests/cases/segment_read_write_in_gap.patch``
+(a read survives a write in cycle R + 1) and on
+``tests/cases/segment_read_early_use.patch`` (load_valid one cycle early).
+The bench takes them with the options ``--grades 125 --multipliers 2 --patch``.
+
 *Transform.* Nine radix-2 decimation-in-frequency stages, s = 0 to 8, with
 half span ``h = 256 >> s``. For every pair (i, i + h) with ``i mod 2h < h``
 and ``k = i mod h``, with u = z[i], v = z[i + h] and the twiddle
@@ -316,7 +379,8 @@ Memories
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - segment writer, loader
      - one write per 64 cycles, 512 reads per pass, the writer wins a tie
-       and the loader waits a cycle
+       and the loader waits a cycle. At 125 MHz no read directly follows
+       another (see `Spectrum engine`_)
    * - u_bank0_ram, u_bank1_ram
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - loader, butterfly, split
