@@ -1,4 +1,4 @@
-module align_loop #(parameter int SPEED_GRADE = 115) (
+module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPELINE = SPEED_GRADE >= 125) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               restart,
@@ -21,26 +21,26 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
   output logic        [15:0] gain
 );
 
-  // sequence steps, counted from the cycle after in_valid
-  // Each product is built from 8-bit slices of its second operand, most
-  // significant slice first, and a slice's product is ready two steps after
-  // it is issued, so a Farrow pass takes four steps. The 32 steps need
-  // in_valid at least 33 cycles apart, which the fc/64 rate gives.
-  localparam logic [4:0] STEP_ENTER = 5'd0;
-  localparam logic [4:0] STEP_EXIT = 5'd1;
-  localparam logic [4:0] STEP_LEVEL_A = 5'd2;
-  localparam logic [4:0] STEP_V3 = 5'd1;
-  localparam logic [4:0] STEP_V2 = 5'd5;
-  localparam logic [4:0] STEP_V1 = 5'd9;
-  localparam logic [4:0] STEP_S1 = 5'd13;
-  localparam logic [4:0] STEP_Y = 5'd17;
-  localparam logic [4:0] STEP_R = 5'd21;
-  localparam logic [4:0] STEP_MAGNITUDE_R = 5'd22;
-  localparam logic [4:0] STEP_LEVEL_R = 5'd24;
-  localparam logic [4:0] STEP_MU_DELTA = 5'd26;
-  localparam logic [4:0] STEP_MU_NEXT = 5'd27;
-  localparam logic [4:0] STEP_GAIN_DELTA = 5'd30;
-  localparam logic [4:0] STEP_COMMIT = 5'd31;
+  // sequence steps from the cycle after in_valid, four to a pass, or six if pipelined
+  localparam int STEP_BITS = MULTIPLY_PIPELINE ? 6 : 5;
+  localparam logic [STEP_BITS-1:0] SUM_LEAD = STEP_BITS'(MULTIPLY_PIPELINE ? 2 : 1);
+  localparam logic [STEP_BITS-1:0] SHIFT_LEAD = SUM_LEAD + 5'd1;
+  localparam logic [STEP_BITS-1:0] OPERAND_LAG = STEP_BITS'(MULTIPLY_PIPELINE ? 1 : 0);
+  localparam logic [STEP_BITS-1:0] STEP_ENTER = 0;
+  localparam logic [STEP_BITS-1:0] STEP_EXIT = 1;
+  localparam logic [STEP_BITS-1:0] STEP_LEVEL_A = 2;
+  localparam logic [STEP_BITS-1:0] STEP_V3 = STEP_BITS'(MULTIPLY_PIPELINE ? 2 : 1);
+  localparam logic [STEP_BITS-1:0] STEP_V2 = STEP_BITS'(MULTIPLY_PIPELINE ? 8 : 5);
+  localparam logic [STEP_BITS-1:0] STEP_V1 = STEP_BITS'(MULTIPLY_PIPELINE ? 14 : 9);
+  localparam logic [STEP_BITS-1:0] STEP_S1 = STEP_BITS'(MULTIPLY_PIPELINE ? 20 : 13);
+  localparam logic [STEP_BITS-1:0] STEP_Y = STEP_BITS'(MULTIPLY_PIPELINE ? 26 : 17), LOAD_Y = STEP_Y + OPERAND_LAG;
+  localparam logic [STEP_BITS-1:0] STEP_R = STEP_BITS'(MULTIPLY_PIPELINE ? 32 : 21), LOAD_R = STEP_R + OPERAND_LAG;
+  localparam logic [STEP_BITS-1:0] STEP_MAGNITUDE_R = STEP_BITS'(MULTIPLY_PIPELINE ? 34 : 22);
+  localparam logic [STEP_BITS-1:0] STEP_LEVEL_R = STEP_BITS'(MULTIPLY_PIPELINE ? 36 : 24);
+  localparam logic [STEP_BITS-1:0] STEP_MU_DELTA = STEP_BITS'(MULTIPLY_PIPELINE ? 38 : 26);
+  localparam logic [STEP_BITS-1:0] STEP_MU_NEXT = STEP_BITS'(MULTIPLY_PIPELINE ? 39 : 27);
+  localparam logic [STEP_BITS-1:0] STEP_GAIN_DELTA = STEP_BITS'(MULTIPLY_PIPELINE ? 42 : 30);
+  localparam logic [STEP_BITS-1:0] STEP_COMMIT = STEP_BITS'(MULTIPLY_PIPELINE ? 43 : 31);
 
   // clamp of an accumulator sum to 0 .. 2^32 - 1
   function automatic logic [31:0] clamp_unsigned(input logic signed [33:0] value);
@@ -55,7 +55,7 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
 
   logic        [1:0]  fill;
   logic               running;
-  logic        [4:0]  step;
+  logic        [STEP_BITS-1:0] step;
 
   logic signed [23:0] b0;
   logic signed [23:0] b1;
@@ -154,7 +154,7 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
 
   // multiplier operands, base and addend chosen a step ahead
   // v1 and v2 can need 28 bits for full-scale input and are wrapped to 27.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (!MULTIPLY_PIPELINE) begin
     if (running) begin
       case (step)
         STEP_V3 - 5'd1: begin
@@ -185,7 +185,7 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
     if (!rst_n) begin
       operand_scaled <= 1'b0;
       operand_residual <= 1'b0;
-    end else begin
+    end else if (!MULTIPLY_PIPELINE) begin
       case (step)
         STEP_V2 - 5'd1, STEP_V2, STEP_V1 - 5'd1, STEP_V1, STEP_S1 - 5'd1, STEP_S1, STEP_Y - 5'd1, STEP_Y: begin
           operand_scaled <= running;
@@ -254,8 +254,8 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
       end
     endcase
   end
-
-  align_multiplier u_multiplier (
+  align_multiplier #(.PIPELINED (MULTIPLY_PIPELINE))
+                   u_multiplier (
     .clk     (clk),
     .load_x  (multiply_load),
     .x       (multiply_x),
@@ -272,12 +272,12 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
       sum_load <= 1'b0;
       sum_shift <= 1'b0;
       case (step)
-        STEP_V3 + 5'd1, STEP_V2 + 5'd1, STEP_V1 + 5'd1, STEP_S1 + 5'd1, STEP_Y + 5'd1, STEP_R + 5'd1,
-        STEP_R + 5'd4: begin
+        STEP_V3 + SUM_LEAD, STEP_V2 + SUM_LEAD, STEP_V1 + SUM_LEAD, STEP_S1 + SUM_LEAD, STEP_Y + SUM_LEAD,
+        STEP_MU_DELTA - 5'd4, STEP_MU_DELTA - 5'd1: begin
           sum_load <= running;
         end
-        STEP_V3 + 5'd2, STEP_V2 + 5'd2, STEP_V1 + 5'd2, STEP_S1 + 5'd2, STEP_Y + 5'd2, STEP_R + 5'd2,
-        STEP_R + 5'd3, STEP_R + 5'd5, STEP_R + 5'd6, STEP_R + 5'd7: begin
+        STEP_V3 + SHIFT_LEAD, STEP_V2 + SHIFT_LEAD, STEP_V1 + SHIFT_LEAD, STEP_S1 + SHIFT_LEAD, STEP_Y + SHIFT_LEAD,
+        STEP_MU_DELTA - 5'd3, STEP_MU_DELTA - 5'd2, STEP_MU_DELTA, STEP_MU_NEXT, STEP_MU_DELTA + 5'd2: begin
           sum_shift <= running;
         end
         default: begin
@@ -296,10 +296,10 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
 
   // interpolated b and residual
   always_ff @(posedge clk) begin
-    if (running && step == STEP_Y) begin
+    if (running && step == LOAD_Y) begin
       y <= 27'(multiply_x);
     end
-    if (running && step == STEP_R) begin
+    if (running && step == LOAD_R) begin
       r <= 27'(multiply_x);
       yb <= yb_next;
     end
@@ -450,6 +450,89 @@ module align_loop #(parameter int SPEED_GRADE = 115) (
         residual <= 32'(r);
         a_out <= a2;
         b_aligned <= yb;
+      end
+    end
+  end
+
+  // pipelined operand
+  // operand_base is written here in place of the unpipelined block, which the
+  // parameter turns off. The unpipelined selects stay at their reset value, so
+  // multiply_x is operand_base and holds over the slices of a pass.
+  if (MULTIPLY_PIPELINE) begin : g_operand
+    logic signed [28:0] base;
+    logic               addend_scaled;
+    logic               addend_residual;
+    logic               operand_load;
+    logic signed [28:0] addend;
+    logic        [15:0] low_sum;
+    logic        [13:0] base_high;
+    logic        [13:0] addend_high;
+
+    // base two steps ahead, selects one step ahead of the sum
+    always_ff @(posedge clk) begin
+      if (running) begin
+        case (step)
+          STEP_V3 - 6'd2: begin
+            base <= 29'(27'(28'(d0) - 28'sd2 * 28'(d1) + 28'(d2)));
+          end
+          STEP_V2 - 6'd2: begin
+            base <= 29'(27'(28'sd3 * 28'(d1) - 28'sd3 * 28'(d0)));
+          end
+          STEP_V1 - 6'd2: begin
+            base <= 29'(27'(28'sd2 * 28'(d0) + 28'sd5 * 28'(d1) - 28'(d2)));
+          end
+          STEP_S1 - 6'd2: begin
+            base <= '0;
+          end
+          STEP_Y - 6'd2: begin
+            base <= 29'(b1);
+          end
+          STEP_R - 6'd2: begin
+            base <= 29'(a2);
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addend_scaled <= 1'b0;
+        addend_residual <= 1'b0;
+        operand_load <= 1'b0;
+      end else begin
+        addend_scaled <= 1'b0;
+        addend_residual <= 1'b0;
+        operand_load <= 1'b0;
+        case (step)
+          STEP_V2 - 6'd2, STEP_V1 - 6'd2, STEP_S1 - 6'd2, STEP_Y - 6'd2: begin
+            addend_scaled <= running;
+          end
+          STEP_R - 6'd2: begin
+            addend_residual <= running;
+          end
+          STEP_V3 - 6'd1, STEP_V2 - 6'd1, STEP_V1 - 6'd1, STEP_S1 - 6'd1, STEP_Y - 6'd1, STEP_R - 6'd1: begin
+            operand_load <= running;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    // low half with the carry in, then the high half
+    assign addend = addend_scaled ? scaled : addend_residual ? ~(29'(yb_next)) : '0;
+
+    always_ff @(posedge clk) begin
+      low_sum <= 16'(base[14:0]) + 16'(addend[14:0]) + 16'(addend_residual);
+      base_high <= base[28:15];
+      addend_high <= addend[28:15];
+    end
+
+    always_ff @(posedge clk) begin
+      if (operand_load) begin
+        operand_base <= {base_high + addend_high + 14'(low_sum[15]), low_sum[14:0]};
       end
     end
   end
