@@ -1,4 +1,4 @@
-module align_loop_tb;
+module align_loop_tb #(parameter int SPEED_GRADE = 115);
 
   logic               clk;
   logic               rst_n;
@@ -21,7 +21,20 @@ module align_loop_tb;
   logic        [15:0] mu;
   logic        [15:0] gain;
 
-  align_loop dut (.*);
+  align_loop #(.SPEED_GRADE (SPEED_GRADE)) dut (.*);
+
+  // pipelined operand cover
+  int operand_loads = 0;
+  int operand_carries = 0;
+
+  if (SPEED_GRADE >= 125) begin : g_operand_cover
+    always @(posedge clk) begin
+      if (dut.g_operand.operand_load) begin
+        operand_loads++;
+        operand_carries += int'(dut.g_operand.low_sum[15]);
+      end
+    end
+  end
 
   initial begin
     clk = 1'b0;
@@ -115,6 +128,12 @@ module align_loop_tb;
     $display("RESULT unit=align_loop cycles=%0d outputs=%0d mismatches=%0d", cycles, outputs, mismatches);
     if (mismatches != 0 || outputs == 0) begin
       $fatal(1, "align_loop bench failed");
+    end
+    if (SPEED_GRADE >= 125) begin
+      $display("COVER operand_loads=%0d carries=%0d", operand_loads, operand_carries);
+      if (operand_carries == 0 || operand_carries == operand_loads) begin
+        $fatal(1, "the vectors never load the pipelined operand both with and without a carry into its high half");
+      end
     end
     $finish;
   end

@@ -21,7 +21,8 @@ SOURCES = {"align_loop": ["align_loop", "align_multiplier"]}
 UNWRAP_LATENCY = 2
 DECIMATOR_LATENCY = 3
 DRIFT_LATENCY = 2
-ALIGN_LATENCY = 33
+# the loop's latency by speed grade, which is also the least in_valid spacing it takes
+ALIGN_LATENCY = {115: 33, 125: 45}
 RESIDUAL_LATENCY = 1
 WRITE_LATENCY = 1
 READY_LATENCY = 2
@@ -256,10 +257,11 @@ class AlignCycles:
     columns = ["out_valid", "converged", "residual", "a_out", "b_aligned", "mu", "gain"]
     pulses = ["out_valid"]
 
-    def __init__(self, a, b, fields):
+    def __init__(self, a, b, fields, latency):
         self.a = a
         self.b = b
         self.fields = fields
+        self.latency = latency
         self.loop = None
         self.changes = []
         self.clamps = {"mu": 0, "gain": 0}
@@ -286,9 +288,9 @@ class AlignCycles:
             self.previous = out.converged
         self.clamps["mu"] += loop.mu_accumulator in (0, (1 << 32) - 1)
         self.clamps["gain"] += loop.gain_accumulator in (0, (1 << 32) - 1)
-        return [(ALIGN_LATENCY, {"out_valid": 1, "converged": int(out.converged),
-                                 "residual": residual_word(out.residual), "a_out": out.a2, "b_aligned": out.yb,
-                                 "mu": out.mu, "gain": out.gain})]
+        return [(self.latency, {"out_valid": 1, "converged": int(out.converged),
+                                "residual": residual_word(out.residual), "a_out": out.a2, "b_aligned": out.yb,
+                                "mu": out.mu, "gain": out.gain})]
 
 
 def smooth(count, amplitude, rng, delay=0.0):
@@ -298,7 +300,8 @@ def smooth(count, amplitude, rng, delay=0.0):
     return amplitude / 2 * sum(np.sin(2 * np.pi * f * t + p) for f, p in zip(frequencies, offsets))
 
 
-def align_loop_vectors(rng, directory):
+def align_loop_vectors(rng, directory, grade=115):
+    latency = ALIGN_LATENCY[grade]
     full = 1 << 23
     default = {"mu_shift": 20, "gain_shift": 24, "enter_shift": 4, "exit_shift": 2, "hold_count": 32}
     tracking = {"mu_shift": 4, "gain_shift": 10, "enter_shift": 4, "exit_shift": 2, "hold_count": 32}
@@ -339,7 +342,7 @@ def align_loop_vectors(rng, directory):
     a_all = np.concatenate([s[0] for s in segments])
     b_all = np.concatenate([s[1] for s in segments])
     count = len(a_all)
-    gaps = np.where(np.arange(count) < count // 2, 64, rng.integers(33, 71, count))
+    gaps = np.where(np.arange(count) < count // 2, 64, rng.integers(latency, 71, count))
     rows = 8 + np.concatenate([[0], np.cumsum(gaps[:-1])])
     cycles = int(rows[-1]) + 40
 
@@ -364,7 +367,7 @@ def align_loop_vectors(rng, directory):
     extra = kill_column(rng, cycles, 2, 6, quiet=int(rows[3000]))
     kill = np.where(kill != NO_KILL, kill, extra)
 
-    unit = AlignCycles(a_column, b_column, fields)
+    unit = AlignCycles(a_column, b_column, fields, latency)
     out = simulate(cycles, kill, valid, unit)
     write_table(directory / "stimulus.txt",
                 [kill == RESET, kill == RESTART, valid, a_column, b_column] + [fields[name] for name in names],
@@ -504,12 +507,13 @@ GENERATORS = {
 }
 
 
-def run_unit(unit, build, rtl, seed):
+def run_unit(unit, build, rtl, seed, grade):
     directory = build / unit
     shutil.rmtree(directory, ignore_errors=True)
     directory.mkdir(parents=True)
+    graded = unit == "align_loop"
     try:
-        summary = GENERATORS[unit](np.random.default_rng(seed), directory)
+        summary = GENERATORS[unit](np.random.default_rng(seed), directory, **({"grade": grade} if graded else {}))
     except RuntimeError as error:
         return False, f"{unit}: FAIL, {error}"
 
@@ -517,7 +521,7 @@ def run_unit(unit, build, rtl, seed):
     sources = [str(rtl / f"{name}.sv") for name in SOURCES.get(unit, [unit])]
     compile_command = ["verilator", "--binary", "--timing", "-j", "4", "--x-assign", "unique", "--x-initial", "unique",
                        "--top-module", f"{unit}_tb", "-Mdir", str(directory / "obj"), "-o", "sim",
-                       str(bench)] + sources
+                       str(bench)] + sources + ([f"-GSPEED_GRADE={grade}"] if graded else [])
     result = subprocess.run(compile_command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
@@ -536,7 +540,26 @@ def run_unit(unit, build, rtl, seed):
     cycles, outputs, mismatches = (int(match.group(k)) for k in (2, 3, 4))
     passed = mismatches == 0 and outputs > 0
     verdict = "PASS" if passed else "FAIL"
-    return passed, f"{unit}: {verdict}, {outputs} outputs checked over {cycles} cycles, {mismatches} mismatches ({summary})"
+    grade_note = f" at {grade} MHz" if graded else ""
+    cover = re.search(r"COVER operand_loads=(\d+) carries=(\d+)", result.stdout)
+    if cover:
+        summary += f", {cover.group(1)} pipelined operand loads, {cover.group(2)} with a carry into the high half"
+    return passed, (f"{unit}: {verdict}{grade_note}, {outputs} outputs checked over {cycles} cycles, {mismatches} "
+                    f"mismatches ({summary})")
+
+
+# a patch is applied to a scratch copy of the RTL, never to rtl/
+def patched_rtl(build, rtl, patch):
+    copy = build / "patched"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(rtl, copy / "rtl")
+    with open(patch) as text:
+        result = subprocess.run(["patch", "-p1", "-d", str(copy)], stdin=text, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+        return None
+    print(f"patched copy of the RTL from {patch}")
+    return copy / "rtl"
 
 
 def main():
@@ -544,18 +567,26 @@ def main():
     parser.add_argument("--build", required=True, type=Path, help="scratch directory for vectors and simulators")
     parser.add_argument("--rtl", default=ROOT / "rtl", type=Path, help="directory holding the unit RTL")
     parser.add_argument("--seed", default=1, type=int)
+    parser.add_argument("--speed-grade", default=115, type=int, choices=sorted(ALIGN_LATENCY),
+                        help="clk_syn grade in MHz, which sets the alignment loop's pipeline")
+    parser.add_argument("--patch", type=Path, help="RTL patch from tests/cases, applied to a scratch copy")
     parser.add_argument("units", nargs="*", default=UNITS)
     args = parser.parse_args()
 
     if shutil.which("verilator") is None:
         print("verilator not found")
         return 1
+    rtl = args.rtl.resolve()
+    if args.patch is not None:
+        rtl = patched_rtl(args.build.resolve(), rtl, args.patch.resolve())
+        if rtl is None:
+            return 1
     failures = 0
     for unit in args.units:
         if unit not in GENERATORS:
             print(f"unknown unit {unit}")
             return 1
-        passed, line = run_unit(unit, args.build.resolve(), args.rtl.resolve(), args.seed)
+        passed, line = run_unit(unit, args.build.resolve(), rtl, args.seed, args.speed_grade)
         print(line, flush=True)
         failures += not passed
     return 1 if failures else 0
