@@ -217,6 +217,47 @@ of B (b0 the newest) and a2 the sample of A two samples back:
 Steps 1 to 7 use the values of MU, G, PR and PA from before the sample. The
 updates take effect for the next sample.
 
+One 29 x 9-bit signed multiplier serves every product of the loop. Its
+multiplicand is a base (a Farrow sum, b1, a2 or zero) plus an addend (the
+previous product scaled back by 16 bits, or -yb for r). The second operand is
+fed in 8-bit slices, high slice first, and the slice products are summed with
+a shift of 8 bits. Each product of steps 2 to 4 needs the one before it, so
+these passes run one after another, and r is followed by the three slices of
+t and the four slices of y for the updates.
+
+On the 125 MHz grade the multiplier is pipelined (align_loop's
+MULTIPLY_PIPELINE, set from SPEED_GRADE). The addend is selected and the low
+15 bits of the multiplicand are summed in one step, and the high 14 bits with
+the carry in the next. The multiplicand is then held in operand_base over the
+slices of its pass. The multiplier splits it at bit 14 and registers both half
+products before it sums them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz design
+     - 125 MHz grade
+   * - register stages from addend select to product
+     - 2
+     - 4
+   * - steps per pass
+     - 4
+     - 6
+   * - sequence steps after in_valid
+     - 0 to 31
+     - 0 to 43
+   * - in_valid to out_valid
+     - 33 cycles
+     - 45 cycles
+   * - least in_valid spacing
+     - 33 cycles
+     - 45 cycles
+
+Both give the same results bit for bit. Because in_valid comes every 64 core
+cycles, every output still belongs to the same decimated sample, and res_data
+leaves 12 core cycles later on the grade, at a fixed place in its slot.
+
 Residual output
 ~~~~~~~~~~~~~~~
 
