@@ -185,16 +185,16 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
     if (!rst_n) begin
       operand_scaled <= 1'b0;
       operand_residual <= 1'b0;
-    end else if (!MULTIPLY_PIPELINE) begin
+    end else begin
       case (step)
         STEP_V2 - 5'd1, STEP_V2, STEP_V1 - 5'd1, STEP_V1, STEP_S1 - 5'd1, STEP_S1, STEP_Y - 5'd1, STEP_Y: begin
-          operand_scaled <= running;
+          operand_scaled <= MULTIPLY_PIPELINE ? 1'b0 : running;
         end
         default: begin
           operand_scaled <= 1'b0;
         end
       endcase
-      operand_residual <= running && (step == STEP_R - 5'd1);
+      operand_residual <= MULTIPLY_PIPELINE ? 1'b0 : running && (step == STEP_R - 5'd1);
     end
   end
 
@@ -456,8 +456,8 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
 
   // pipelined operand
   // operand_base is written here in place of the unpipelined block, which the
-  // parameter turns off. The unpipelined selects stay at their reset value, so
-  // multiply_x is operand_base and holds over the slices of a pass.
+  // parameter turns off. The unpipelined selects stay at zero, so multiply_x is
+  // operand_base and holds over the slices of a pass.
   if (MULTIPLY_PIPELINE) begin : g_operand
     logic signed [28:0] base;
     logic               addend_scaled;
