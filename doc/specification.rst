@@ -227,7 +227,7 @@ t and the four slices of y for the updates.
 
 On the 125 MHz grade the multiplier is pipelined (align_loop's
 MULTIPLY_PIPELINE, set from SPEED_GRADE). The addend is selected and the low
-15 bits of the multiplicand are summed in one step, and the high 14 bits with
+13 bits of the multiplicand are summed in one step, and the high 16 bits with
 the carry in the next. The multiplicand is then held in operand_base over the
 slices of its pass. The multiplier splits it at bit 14 and registers both half
 products before it sums them.

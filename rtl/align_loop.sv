@@ -464,9 +464,9 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
     logic               addend_residual;
     logic               operand_load;
     logic signed [28:0] addend;
-    logic        [15:0] low_sum;
-    logic        [13:0] base_high;
-    logic        [13:0] addend_high;
+    logic        [13:0] low_sum;
+    logic        [15:0] base_high;
+    logic        [15:0] addend_high;
 
     // base two steps ahead, selects one step ahead of the sum
     always_ff @(posedge clk) begin
@@ -525,14 +525,14 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
     assign addend = addend_scaled ? scaled : addend_residual ? ~(29'(yb_next)) : '0;
 
     always_ff @(posedge clk) begin
-      low_sum <= 16'(base[14:0]) + 16'(addend[14:0]) + 16'(addend_residual);
-      base_high <= base[28:15];
-      addend_high <= addend[28:15];
+      low_sum <= 14'(base[12:0]) + 14'(addend[12:0]) + 14'(addend_residual);
+      base_high <= base[28:13];
+      addend_high <= addend[28:13];
     end
 
     always_ff @(posedge clk) begin
       if (operand_load) begin
-        operand_base <= {base_high + addend_high + 14'(low_sum[15]), low_sum[14:0]};
+        operand_base <= {base_high + addend_high + 16'(low_sum[13]), low_sum[12:0]};
       end
     end
   end

@@ -31,7 +31,7 @@ module align_loop_tb #(parameter int SPEED_GRADE = 115);
     always @(posedge clk) begin
       if (dut.g_operand.operand_load) begin
         operand_loads++;
-        operand_carries += int'(dut.g_operand.low_sum[15]);
+        operand_carries += int'(dut.g_operand.low_sum[13]);
       end
     end
   end
