@@ -1,4 +1,4 @@
-module spectrum_accumulate (
+module spectrum_accumulate #(parameter int SUM_STAGES = 0) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               read_request,
@@ -51,10 +51,10 @@ module spectrum_accumulate (
   logic [48:0] next_re;
   logic [48:0] next_im;
 
-  assign next_aa = add_clamp(acc_rdata_aa, bin_aa);
-  assign next_bb = add_clamp(acc_rdata_bb, bin_bb);
-  assign next_re = add_clamp(acc_rdata_re, bin_re);
-  assign next_im = add_clamp(acc_rdata_im, bin_im);
+  if (SUM_STAGES == 0) assign next_aa = add_clamp(acc_rdata_aa, bin_aa);
+  if (SUM_STAGES == 0) assign next_bb = add_clamp(acc_rdata_bb, bin_bb);
+  if (SUM_STAGES == 0) assign next_re = add_clamp(acc_rdata_re, bin_re);
+  if (SUM_STAGES == 0) assign next_im = add_clamp(acc_rdata_im, bin_im);
 
   // bin reads
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,8 +68,8 @@ module spectrum_accumulate (
       end
     end
   end
-
   // writes, sums or zeros for a clear
+  if (SUM_STAGES == 0)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b0;
@@ -95,7 +95,7 @@ module spectrum_accumulate (
       saturation_pulse <= bin_valid ? {next_im[48], next_re[48], next_bb[48], next_aa[48]} : 4'd0;
     end
   end
-
+  if (SUM_STAGES == 0)
   always_ff @(posedge clk) begin
     if (clearing) begin
       acc_wdata_aa <= '0;
@@ -118,6 +118,131 @@ module spectrum_accumulate (
   assign pass_done = write_valid && !write_clear && write_last;
   assign clear_done = write_valid && write_clear && write_last;
   assign clear_busy = clearing || (write_valid && write_clear);
-  assign active = read_request || read_pending || bin_valid || write_valid || clear_start || clearing;
+  if (SUM_STAGES == 0) assign active = read_request || read_pending || bin_valid || write_valid || clear_start || clearing;
+
+  // read-to-write distance of the grade
+  // Two added stages keep every write off the read slots at two and at four cycles a bin, where one stage would put
+  // the write on the next bin's read. The add is cut at bit 24, and the clamp moves in front of the write data.
+  generate
+    if (SUM_STAGES > 2) begin : g_stages_unsupported
+      $error("spectrum_accumulate takes SUM_STAGES 0, 1 or 2");
+    end else if (SUM_STAGES > 0) begin : g_sum_pipeline
+      logic        [SUM_STAGES:0] stage_valid;
+      logic        [47:0]         total [4];
+      logic signed [34:0]         increment [4];
+      logic        [24:0]         low_sum [4];
+      logic        [23:0]         high_total [4];
+      logic        [10:0]         high_increment [4];
+      logic        [48:0]         sum_next [4];
+      logic        [48:0]         sum [4];
+      logic                       sum_valid;
+
+      assign total[0] = acc_rdata_aa;
+      assign total[1] = acc_rdata_bb;
+      assign total[2] = acc_rdata_re;
+      assign total[3] = acc_rdata_im;
+      assign increment[0] = bin_aa;
+      assign increment[1] = bin_bb;
+      assign increment[2] = bin_re;
+      assign increment[3] = bin_im;
+
+      assign stage_valid[0] = bin_valid;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage_valid[SUM_STAGES:1] <= '0;
+        end else begin
+          stage_valid[SUM_STAGES:1] <= stage_valid[SUM_STAGES-1:0];
+        end
+      end
+
+      assign sum_valid = stage_valid[SUM_STAGES];
+
+      // low half with its carry
+      always_ff @(posedge clk) begin
+        if (bin_valid) begin
+          for (int m = 0; m < 4; m++) begin
+            low_sum[m] <= {1'b0, total[m][23:0]} + {1'b0, increment[m][23:0]};
+            high_total[m] <= total[m][47:24];
+            high_increment[m] <= increment[m][34:24];
+          end
+        end
+      end
+
+      // high half, sign-extended to 49 bits
+      for (genvar m = 0; m < 4; m++) begin : g_high
+        assign sum_next[m][23:0] = low_sum[m][23:0];
+        assign sum_next[m][48:24] = $signed({high_total[m][23], high_total[m]}) + 25'($signed(high_increment[m]))
+                                    + 25'(low_sum[m][24]);
+      end
+
+      if (SUM_STAGES == 2) begin : g_high_register
+        always_ff @(posedge clk) begin
+          if (stage_valid[1]) begin
+            sum <= sum_next;
+          end
+        end
+      end else begin : g_high_direct
+        assign sum = sum_next;
+      end
+
+      // clamp, flag on top as in add_clamp
+      function automatic logic [48:0] clamp(input logic [48:0] value);
+        if (value[48] == value[47]) begin
+          return {1'b0, value[47:0]};
+        end
+        return {1'b1, value[48], {47{!value[48]}}};
+      endfunction
+
+      assign next_aa = clamp(sum[0]);
+      assign next_bb = clamp(sum[1]);
+      assign next_re = clamp(sum[2]);
+      assign next_im = clamp(sum[3]);
+
+      // writes, as above with the delayed sums
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          clearing <= 1'b0;
+          write_count <= '0;
+          write_valid <= 1'b0;
+          write_clear <= 1'b0;
+          write_last <= 1'b0;
+          write_address <= '0;
+          saturation_pulse <= '0;
+        end else begin
+          if (clear_start) begin
+            clearing <= 1'b1;
+          end else if (clearing && (write_count == 8'd255)) begin
+            clearing <= 1'b0;
+          end
+          write_valid <= clearing || sum_valid;
+          write_clear <= clearing;
+          if (clearing || sum_valid) begin
+            write_count <= write_count + 8'd1;
+            write_address <= write_count;
+            write_last <= (write_count == 8'd255);
+          end
+          saturation_pulse <= sum_valid ? {next_im[48], next_re[48], next_bb[48], next_aa[48]} : 4'd0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (clearing) begin
+          acc_wdata_aa <= '0;
+          acc_wdata_bb <= '0;
+          acc_wdata_re <= '0;
+          acc_wdata_im <= '0;
+        end else if (sum_valid) begin
+          acc_wdata_aa <= next_aa[47:0];
+          acc_wdata_bb <= next_bb[47:0];
+          acc_wdata_re <= next_re[47:0];
+          acc_wdata_im <= next_im[47:0];
+        end
+      end
+
+      // the gate stays open while a sum is in the stages
+      assign active = read_request || read_pending || (|stage_valid) || write_valid || clear_start || clearing;
+    end
+  endgenerate
 
 endmodule

@@ -273,8 +273,8 @@ module spectrum_engine #(
     .bin_re         (bin_re),
     .bin_im         (bin_im)
   );
-
-  spectrum_accumulate u_accumulate (
+  spectrum_accumulate #(.SUM_STAGES ((SPEED_GRADE == 125) ? 2 : 0))
+                      u_accumulate (
     .clk              (clk_accumulate),
     .rst_n            (rst_n),
     .read_request     (read_request),
