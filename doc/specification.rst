@@ -294,6 +294,91 @@ transform takes 9 x (512 + 9) and the split about 1,030, about 6,500 in all.
 Both fit in the 16,384-cycle segment period. If a segment becomes ready while
 a pass is running, it is dropped and engine_overrun is set.
 
+*Accumulator schedule.* The four accumulators are single-port memories that
+share one address. Bin j is read once and written once per pass, and the
+write of an earlier bin must never fall in the cycle of a read, because the
+write has priority on the port and the read would be lost. The read is issued
+with one product slot of the bin (AA and BB at 4 multipliers, RE at 2 or 3),
+and its data stands in the read register two cycles later. The write follows
+the read by the distance D, which is 3 cycles in the 115 MHz design. In the
+125 MHz grade (SPEED_GRADE = 125) the spectrum_accumulate parameter
+SUM_STAGES = 2 adds two register stages and D becomes 5.
+
+.. list-table:: Accumulator stages, in cycles after the read
+   :header-rows: 1
+
+   * - cycle
+     - 115 MHz design
+     - 125 MHz grade
+   * - 0
+     - read, address on the port
+     - read, address on the port
+   * - 2
+     - add of the 48-bit entry and the 35-bit product, clamp, into the write
+       data
+     - low 24 bits added, carry kept
+   * - 3
+     - write, saturation pulse
+     - high 25 bits added with the carry
+   * - 4
+     -
+     - clamp and flag into the write data
+   * - 5
+     -
+     - write, saturation pulse
+
+The slots below count the cycles of bin j from its first product slot, with
+the reads and writes of neighbouring bins that fall in them.
+
+.. list-table:: Accumulator port, TRANSFORM_MULTIPLIERS = 4 (two cycles a bin)
+   :header-rows: 1
+
+   * - slot
+     - products
+     - 115 MHz design, D = 3
+     - 125 MHz grade, D = 5
+   * - 0
+     - AA, BB
+     - read bin j
+     - read bin j
+   * - 1
+     - RE, IM
+     - write bin j - 1
+     - write bin j - 2
+
+.. list-table:: Accumulator port, TRANSFORM_MULTIPLIERS = 2 or 3 (four cycles a bin)
+   :header-rows: 1
+
+   * - slot
+     - products
+     - 115 MHz design, D = 3
+     - 125 MHz grade, D = 5
+   * - 0
+     - AA
+     - idle
+     - idle
+   * - 1
+     - BB
+     - write bin j - 1
+     - idle
+   * - 2
+     - RE
+     - read bin j
+     - read bin j
+   * - 3
+     - IM
+     - idle
+     - write bin j - 1
+
+Reads repeat every 2 or every 4 cycles, so a distance collides when it is a
+multiple of the bin period. At 4 multipliers every even D collides, and at 2
+or 3 multipliers every multiple of 4 does. One added stage (D = 4) would
+therefore put each write on the next read at both settings, and the stages
+are added in pairs. The grade's pass ends 2 cycles later than the 115 MHz
+design's (split 524 and 1,036 cycles against 522 and 1,034). The last write
+of a pass still comes with pass_done, so a bus read of an accumulator, which
+is refused until then, never meets a write either.
+
 Run control. arm starts a run if the tables are valid (see `Resets`_);
 otherwise arm_refused is set and nothing starts. stop ends the run after the
 pass in progress. clear zeroes the four accumulators (256 cycles) and
