@@ -122,7 +122,8 @@ module spectrum_accumulate #(parameter int SUM_STAGES = 0) (
 
   // read-to-write distance of the grade
   // Two added stages keep every write off the read slots at two and at four cycles a bin, where one stage would put
-  // the write on the next bin's read. The add is cut at bit 24, and the clamp moves in front of the write data.
+  // the write on the next bin's read. The released processes above stay in place behind their own conditions, so
+  // that the 115 MHz netlist does not change, and the grade repeats them on the delayed sums.
   generate
     if (SUM_STAGES > 2) begin : g_stages_unsupported
       $error("spectrum_accumulate takes SUM_STAGES 0, 1 or 2");
@@ -159,13 +160,13 @@ module spectrum_accumulate #(parameter int SUM_STAGES = 0) (
       assign sum_valid = stage_valid[SUM_STAGES];
 
       // low half with its carry
+      // The stages load in every cycle, because the next stage takes each sum one cycle later. Only stage_valid marks
+      // the cycles that hold a bin.
       always_ff @(posedge clk) begin
-        if (bin_valid) begin
-          for (int m = 0; m < 4; m++) begin
-            low_sum[m] <= {1'b0, total[m][23:0]} + {1'b0, increment[m][23:0]};
-            high_total[m] <= total[m][47:24];
-            high_increment[m] <= increment[m][34:24];
-          end
+        for (int m = 0; m < 4; m++) begin
+          low_sum[m] <= {1'b0, total[m][23:0]} + {1'b0, increment[m][23:0]};
+          high_total[m] <= total[m][47:24];
+          high_increment[m] <= increment[m][34:24];
         end
       end
 
@@ -178,9 +179,7 @@ module spectrum_accumulate #(parameter int SUM_STAGES = 0) (
 
       if (SUM_STAGES == 2) begin : g_high_register
         always_ff @(posedge clk) begin
-          if (stage_valid[1]) begin
-            sum <= sum_next;
-          end
+          sum <= sum_next;
         end
       end else begin : g_high_direct
         assign sum = sum_next;
