@@ -145,6 +145,14 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,056
+   * - :doc:`016 <016-grade-accumulator>`
+     - 125 MHz grade, synthesis only: accumulator read-to-write stages, three layouts timed at 8.000 ns
+     - +4.54 (accumulator stages, no wires)
+     -
+     -
+     -
+     -
+     - 1,076,210 cells
 
 Own checks
 ----------
