@@ -153,6 +153,22 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      -
      -
      - 1,974,056
+   * - :doc:`017 <017-grade-alignment-multiplier>`
+     - 125 MHz grade, synthesis only: the alignment loop's multiplier pipelined, timed at 8.000 ns
+     - +3.782 (operand select, no wires)
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`018 <018-grade-accumulator>`
+     - 125 MHz grade, synthesis only: accumulator read-to-write stages, three layouts timed at 8.000 ns
+     - +4.54 (accumulator stages, no wires)
+     -
+     -
+     -
+     -
+     - 1,076,210 cells
 
 Own checks
 ----------
