@@ -1,5 +1,5 @@
 module butterfly #(
-  parameter int TRANSFORM_MULTIPLIERS = 4
+  parameter int TRANSFORM_MULTIPLIERS = 4, parameter int SPEED_GRADE = 115
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -220,7 +220,7 @@ module butterfly #(
   // and need no hold. The other sources never meet in one cycle, so their cases
   // are unique and the selects stay parallel instead of forming a priority chain.
   generate
-    if (MULTIPLIERS == 4) begin : g_operands_four
+    if (MULTIPLIERS == 4 && SPEED_GRADE != 125) begin : g_operands_four
       always_comb begin
         x_next[0] = 18'(dvr);
         y_next[0] = 17'(wr);
@@ -297,7 +297,7 @@ module butterfly #(
           end
         endcase
       end
-    end else begin : g_operands_two
+    end else if (SPEED_GRADE != 125) begin : g_operands_two
       always_comb begin
         x_next[0] = 18'(dvr);
         y_next[0] = 17'(wr);
@@ -394,13 +394,13 @@ module butterfly #(
 
   // product sums
   generate
-    if (MULTIPLIERS == 4) begin : g_sums_four
+    if (MULTIPLIERS == 4 && SPEED_GRADE != 125) begin : g_sums_four
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = 36'(product[2]) + 36'(product[3]) + 36'(negated[3]);
     end else if (MULTIPLIERS == 3) begin : g_sums_three
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = 36'(product[0]) + 36'(product[2]);
-    end else begin : g_sums_two
+    end else if (SPEED_GRADE != 125) begin : g_sums_two
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = '0;
     end
@@ -456,5 +456,197 @@ module butterfly #(
   assign split_slot = q_slot;
   assign split_first = 35'(first);
   assign split_second = 35'(second);
+
+  // u - v cut at the multiplier's x slice, the upper part chosen by the lower borrow
+  // The two upper candidates and the final choice are written as plain logic, not as a
+  // select between adders, so that synthesis cannot fold them back into one carry chain.
+  function automatic logic signed [16:0] sliced_difference(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic [9:0] low;
+    logic [7:0] high_a;
+    logic [7:0] high_b;
+    logic [7:0] high_plain;
+    logic [7:0] high_borrowed;
+    low = {1'b0, a[8:0]} - {1'b0, b[8:0]};
+    high_a = {a[15], a[15:9]};
+    high_b = {b[15], b[15:9]};
+    high_plain = high_a - high_b;
+    high_borrowed = high_a + ~high_b;
+    return {({8{low[9]}} & high_borrowed) | ({8{!low[9]}} & high_plain), low[8:0]};
+  endfunction
+
+  // p + q + carry cut at bit 16, the upper 20 bits chosen by the lower carry
+  function automatic logic signed [35:0] sliced_sum(input logic signed [34:0] p, input logic signed [34:0] q,
+                                                    input logic carry);
+    logic [16:0] low;
+    logic [19:0] high_p;
+    logic [19:0] high_q;
+    logic [19:0] high_plain;
+    logic [19:0] high_carried;
+    low = {1'b0, p[15:0]} + {1'b0, q[15:0]} + 17'(carry);
+    high_p = 20'($signed(p[34:16]));
+    high_q = 20'($signed(q[34:16]));
+    high_plain = high_p + high_q;
+    high_carried = high_p - ~high_q;
+    return {({20{low[16]}} & high_carried) | ({20{!low[16]}} & high_plain), low[15:0]};
+  endfunction
+
+  // 125 MHz grade, operand registers
+  // The split slot selects are registered here, one copy per operand group, each fed by its
+  // own split_select copy one cycle ahead of split_valid. keep holds the copies apart.
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_operands_four_graded
+      logic signed [16:0] difference_real;
+      logic signed [16:0] difference_imag;
+
+      assign difference_real = sliced_difference(ur, vr);
+      assign difference_imag = sliced_difference(ui, vi);
+
+      for (genvar m = 0; m < 4; m++) begin : g_select_copy
+        logic [1:0] select;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            select <= '0;
+          end else begin
+            select <= {select[0] && !split_select[m], split_select[m]};
+          end
+        end
+      end
+
+      always_comb begin
+        x_next[0] = 18'(difference_real);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(difference_imag);
+        y_next[1] = 17'(wi);
+        x_next[2] = 18'(difference_real);
+        y_next[2] = 17'(wi);
+        x_next[3] = 18'(difference_imag);
+        y_next[3] = 17'(wr);
+        if (n_load) begin
+          x_next[0] = 18'(sample_a);
+          y_next[0] = window;
+          x_next[1] = 18'(sample_b);
+          y_next[1] = window;
+        end
+
+        // second slot of a bin: x stays, y turns to the cross terms
+        if (g_select_copy[0].select[1]) begin
+          x_next[0] = x[0];
+          y_next[0] = y[2];
+        end
+        if (g_select_copy[1].select[1]) begin
+          x_next[1] = x[1];
+          y_next[1] = y[3];
+        end
+        if (g_select_copy[2].select[1]) begin
+          x_next[2] = x[2];
+          y_next[2] = y[1];
+        end
+        if (g_select_copy[3].select[1]) begin
+          x_next[3] = x[3];
+          y_next[3] = y[0];
+        end
+
+        // first slot of a bin, squares
+        if (g_select_copy[0].select[0]) begin
+          x_next[0] = 18'(split_ar);
+          y_next[0] = split_ar;
+        end
+        if (g_select_copy[1].select[0]) begin
+          x_next[1] = 18'(split_ai);
+          y_next[1] = split_ai;
+        end
+        if (g_select_copy[2].select[0]) begin
+          x_next[2] = 18'(split_br);
+          y_next[2] = split_br;
+        end
+        if (g_select_copy[3].select[0]) begin
+          x_next[3] = 18'(split_bi);
+          y_next[3] = split_bi;
+        end
+      end
+    end else if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_operands_two_graded
+      logic signed [16:0] difference_real;
+      logic signed [16:0] difference_imag;
+      logic signed [16:0] slot_operand [4][4];
+
+      assign difference_real = sliced_difference(ur, vr);
+      assign difference_imag = sliced_difference(ui, vi);
+
+      // operand of each group (x0, y0, x1, y1) in each of the four slots of a bin
+      assign slot_operand[0] = '{split_ar, split_br, split_ar, split_ai};
+      assign slot_operand[1] = '{split_ar, split_br, split_br, split_br};
+      assign slot_operand[2] = '{split_ai, split_bi, split_ai, split_ar};
+      assign slot_operand[3] = '{split_ai, split_bi, split_bi, split_bi};
+
+      for (genvar g = 0; g < 4; g++) begin : g_select_copy
+        logic [3:0]         select;
+        logic signed [16:0] operand;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            select <= '0;
+          end else begin
+            select <= {select[2:0] & {3{!split_select[g]}}, split_select[g]};
+          end
+        end
+
+        always_comb begin
+          operand = '0;
+          for (int s = 0; s < 4; s++) begin
+            operand = operand | (slot_operand[g][s] & {17{select[s]}});
+          end
+        end
+      end
+
+      always_comb begin
+        x_next[0] = 18'(difference_real);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(difference_imag);
+        y_next[1] = 17'(wi);
+        unique case (1'b1)
+          n_load: begin
+            x_next[0] = 18'(sample_a);
+            y_next[0] = window;
+            x_next[1] = 18'(sample_b);
+            y_next[1] = window;
+          end
+          o_transform: begin
+            y_next[0] = y[1];
+            y_next[1] = y[0];
+          end
+          default: begin
+          end
+        endcase
+
+        // split slots, each group on its own select copy
+        if (|g_select_copy[0].select) begin
+          x_next[0] = 18'(g_select_copy[0].operand);
+        end
+        if (|g_select_copy[1].select) begin
+          y_next[0] = g_select_copy[1].operand;
+        end
+        if (|g_select_copy[2].select) begin
+          x_next[1] = 18'(g_select_copy[2].operand);
+        end
+        if (|g_select_copy[3].select) begin
+          y_next[1] = g_select_copy[3].operand;
+        end
+      end
+    end
+  endgenerate
+
+  // 125 MHz grade, product sums
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_sums_four_graded
+      assign first = sliced_sum(product[0], product[1], negated[1]);
+      assign second = sliced_sum(product[2], product[3], negated[3]);
+    end else if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_sums_two_graded
+      assign first = sliced_sum(product[0], product[1], negated[1]);
+      assign second = '0;
+    end
+  endgenerate
 
 endmodule

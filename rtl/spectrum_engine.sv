@@ -220,7 +220,7 @@ module spectrum_engine #(
   assign v_word = read_swap ? bank0_rd_data : bank1_rd_data;
 
   butterfly #(
-    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS)
+    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS), .SPEED_GRADE (SPEED_GRADE)
   ) u_butterfly (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -249,7 +249,7 @@ module spectrum_engine #(
   );
 
   spectrum_split #(
-    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS)
+    .TRANSFORM_MULTIPLIERS (TRANSFORM_MULTIPLIERS), .SPEED_GRADE (SPEED_GRADE)
   ) u_split (
     .clk            (clk),
     .rst_n          (rst_n),

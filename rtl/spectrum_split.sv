@@ -1,5 +1,5 @@
 module spectrum_split #(
-  parameter int TRANSFORM_MULTIPLIERS = 4
+  parameter int TRANSFORM_MULTIPLIERS = 4, parameter int SPEED_GRADE = 115
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,13 +23,13 @@ module spectrum_split #(
   output logic signed [34:0] bin_re,
   output logic signed [34:0] bin_im
 );
-
+  logic               y_held;
   logic        [31:0] z_word;
   logic signed [15:0] zr;
   logic signed [15:0] zi;
   logic signed [15:0] yr;
   logic signed [15:0] yi;
-
+  logic        [31:0] y_word;
   // A and B of bin k from Z[k] and Z[512 - k], both doubled
   always_ff @(posedge clk) begin
     if (z_valid) begin
@@ -39,11 +39,11 @@ module spectrum_split #(
 
   assign zr = z_word[31:16];
   assign zi = z_word[15:0];
-  assign yr = read_word[31:16];
-  assign yi = read_word[15:0];
+  assign yr = (SPEED_GRADE == 125) ? y_word[31:16] : read_word[31:16];
+  assign yi = (SPEED_GRADE == 125) ? y_word[15:0] : read_word[15:0];
 
   always_ff @(posedge clk) begin
-    if (y_valid) begin
+    if ((SPEED_GRADE == 125) ? y_held : y_valid) begin
       split_ar <= zr + yr;
       split_ai <= zi - yi;
       split_br <= zi + yi;
@@ -55,7 +55,7 @@ module spectrum_split #(
     if (!rst_n) begin
       split_valid <= 1'b0;
     end else begin
-      split_valid <= y_valid;
+      split_valid <= (SPEED_GRADE == 125) ? y_held : y_valid;
     end
   end
 
@@ -115,6 +115,29 @@ module spectrum_split #(
           bin_valid <= 1'b0;
         end else begin
           bin_valid <= product_valid && (product_slot == 2'd3);
+        end
+      end
+    end
+  endgenerate
+
+  // 125 MHz grade: Y is registered before the sums
+  // The bank select reaches only registers then, and split_select leads split_valid by a
+  // cycle so that the butterfly can register its operand selects. y_held carries keep so
+  // that synthesis does not merge it into one of the select copies, which share its input.
+  generate
+    if (SPEED_GRADE == 125) begin : g_y_register
+      always_ff @(posedge clk) begin
+        if (y_valid) begin
+          y_word <= read_word;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          y_held <= 1'b0;
+        end else begin
+          y_held <= y_valid;
         end
       end
     end
