@@ -287,6 +287,84 @@ uses the three-multiplier product ``k1 = Wr*(dvr + dvi)``,
 one. With 2, a butterfly takes two cycles and a bin four. The results are the
 same for every setting.
 
+Butterfly pipeline. Cycle R below is the cycle in which the address unit
+presents a butterfly's two operand addresses to the bank read ports, and the
+write-back is the cycle in which both bank write ports are enabled. The
+write-back must come at most 8 cycles after R. With 2 multipliers the
+imaginary half enters the multipliers one cycle after the real half, with x
+held and y swapped, so it ends one cycle later and the real part waits in
+real_held. The 125 MHz grade (SPEED_GRADE = 125) takes the clamp out of the
+cycle of the last product sum wherever a cycle is free: the real half with 2
+multipliers, and both halves with 4, which then use the eighth cycle. The 3
+multiplier build keeps the 115 MHz pipeline in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - 115 MHz, 2 multipliers
+     - 115 MHz, 4 multipliers
+     - 125 MHz, 2 multipliers
+     - 125 MHz, 4 multipliers
+   * - R
+     - read addresses at both A ports
+     - same
+     - same
+     - same
+   * - R + 1
+     - macro read, data registered at the macro pins
+     - same
+     - same
+     - same
+   * - R + 2
+     - read_swap routes the words to u_read and v_read
+     - same
+     - same
+     - same
+   * - R + 3
+     - ``dv = u - v``, operand select, x and y of the real half
+     - ``dv``, operand select, x and y
+     - as at 115 MHz, split slot selects from registers
+     - as at 115 MHz, split slot selects from registers
+   * - R + 4
+     - partial products (real), x and y of the imaginary half
+     - partial products
+     - same as 115 MHz
+     - same as 115 MHz
+   * - R + 5
+     - partial sum with rounding half (real), partial products
+       (imaginary)
+     - partial sums with rounding half (product)
+     - same as 115 MHz
+     - same as 115 MHz
+   * - R + 6
+     - real sum, round and clamp (real_held); partial sum (imaginary)
+     - product sums, round and clamp, write data registered
+     - real sum into real_held, unclamped; partial sum (imaginary)
+     - product sums registered, unclamped
+   * - R + 7
+     - imaginary sum, round and clamp, write data registered
+     - write-back
+     - imaginary sum, round and clamp, real clamp from real_held, write
+       data registered
+     - round and clamp, write data registered
+   * - R + 8
+     - write-back
+     -
+     - write-back
+     - write-back
+
+At 125 MHz the split registers Y[k] before it forms Ar, Ai, Br and Bi, so the
+bank select drives only registers there, and its products, read_request and
+bin_valid come one cycle later than at 115 MHz (the distance from read_request
+to bin_valid stays 2 cycles). split_select then leads split_valid by one
+cycle. The butterfly registers its split slot selects from it, one copy for
+each operand group (x and y of each multiplier with 4 multipliers, x0, y0, x1
+and y1 with 2). Each copy, and each of the split's own four select registers
+and the register beside them that delays Y, carries the keep attribute,
+because synthesis merges registers with equal inputs, and a merged select
+would again drive every operand group from one place.
+
 Pass timing, 4 multipliers: load about 520 cycles (up to 780 while the
 segment writer takes the buffer's port), transform 9 x (256 + 9), split and
 accumulate about 520, about 3,700 cycles in all. With 2 multipliers the

@@ -29,7 +29,7 @@ module butterfly #(
 
   localparam int MULTIPLIERS = TRANSFORM_MULTIPLIERS;
   localparam logic [1:0] LAST_SLOT = (MULTIPLIERS == 4) ? 2'd1 : 2'd3;
-  localparam int SUM_DELAY = (MULTIPLIERS == 2) ? 4 : 3;
+  localparam int SUM_DELAY = (MULTIPLIERS == 2 || (MULTIPLIERS == 4 && SPEED_GRADE == 125)) ? 4 : 3;
 
   // clamp to 16 bits of the upper 20 bits of a sum that holds the rounding half, clamp flag on top
   function automatic logic [16:0] clamp_rounded(input logic signed [19:0] value);
@@ -394,13 +394,13 @@ module butterfly #(
 
   // product sums
   generate
-    if (MULTIPLIERS == 4 && SPEED_GRADE != 125) begin : g_sums_four
+    if (MULTIPLIERS == 4) begin : g_sums_four
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = 36'(product[2]) + 36'(product[3]) + 36'(negated[3]);
     end else if (MULTIPLIERS == 3) begin : g_sums_three
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = 36'(product[0]) + 36'(product[2]);
-    end else if (SPEED_GRADE != 125) begin : g_sums_two
+    end else begin : g_sums_two
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = '0;
     end
@@ -410,7 +410,7 @@ module butterfly #(
 
   // lower output
   generate
-    if (MULTIPLIERS == 2) begin : g_lower_two
+    if (MULTIPLIERS == 2 && SPEED_GRADE != 125) begin : g_lower_two
       logic        q_second;
       logic [16:0] real_held;
 
@@ -431,7 +431,7 @@ module butterfly #(
       assign transform_done = q_second;
       assign difference_result = {real_held[15:0], first_clamped[15:0]};
       assign clamp = real_held[16] || first_clamped[16];
-    end else begin : g_lower_one
+    end else if (MULTIPLIERS == 3 || SPEED_GRADE != 125) begin : g_lower_one
       logic [16:0] second_clamped;
 
       assign second_clamped = clamp_rounded(second[35:16]);
@@ -457,50 +457,11 @@ module butterfly #(
   assign split_first = 35'(first);
   assign split_second = 35'(second);
 
-  // u - v cut at the multiplier's x slice, the upper part chosen by the lower borrow
-  // The two upper candidates and the final choice are written as plain logic, not as a
-  // select between adders, so that synthesis cannot fold them back into one carry chain.
-  function automatic logic signed [16:0] sliced_difference(input logic signed [15:0] a, input logic signed [15:0] b);
-    logic [9:0] low;
-    logic [7:0] high_a;
-    logic [7:0] high_b;
-    logic [7:0] high_plain;
-    logic [7:0] high_borrowed;
-    low = {1'b0, a[8:0]} - {1'b0, b[8:0]};
-    high_a = {a[15], a[15:9]};
-    high_b = {b[15], b[15:9]};
-    high_plain = high_a - high_b;
-    high_borrowed = high_a + ~high_b;
-    return {({8{low[9]}} & high_borrowed) | ({8{!low[9]}} & high_plain), low[8:0]};
-  endfunction
-
-  // p + q + carry cut at bit 16, the upper 20 bits chosen by the lower carry
-  function automatic logic signed [35:0] sliced_sum(input logic signed [34:0] p, input logic signed [34:0] q,
-                                                    input logic carry);
-    logic [16:0] low;
-    logic [19:0] high_p;
-    logic [19:0] high_q;
-    logic [19:0] high_plain;
-    logic [19:0] high_carried;
-    low = {1'b0, p[15:0]} + {1'b0, q[15:0]} + 17'(carry);
-    high_p = 20'($signed(p[34:16]));
-    high_q = 20'($signed(q[34:16]));
-    high_plain = high_p + high_q;
-    high_carried = high_p - ~high_q;
-    return {({20{low[16]}} & high_carried) | ({20{!low[16]}} & high_plain), low[15:0]};
-  endfunction
-
   // 125 MHz grade, operand registers
   // The split slot selects are registered here, one copy per operand group, each fed by its
   // own split_select copy one cycle ahead of split_valid. keep holds the copies apart.
   generate
     if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_operands_four_graded
-      logic signed [16:0] difference_real;
-      logic signed [16:0] difference_imag;
-
-      assign difference_real = sliced_difference(ur, vr);
-      assign difference_imag = sliced_difference(ui, vi);
-
       for (genvar m = 0; m < 4; m++) begin : g_select_copy
         logic [1:0] select;
 
@@ -515,13 +476,13 @@ module butterfly #(
       end
 
       always_comb begin
-        x_next[0] = 18'(difference_real);
+        x_next[0] = 18'(dvr);
         y_next[0] = 17'(wr);
-        x_next[1] = 18'(difference_imag);
+        x_next[1] = 18'(dvi);
         y_next[1] = 17'(wi);
-        x_next[2] = 18'(difference_real);
+        x_next[2] = 18'(dvr);
         y_next[2] = 17'(wi);
-        x_next[3] = 18'(difference_imag);
+        x_next[3] = 18'(dvi);
         y_next[3] = 17'(wr);
         if (n_load) begin
           x_next[0] = 18'(sample_a);
@@ -567,12 +528,7 @@ module butterfly #(
         end
       end
     end else if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_operands_two_graded
-      logic signed [16:0] difference_real;
-      logic signed [16:0] difference_imag;
       logic signed [16:0] slot_operand [4][4];
-
-      assign difference_real = sliced_difference(ur, vr);
-      assign difference_imag = sliced_difference(ui, vi);
 
       // operand of each group (x0, y0, x1, y1) in each of the four slots of a bin
       assign slot_operand[0] = '{split_ar, split_br, split_ar, split_ai};
@@ -602,9 +558,9 @@ module butterfly #(
       end
 
       always_comb begin
-        x_next[0] = 18'(difference_real);
+        x_next[0] = 18'(dvr);
         y_next[0] = 17'(wr);
-        x_next[1] = 18'(difference_imag);
+        x_next[1] = 18'(dvi);
         y_next[1] = 17'(wi);
         unique case (1'b1)
           n_load: begin
@@ -638,14 +594,61 @@ module butterfly #(
     end
   endgenerate
 
-  // 125 MHz grade, product sums
+  // 125 MHz grade, round and clamp
+  // Two multipliers: the real part is held unclamped and clamped in the cycle after, beside the
+  // imaginary part. Four multipliers: both sums are registered before the clamp, which spends the
+  // cycle that this build has in hand below the write-back bound.
   generate
-    if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_sums_four_graded
-      assign first = sliced_sum(product[0], product[1], negated[1]);
-      assign second = sliced_sum(product[2], product[3], negated[3]);
-    end else if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_sums_two_graded
-      assign first = sliced_sum(product[0], product[1], negated[1]);
-      assign second = '0;
+    if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_lower_two_graded
+      logic        q_second;
+      logic [19:0] real_held;
+      logic [16:0] real_clamped;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          q_second <= 1'b0;
+        end else begin
+          q_second <= q_transform;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (q_transform) begin
+          real_held <= first[35:16];
+        end
+      end
+
+      assign real_clamped = clamp_rounded(real_held);
+      assign transform_done = q_second;
+      assign difference_result = {real_clamped[15:0], first_clamped[15:0]};
+      assign clamp = real_clamped[16] || first_clamped[16];
+    end else if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_lower_four_graded
+      logic        r_transform;
+      logic [19:0] first_held;
+      logic [19:0] second_held;
+      logic [16:0] first_late;
+      logic [16:0] second_late;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          r_transform <= 1'b0;
+        end else begin
+          r_transform <= q_transform;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (q_transform) begin
+          first_held <= first[35:16];
+          second_held <= second[35:16];
+        end
+      end
+
+      assign first_late = clamp_rounded(first_held);
+      assign second_late = clamp_rounded(second_held);
+      assign transform_done = r_transform;
+      assign difference_result = {first_late[15:0], second_late[15:0]};
+      assign clamp = first_late[16] || second_late[16];
     end
   endgenerate
 
