@@ -369,7 +369,9 @@ Pass timing, 4 multipliers: load about 520 cycles (up to 780 while the
 segment writer takes the buffer's port), transform 9 x (256 + 9), split and
 accumulate about 520, about 3,700 cycles in all. With 2 multipliers the
 transform takes 9 x (512 + 9) and the split about 1,030, about 6,500 in all.
-Both fit in the 16,384-cycle segment period. If a segment becomes ready while
+Both fit in the 16,384-cycle segment period. At 125 MHz the split takes one
+cycle more, and with 4 multipliers each transform stage drains one cycle
+later, which adds 9 cycles to the transform. If a segment becomes ready while
 a pass is running, it is dropped and engine_overrun is set.
 
 Run control. arm starts a run if the tables are valid (see `Resets`_);
