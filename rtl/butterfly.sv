@@ -457,6 +457,54 @@ module butterfly #(
   assign split_first = 35'(first);
   assign split_second = 35'(second);
 
+  // 125 MHz grade, operand differences
+  // Each nibble of u and v is compared beside u_read and v_read, and the registered
+  // results give the borrow into every nibble of dv = u - v in the cycle after. The words
+  // reach these registers through the read_swap mux, whose select is late, so the compare
+  // is kept to one nibble.
+  logic signed [16:0] difference_real;
+  logic signed [16:0] difference_imag;
+
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS != 3) begin : g_difference_graded
+      logic [3:0] below_real;
+      logic [3:0] equal_real;
+      logic [3:0] below_imag;
+      logic [3:0] equal_imag;
+      logic [3:0] borrow_real;
+      logic [3:0] borrow_imag;
+
+      always_ff @(posedge clk) begin
+        if (transform_valid) begin
+          for (int k = 0; k < 4; k++) begin
+            below_real[k] <= u_word[16 + 4 * k +: 4] < v_word[16 + 4 * k +: 4];
+            equal_real[k] <= u_word[16 + 4 * k +: 4] == v_word[16 + 4 * k +: 4];
+            below_imag[k] <= u_word[4 * k +: 4] < v_word[4 * k +: 4];
+            equal_imag[k] <= u_word[4 * k +: 4] == v_word[4 * k +: 4];
+          end
+        end
+      end
+
+      // borrow into each nibble
+      always_comb begin
+        borrow_real[0] = 1'b0;
+        borrow_imag[0] = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+          borrow_real[k + 1] = below_real[k] || (equal_real[k] && borrow_real[k]);
+          borrow_imag[k + 1] = below_imag[k] || (equal_imag[k] && borrow_imag[k]);
+        end
+      end
+
+      for (genvar k = 0; k < 3; k++) begin : g_nibble
+        assign difference_real[4 * k +: 4] = ur[4 * k +: 4] - vr[4 * k +: 4] - 4'(borrow_real[k]);
+        assign difference_imag[4 * k +: 4] = ui[4 * k +: 4] - vi[4 * k +: 4] - 4'(borrow_imag[k]);
+      end
+
+      assign difference_real[16:12] = {ur[15], ur[15:12]} - {vr[15], vr[15:12]} - 5'(borrow_real[3]);
+      assign difference_imag[16:12] = {ui[15], ui[15:12]} - {vi[15], vi[15:12]} - 5'(borrow_imag[3]);
+    end
+  endgenerate
+
   // 125 MHz grade, operand registers
   // The split slot selects are registered here, one copy per operand group, each fed by its
   // own split_select copy one cycle ahead of split_valid. keep holds the copies apart.
@@ -476,13 +524,13 @@ module butterfly #(
       end
 
       always_comb begin
-        x_next[0] = 18'(dvr);
+        x_next[0] = 18'(difference_real);
         y_next[0] = 17'(wr);
-        x_next[1] = 18'(dvi);
+        x_next[1] = 18'(difference_imag);
         y_next[1] = 17'(wi);
-        x_next[2] = 18'(dvr);
+        x_next[2] = 18'(difference_real);
         y_next[2] = 17'(wi);
-        x_next[3] = 18'(dvi);
+        x_next[3] = 18'(difference_imag);
         y_next[3] = 17'(wr);
         if (n_load) begin
           x_next[0] = 18'(sample_a);
@@ -558,9 +606,9 @@ module butterfly #(
       end
 
       always_comb begin
-        x_next[0] = 18'(dvr);
+        x_next[0] = 18'(difference_real);
         y_next[0] = 17'(wr);
-        x_next[1] = 18'(dvi);
+        x_next[1] = 18'(difference_imag);
         y_next[1] = 17'(wi);
         unique case (1'b1)
           n_load: begin
@@ -594,6 +642,31 @@ module butterfly #(
     end
   endgenerate
 
+  // 125 MHz grade, product sums
+  // The carry out of the low 16 bits of each pair of products is registered in the product
+  // cycle, from the low bits that the product adders settle first, so the sum in the cycle
+  // after is the upper 20 bits alone. The split keeps the full sums.
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS != 3) begin : g_sums_graded
+      for (genvar p = 0; p < MULTIPLIERS / 2; p++) begin : g_pair
+        logic [16:0] low_sum;
+        logic        carry;
+        logic [19:0] upper;
+
+        assign low_sum = {1'b0, g_multiplier[2 * p].whole[15:0]}
+                         + {1'b0, g_multiplier[2 * p + 1].whole[15:0] ^ {16{g_multiplier[2 * p + 1].negate}}}
+                         + 17'(g_multiplier[2 * p + 1].negate);
+
+        always_ff @(posedge clk) begin
+          carry <= low_sum[16];
+        end
+
+        assign upper = {product[2 * p][34], product[2 * p][34:16]} + {product[2 * p + 1][34], product[2 * p + 1][34:16]}
+                       + 20'(carry);
+      end
+    end
+  endgenerate
+
   // 125 MHz grade, round and clamp
   // Two multipliers: the real part is held unclamped and clamped in the cycle after, beside the
   // imaginary part. Four multipliers: both sums are registered before the clamp, which spends the
@@ -603,6 +676,7 @@ module butterfly #(
       logic        q_second;
       logic [19:0] real_held;
       logic [16:0] real_clamped;
+      logic [16:0] imag_clamped;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -614,14 +688,15 @@ module butterfly #(
 
       always_ff @(posedge clk) begin
         if (q_transform) begin
-          real_held <= first[35:16];
+          real_held <= g_sums_graded.g_pair[0].upper;
         end
       end
 
       assign real_clamped = clamp_rounded(real_held);
+      assign imag_clamped = clamp_rounded(g_sums_graded.g_pair[0].upper);
       assign transform_done = q_second;
-      assign difference_result = {real_clamped[15:0], first_clamped[15:0]};
-      assign clamp = real_clamped[16] || first_clamped[16];
+      assign difference_result = {real_clamped[15:0], imag_clamped[15:0]};
+      assign clamp = real_clamped[16] || imag_clamped[16];
     end else if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_lower_four_graded
       logic        r_transform;
       logic [19:0] first_held;
@@ -639,8 +714,8 @@ module butterfly #(
 
       always_ff @(posedge clk) begin
         if (q_transform) begin
-          first_held <= first[35:16];
-          second_held <= second[35:16];
+          first_held <= g_sums_graded.g_pair[0].upper;
+          second_held <= g_sums_graded.g_pair[1].upper;
         end
       end
 
