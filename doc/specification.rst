@@ -293,10 +293,21 @@ write-back is the cycle in which both bank write ports are enabled. The
 write-back must come at most 8 cycles after R. With 2 multipliers the
 imaginary half enters the multipliers one cycle after the real half, with x
 held and y swapped, so it ends one cycle later and the real part waits in
-real_held. The 125 MHz grade (SPEED_GRADE = 125) takes the clamp out of the
-cycle of the last product sum wherever a cycle is free: the real half with 2
-multipliers, and both halves with 4, which then use the eighth cycle. The 3
-multiplier build keeps the 115 MHz pipeline in both grades.
+real_held. The 3 multiplier build keeps the 115 MHz pipeline in both grades.
+
+The 125 MHz grade (SPEED_GRADE = 125) keeps the cycle count and moves work
+towards the earlier, shorter cycles. In R + 2 each nibble of u is compared
+with the same nibble of v (less than, equal), and the results are registered
+beside u_read and v_read. R + 3 forms the borrow into each nibble of
+``dv = u - v`` from them, so it holds a 5-bit subtraction and the operand
+select. The compare stays within a nibble because the words reach R + 2
+through the read_swap mux, whose select arrives late. In each
+product cycle the carry out of the low 16 bits of each pair of products is
+registered beside the products, so the product sum in the cycle after is a
+20-bit addition of the upper parts. The clamp leaves the cycle of that sum
+wherever a cycle is free: the real half with 2 multipliers, and both halves
+with 4, which then use the eighth cycle. The split still takes the full
+36-bit sums.
 
 .. list-table::
    :header-rows: 1
@@ -319,13 +330,15 @@ multiplier build keeps the 115 MHz pipeline in both grades.
    * - R + 2
      - read_swap routes the words to u_read and v_read
      - same
-     - same
-     - same
+     - as at 115 MHz, and nibble compares of u and v registered
+     - as at 115 MHz, and nibble compares of u and v registered
    * - R + 3
      - ``dv = u - v``, operand select, x and y of the real half
      - ``dv``, operand select, x and y
-     - as at 115 MHz, split slot selects from registers
-     - as at 115 MHz, split slot selects from registers
+     - nibble borrows and ``dv``, operand select (split slot selects from
+       registers), x and y of the real half
+     - nibble borrows and ``dv``, operand select (split slot selects from
+       registers), x and y
    * - R + 4
      - partial products (real), x and y of the imaginary half
      - partial products
@@ -335,18 +348,19 @@ multiplier build keeps the 115 MHz pipeline in both grades.
      - partial sum with rounding half (real), partial products
        (imaginary)
      - partial sums with rounding half (product)
-     - same as 115 MHz
-     - same as 115 MHz
+     - as at 115 MHz, and the low carry of the real pair
+     - as at 115 MHz, and the low carry of each pair
    * - R + 6
      - real sum, round and clamp (real_held); partial sum (imaginary)
      - product sums, round and clamp, write data registered
-     - real sum into real_held, unclamped; partial sum (imaginary)
-     - product sums registered, unclamped
+     - upper 20 bits of the real sum into real_held, unclamped; partial
+       sum and low carry (imaginary)
+     - upper 20 bits of both sums registered, unclamped
    * - R + 7
      - imaginary sum, round and clamp, write data registered
      - write-back
-     - imaginary sum, round and clamp, real clamp from real_held, write
-       data registered
+     - upper 20 bits of the imaginary sum, round and clamp, real clamp
+       from real_held, write data registered
      - round and clamp, write data registered
    * - R + 8
      - write-back
