@@ -1,5 +1,5 @@
 module butterfly #(
-  parameter int TRANSFORM_MULTIPLIERS = 4
+  parameter int TRANSFORM_MULTIPLIERS = 4, parameter int SPEED_GRADE = 115
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -29,7 +29,7 @@ module butterfly #(
 
   localparam int MULTIPLIERS = TRANSFORM_MULTIPLIERS;
   localparam logic [1:0] LAST_SLOT = (MULTIPLIERS == 4) ? 2'd1 : 2'd3;
-  localparam int SUM_DELAY = (MULTIPLIERS == 2) ? 4 : 3;
+  localparam int SUM_DELAY = (MULTIPLIERS == 2 || (MULTIPLIERS == 4 && SPEED_GRADE == 125)) ? 4 : 3;
 
   // clamp to 16 bits of the upper 20 bits of a sum that holds the rounding half, clamp flag on top
   function automatic logic [16:0] clamp_rounded(input logic signed [19:0] value);
@@ -220,7 +220,7 @@ module butterfly #(
   // and need no hold. The other sources never meet in one cycle, so their cases
   // are unique and the selects stay parallel instead of forming a priority chain.
   generate
-    if (MULTIPLIERS == 4) begin : g_operands_four
+    if (MULTIPLIERS == 4 && SPEED_GRADE != 125) begin : g_operands_four
       always_comb begin
         x_next[0] = 18'(dvr);
         y_next[0] = 17'(wr);
@@ -297,7 +297,7 @@ module butterfly #(
           end
         endcase
       end
-    end else begin : g_operands_two
+    end else if (SPEED_GRADE != 125) begin : g_operands_two
       always_comb begin
         x_next[0] = 18'(dvr);
         y_next[0] = 17'(wr);
@@ -410,7 +410,7 @@ module butterfly #(
 
   // lower output
   generate
-    if (MULTIPLIERS == 2) begin : g_lower_two
+    if (MULTIPLIERS == 2 && SPEED_GRADE != 125) begin : g_lower_two
       logic        q_second;
       logic [16:0] real_held;
 
@@ -431,7 +431,7 @@ module butterfly #(
       assign transform_done = q_second;
       assign difference_result = {real_held[15:0], first_clamped[15:0]};
       assign clamp = real_held[16] || first_clamped[16];
-    end else begin : g_lower_one
+    end else if (MULTIPLIERS == 3 || SPEED_GRADE != 125) begin : g_lower_one
       logic [16:0] second_clamped;
 
       assign second_clamped = clamp_rounded(second[35:16]);
@@ -456,5 +456,275 @@ module butterfly #(
   assign split_slot = q_slot;
   assign split_first = 35'(first);
   assign split_second = 35'(second);
+
+  // 125 MHz grade, operand differences
+  // Each nibble of u and v is compared beside u_read and v_read, and the registered
+  // results give the borrow into every nibble of dv = u - v in the cycle after. The words
+  // reach these registers through the read_swap mux, whose select is late, so the compare
+  // is kept to one nibble.
+  logic signed [16:0] difference_real;
+  logic signed [16:0] difference_imag;
+
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS != 3) begin : g_difference_graded
+      logic [3:0] below_real;
+      logic [3:0] equal_real;
+      logic [3:0] below_imag;
+      logic [3:0] equal_imag;
+      logic [3:0] borrow_real;
+      logic [3:0] borrow_imag;
+
+      always_ff @(posedge clk) begin
+        if (transform_valid) begin
+          for (int k = 0; k < 4; k++) begin
+            below_real[k] <= u_word[16 + 4 * k +: 4] < v_word[16 + 4 * k +: 4];
+            equal_real[k] <= u_word[16 + 4 * k +: 4] == v_word[16 + 4 * k +: 4];
+            below_imag[k] <= u_word[4 * k +: 4] < v_word[4 * k +: 4];
+            equal_imag[k] <= u_word[4 * k +: 4] == v_word[4 * k +: 4];
+          end
+        end
+      end
+
+      // borrow into each nibble
+      always_comb begin
+        borrow_real[0] = 1'b0;
+        borrow_imag[0] = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+          borrow_real[k + 1] = below_real[k] || (equal_real[k] && borrow_real[k]);
+          borrow_imag[k + 1] = below_imag[k] || (equal_imag[k] && borrow_imag[k]);
+        end
+      end
+
+      for (genvar k = 0; k < 3; k++) begin : g_nibble
+        assign difference_real[4 * k +: 4] = ur[4 * k +: 4] - vr[4 * k +: 4] - 4'(borrow_real[k]);
+        assign difference_imag[4 * k +: 4] = ui[4 * k +: 4] - vi[4 * k +: 4] - 4'(borrow_imag[k]);
+      end
+
+      assign difference_real[16:12] = {ur[15], ur[15:12]} - {vr[15], vr[15:12]} - 5'(borrow_real[3]);
+      assign difference_imag[16:12] = {ui[15], ui[15:12]} - {vi[15], vi[15:12]} - 5'(borrow_imag[3]);
+    end
+  endgenerate
+
+  // 125 MHz grade, operand registers
+  // The split slot selects are registered here, one copy per operand group, each fed by its
+  // own split_select copy one cycle ahead of split_valid. keep holds the copies apart.
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_operands_four_graded
+      for (genvar m = 0; m < 4; m++) begin : g_select_copy
+        logic [1:0] select;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            select <= '0;
+          end else begin
+            select <= {select[0] && !split_select[m], split_select[m]};
+          end
+        end
+      end
+
+      always_comb begin
+        x_next[0] = 18'(difference_real);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(difference_imag);
+        y_next[1] = 17'(wi);
+        x_next[2] = 18'(difference_real);
+        y_next[2] = 17'(wi);
+        x_next[3] = 18'(difference_imag);
+        y_next[3] = 17'(wr);
+        if (n_load) begin
+          x_next[0] = 18'(sample_a);
+          y_next[0] = window;
+          x_next[1] = 18'(sample_b);
+          y_next[1] = window;
+        end
+
+        // second slot of a bin: x stays, y turns to the cross terms
+        if (g_select_copy[0].select[1]) begin
+          x_next[0] = x[0];
+          y_next[0] = y[2];
+        end
+        if (g_select_copy[1].select[1]) begin
+          x_next[1] = x[1];
+          y_next[1] = y[3];
+        end
+        if (g_select_copy[2].select[1]) begin
+          x_next[2] = x[2];
+          y_next[2] = y[1];
+        end
+        if (g_select_copy[3].select[1]) begin
+          x_next[3] = x[3];
+          y_next[3] = y[0];
+        end
+
+        // first slot of a bin, squares
+        if (g_select_copy[0].select[0]) begin
+          x_next[0] = 18'(split_ar);
+          y_next[0] = split_ar;
+        end
+        if (g_select_copy[1].select[0]) begin
+          x_next[1] = 18'(split_ai);
+          y_next[1] = split_ai;
+        end
+        if (g_select_copy[2].select[0]) begin
+          x_next[2] = 18'(split_br);
+          y_next[2] = split_br;
+        end
+        if (g_select_copy[3].select[0]) begin
+          x_next[3] = 18'(split_bi);
+          y_next[3] = split_bi;
+        end
+      end
+    end else if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_operands_two_graded
+      logic signed [16:0] slot_operand [4][4];
+
+      // operand of each group (x0, y0, x1, y1) in each of the four slots of a bin
+      assign slot_operand[0] = '{split_ar, split_br, split_ar, split_ai};
+      assign slot_operand[1] = '{split_ar, split_br, split_br, split_br};
+      assign slot_operand[2] = '{split_ai, split_bi, split_ai, split_ar};
+      assign slot_operand[3] = '{split_ai, split_bi, split_bi, split_bi};
+
+      for (genvar g = 0; g < 4; g++) begin : g_select_copy
+        logic [3:0]         select;
+        logic signed [16:0] operand;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            select <= '0;
+          end else begin
+            select <= {select[2:0] & {3{!split_select[g]}}, split_select[g]};
+          end
+        end
+
+        always_comb begin
+          operand = '0;
+          for (int s = 0; s < 4; s++) begin
+            operand = operand | (slot_operand[g][s] & {17{select[s]}});
+          end
+        end
+      end
+
+      always_comb begin
+        x_next[0] = 18'(difference_real);
+        y_next[0] = 17'(wr);
+        x_next[1] = 18'(difference_imag);
+        y_next[1] = 17'(wi);
+        unique case (1'b1)
+          n_load: begin
+            x_next[0] = 18'(sample_a);
+            y_next[0] = window;
+            x_next[1] = 18'(sample_b);
+            y_next[1] = window;
+          end
+          o_transform: begin
+            y_next[0] = y[1];
+            y_next[1] = y[0];
+          end
+          default: begin
+          end
+        endcase
+
+        // split slots, each group on its own select copy
+        if (|g_select_copy[0].select) begin
+          x_next[0] = 18'(g_select_copy[0].operand);
+        end
+        if (|g_select_copy[1].select) begin
+          y_next[0] = g_select_copy[1].operand;
+        end
+        if (|g_select_copy[2].select) begin
+          x_next[1] = 18'(g_select_copy[2].operand);
+        end
+        if (|g_select_copy[3].select) begin
+          y_next[1] = g_select_copy[3].operand;
+        end
+      end
+    end
+  endgenerate
+
+  // 125 MHz grade, product sums
+  // The carry out of the low 16 bits of each pair of products is registered in the product
+  // cycle, from the low bits that the product adders settle first, so the sum in the cycle
+  // after is the upper 20 bits alone. The split keeps the full sums.
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS != 3) begin : g_sums_graded
+      for (genvar p = 0; p < MULTIPLIERS / 2; p++) begin : g_pair
+        logic [16:0] low_sum;
+        logic        carry;
+        logic [19:0] upper;
+
+        assign low_sum = {1'b0, g_multiplier[2 * p].whole[15:0]}
+                         + {1'b0, g_multiplier[2 * p + 1].whole[15:0] ^ {16{g_multiplier[2 * p + 1].negate}}}
+                         + 17'(g_multiplier[2 * p + 1].negate);
+
+        always_ff @(posedge clk) begin
+          carry <= low_sum[16];
+        end
+
+        assign upper = {product[2 * p][34], product[2 * p][34:16]} + {product[2 * p + 1][34], product[2 * p + 1][34:16]}
+                       + 20'(carry);
+      end
+    end
+  endgenerate
+
+  // 125 MHz grade, round and clamp
+  // Two multipliers: the real part is held unclamped and clamped in the cycle after, beside the
+  // imaginary part. Four multipliers: both sums are registered before the clamp, which spends the
+  // cycle that this build has in hand below the write-back bound.
+  generate
+    if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_lower_two_graded
+      logic        q_second;
+      logic [19:0] real_held;
+      logic [16:0] real_clamped;
+      logic [16:0] imag_clamped;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          q_second <= 1'b0;
+        end else begin
+          q_second <= q_transform;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (q_transform) begin
+          real_held <= g_sums_graded.g_pair[0].upper;
+        end
+      end
+
+      assign real_clamped = clamp_rounded(real_held);
+      assign imag_clamped = clamp_rounded(g_sums_graded.g_pair[0].upper);
+      assign transform_done = q_second;
+      assign difference_result = {real_clamped[15:0], imag_clamped[15:0]};
+      assign clamp = real_clamped[16] || imag_clamped[16];
+    end else if (SPEED_GRADE == 125 && MULTIPLIERS == 4) begin : g_lower_four_graded
+      logic        r_transform;
+      logic [19:0] first_held;
+      logic [19:0] second_held;
+      logic [16:0] first_late;
+      logic [16:0] second_late;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          r_transform <= 1'b0;
+        end else begin
+          r_transform <= q_transform;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (q_transform) begin
+          first_held <= g_sums_graded.g_pair[0].upper;
+          second_held <= g_sums_graded.g_pair[1].upper;
+        end
+      end
+
+      assign first_late = clamp_rounded(first_held);
+      assign second_late = clamp_rounded(second_held);
+      assign transform_done = r_transform;
+      assign difference_result = {first_late[15:0], second_late[15:0]};
+      assign clamp = first_late[16] || second_late[16];
+    end
+  endgenerate
 
 endmodule
