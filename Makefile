@@ -1,4 +1,21 @@
-include flow/config.mk
+# speed grade: 115 (release 1.1) or 125
+GRADE ?= 115
+ifeq ($(GRADE),115)
+FLOW_CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/canakkale_pns.toml
+RELEASE_DIR = build/release
+SIGNOFF_RELEASE_DIR = build/signoff_release
+else ifeq ($(GRADE),125)
+FLOW_CONFIG = flow/config_125.mk
+SIGNOFF_CONFIG = signoff/canakkale_pns_125.toml
+RELEASE_DIR = build/release_125
+SIGNOFF_RELEASE_DIR = build/signoff_release_125
+FLOW_DIR ?= build/flow_125
+VIEWS_DIR ?= build/views_125
+else
+$(error GRADE is 115 or 125, not $(GRADE))
+endif
+include $(FLOW_CONFIG)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -10,7 +27,7 @@ export NUM_CORES ?= 8
 # sign-off's own job count; the stages keep NUM_CORES so that they repeat exactly
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR))/orfs
 SYNTH_RESULTS = $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 export SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -117,8 +134,26 @@ picture:
 	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_DIR)/$(PICTURE_STAGE).boxes $(OPENROAD) flow/scripts/picture.tcl
 	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_DIR)/$(PICTURE_STAGE).boxes $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 
+# the grade's constraints, generated from the 115 MHz constraints and the grade's own exceptions
+GRADE_SDC = flow/constraints/canakkale_pns_125.sdc
+GRADE_SDC_PATHS ?= $(wildcard flow/constraints/canakkale_pns_125_paths.sdc)
+GRADE_SDC_MAKE = tclsh flow/scripts/grade_sdc.tcl flow/constraints/canakkale_pns.sdc $(GRADE_SDC_PATHS)
+
+.PHONY: sdc-125 check-sdc-125
+
+sdc-125:
+	$(GRADE_SDC_MAKE) > $(GRADE_SDC).new
+	mv $(GRADE_SDC).new $(GRADE_SDC)
+
+# fails on its bad input from tests/cases:
+#   make check-sdc-125 GRADE_SDC_PATHS=tests/cases/sdc_125_paths_added.sdc
+check-sdc-125:
+	mkdir -p build/sdc_125
+	$(GRADE_SDC_MAKE) > build/sdc_125/canakkale_pns_125.sdc
+	diff -u $(GRADE_SDC) build/sdc_125/canakkale_pns_125.sdc
+
 early:
-	signoff run signoff/canakkale_pns.toml --early $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb
 
 flow: place check-floorplan
 
@@ -147,14 +182,13 @@ signoff: final
 	      || { echo "== $$check FAILED"; status=1; }; \
 	  done; exit $$status ) > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
-	signoff run signoff/canakkale_pns.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	wait $$own || status=1; \
 	grep "^== " $(FLOW_DIR)/logs/own_checks.log; \
 	exit $$status
 
 # A release run: the whole sign-off with its record, then the release bars on the same build, and the checksums
 # of what is handed off. The summary gives both verdicts and the wall time of each part.
-RELEASE_DIR = build/release
 RELEASE_FILES = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(VIEWS_FILES)
 
 release:
@@ -162,7 +196,7 @@ release:
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
 	middle=$$(date +%s); \
-	signoff run signoff/canakkale_pns.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_DIR) \
 	  > $(RELEASE_DIR)/release.log 2>&1 || status=1; \
 	end=$$(date +%s); \
 	python3 flow/scripts/checksums.py $(RELEASE_FILES) > $(RELEASE_DIR)/checksums.txt || status=1; \
