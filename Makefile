@@ -52,8 +52,19 @@ $(SYNTH_RESULTS)/1_synth.odb: $(VERILOG_FILES)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/load.tcl
+FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/load.tcl
+
+ifeq ($(GRADE),125)
+# The grade's floorplan is drawn on release 1.1's core, at the utilization that the netlist has there, and is
+# checked against that outline before the next stage starts.
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/scripts/outline_utilization.tcl flow/scripts/check_outline.tcl
+	$(STAGE) flow/scripts/outline_utilization.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+	export CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization); $(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee -a $(FLOW_DIR)/logs/2_floorplan.log
+	CHECK_ODB=$@ $(OPENROAD) flow/scripts/check_outline.tcl 2>&1 | tee -a $(FLOW_DIR)/logs/2_floorplan.log || { rm $@; exit 1; }
+else
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 	$(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+endif
 
 pdn: $(FLOW_DIR)/3_pdn.odb
 
@@ -125,8 +136,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
 	cp $(SYNTH_RESULTS)/6_1_merged.gds $@
 
+ifeq ($(GRADE),125)
+check-floorplan:
+	export CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization); \
+	  CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
+	  tclsh flow/scripts/check_floorplan_125.tcl $(FLOW_DIR)/logs/check_floorplan.log
+	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_outline.tcl
+else
 check-floorplan:
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+endif
 
 PICTURE_STAGE ?= 4_place
 

@@ -4,3 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export VERILOG_DEFINES = -D CANAKKALE_PNS_125
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/canakkale_pns_125.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# floorplan
+# The grade keeps release 1.1's die, core and rows (rows, then sites in them). CORE_UTILIZATION is derived from each
+# netlist so that floorplan.tcl draws exactly this core, and the die then follows from CORE_MARGIN.
+export OUTLINE_DIE = 0 0 2280.00 1519.56
+export OUTLINE_CORE = 15.36 15.12 2264.64 1504.44
+export OUTLINE_ROWS = 664 1372330
