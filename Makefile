@@ -171,6 +171,33 @@ check-sdc-125:
 	$(GRADE_SDC_MAKE) > build/sdc_125/canakkale_pns_125.sdc
 	diff -u $(GRADE_SDC) build/sdc_125/canakkale_pns_125.sdc
 
+ifeq ($(GRADE),125)
+# The grade's layout is compared with the 115 MHz floorplan, whose pins and outline are release 1.1's.
+DROP_IN_START ?= build/flow/2_floorplan.odb
+DROP_IN_DIR = build/drop_in_125
+
+$(DROP_IN_START):
+	$(MAKE) floorplan GRADE=115 FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START)))
+
+signoff: $(DROP_IN_START)
+
+# pins, pin order and outline of the placed database, through sign-off's frozen check, which reads the layout as
+# its final database; fails on its bad input from tests/cases:
+#   make GRADE=125 check-drop-in DROP_IN_EDIT=tests/cases/drop_in_moved_pin.tcl
+.PHONY: check-drop-in
+
+check-drop-in: $(DROP_IN_START)
+	rm -rf $(DROP_IN_DIR)
+	mkdir -p $(DROP_IN_DIR)
+ifdef DROP_IN_EDIT
+	DROP_IN_SOURCE=$(FLOW_DIR)/4_place.odb DROP_IN_TARGET=$(DROP_IN_DIR)/6_final.odb $(OPENROAD) $(DROP_IN_EDIT)
+else
+	ln -s $(abspath $(FLOW_DIR)/4_place.odb) $(DROP_IN_DIR)/6_final.odb
+endif
+	signoff run $(SIGNOFF_CONFIG) --only frozen -D flow=$(DROP_IN_DIR) -D drop_in=$(DROP_IN_START) \
+	  --out build/signoff/canakkale_pns_125.drop_in
+endif
+
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb
 

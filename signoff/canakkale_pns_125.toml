@@ -4,11 +4,18 @@ patience = 4
 
 [vars]
 flow = "build/flow_125"
+drop_in = "build/flow/2_floorplan.odb"
 
 [files]
 synth = "$flow/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+# The grade drops into release 1.1's place on the chip. The 115 MHz floorplan has the pins and outline of release
+# 1.1's final layout (equal on run 015's build), and a clean checkout builds it with make floorplan.
+[frozen]
+start = "$drop_in"
+keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
 name = "syn"
