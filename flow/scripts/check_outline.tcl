@@ -1,5 +1,3 @@
-source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-read_libraries
 read_db $::env(CHECK_ODB)
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
     source $::env(CHECK_EDIT)
