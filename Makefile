@@ -1,4 +1,21 @@
-include flow/config.mk
+# speed grade: 115 (release 1.1) or 125
+GRADE ?= 115
+ifeq ($(GRADE),115)
+FLOW_CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/canakkale_pns.toml
+RELEASE_DIR = build/release
+SIGNOFF_RELEASE_DIR = build/signoff_release
+else ifeq ($(GRADE),125)
+FLOW_CONFIG = flow/config_125.mk
+SIGNOFF_CONFIG = signoff/canakkale_pns_125.toml
+RELEASE_DIR = build/release_125
+SIGNOFF_RELEASE_DIR = build/signoff_release_125
+FLOW_DIR ?= build/flow_125
+VIEWS_DIR ?= build/views_125
+else
+$(error GRADE is 115 or 125, not $(GRADE))
+endif
+include $(FLOW_CONFIG)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -10,7 +27,7 @@ export NUM_CORES ?= 8
 # sign-off's own job count; the stages keep NUM_CORES so that they repeat exactly
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR))/orfs
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR))/orfs
 SYNTH_RESULTS = $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 export SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -35,8 +52,19 @@ $(SYNTH_RESULTS)/1_synth.odb: $(VERILOG_FILES)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/load.tcl
+FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/load.tcl
+
+ifeq ($(GRADE),125)
+# The grade's floorplan is drawn on release 1.1's core, at the utilization that the netlist has there, and is
+# checked against that outline before the next stage starts.
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/scripts/outline_utilization.tcl flow/scripts/check_outline.tcl
+	$(STAGE) flow/scripts/outline_utilization.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+	export CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization); $(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee -a $(FLOW_DIR)/logs/2_floorplan.log
+	CHECK_ODB=$@ $(OPENROAD) flow/scripts/check_outline.tcl 2>&1 | tee -a $(FLOW_DIR)/logs/2_floorplan.log || { rm $@; exit 1; }
+else
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
 	$(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+endif
 
 pdn: $(FLOW_DIR)/3_pdn.odb
 
@@ -108,8 +136,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
 	cp $(SYNTH_RESULTS)/6_1_merged.gds $@
 
+ifeq ($(GRADE),125)
+check-floorplan:
+	export CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization); \
+	  CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
+	  tclsh flow/scripts/check_floorplan_125.tcl $(FLOW_DIR)/logs/check_floorplan.log
+	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_outline.tcl
+else
 check-floorplan:
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+endif
 
 PICTURE_STAGE ?= 4_place
 
@@ -117,8 +153,53 @@ picture:
 	PICTURE_ODB=$(FLOW_DIR)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_DIR)/$(PICTURE_STAGE).boxes $(OPENROAD) flow/scripts/picture.tcl
 	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_DIR)/$(PICTURE_STAGE).boxes $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 
+# the grade's constraints, generated from the 115 MHz constraints and the grade's own exceptions
+GRADE_SDC = flow/constraints/canakkale_pns_125.sdc
+GRADE_SDC_PATHS ?= $(wildcard flow/constraints/canakkale_pns_125_paths.sdc)
+GRADE_SDC_MAKE = tclsh flow/scripts/grade_sdc.tcl flow/constraints/canakkale_pns.sdc $(GRADE_SDC_PATHS)
+
+.PHONY: sdc-125 check-sdc-125
+
+sdc-125:
+	$(GRADE_SDC_MAKE) > $(GRADE_SDC).new
+	mv $(GRADE_SDC).new $(GRADE_SDC)
+
+# fails on its bad input from tests/cases:
+#   make check-sdc-125 GRADE_SDC_PATHS=tests/cases/sdc_125_paths_added.sdc
+check-sdc-125:
+	mkdir -p build/sdc_125
+	$(GRADE_SDC_MAKE) > build/sdc_125/canakkale_pns_125.sdc
+	diff -u $(GRADE_SDC) build/sdc_125/canakkale_pns_125.sdc
+
+ifeq ($(GRADE),125)
+# The grade's layout is compared with the 115 MHz floorplan, whose pins and outline are release 1.1's.
+DROP_IN_START ?= build/flow/2_floorplan.odb
+DROP_IN_DIR = build/drop_in_125
+
+$(DROP_IN_START):
+	$(MAKE) floorplan GRADE=115 FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START)))
+
+signoff: $(DROP_IN_START)
+
+# pins, pin order and outline of the placed database, through sign-off's frozen check, which reads the layout as
+# its final database; fails on its bad input from tests/cases:
+#   make GRADE=125 check-drop-in DROP_IN_EDIT=tests/cases/drop_in_moved_pin.tcl
+.PHONY: check-drop-in
+
+check-drop-in: $(DROP_IN_START)
+	rm -rf $(DROP_IN_DIR)
+	mkdir -p $(DROP_IN_DIR)
+ifdef DROP_IN_EDIT
+	DROP_IN_SOURCE=$(FLOW_DIR)/4_place.odb DROP_IN_TARGET=$(DROP_IN_DIR)/6_final.odb $(OPENROAD) $(DROP_IN_EDIT)
+else
+	ln -s $(abspath $(FLOW_DIR)/4_place.odb) $(DROP_IN_DIR)/6_final.odb
+endif
+	signoff run $(SIGNOFF_CONFIG) --only frozen -D flow=$(DROP_IN_DIR) -D drop_in=$(DROP_IN_START) \
+	  --out build/signoff/canakkale_pns_125.drop_in
+endif
+
 early:
-	signoff run signoff/canakkale_pns.toml --early $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb
 
 flow: place check-floorplan
 
@@ -147,14 +228,13 @@ signoff: final
 	      || { echo "== $$check FAILED"; status=1; }; \
 	  done; exit $$status ) > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
-	signoff run signoff/canakkale_pns.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	wait $$own || status=1; \
 	grep "^== " $(FLOW_DIR)/logs/own_checks.log; \
 	exit $$status
 
 # A release run: the whole sign-off with its record, then the release bars on the same build, and the checksums
 # of what is handed off. The summary gives both verdicts and the wall time of each part.
-RELEASE_DIR = build/release
 RELEASE_FILES = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(VIEWS_FILES)
 
 release:
@@ -162,7 +242,7 @@ release:
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
 	middle=$$(date +%s); \
-	signoff run signoff/canakkale_pns.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_DIR) \
 	  > $(RELEASE_DIR)/release.log 2>&1 || status=1; \
 	end=$$(date +%s); \
 	python3 flow/scripts/checksums.py $(RELEASE_FILES) > $(RELEASE_DIR)/checksums.txt || status=1; \
