@@ -41,7 +41,11 @@ test: check-registers
 	python3 -m pytest -q model
 	python3 tests/unit/run_front_units.py --build build/unit/front
 	python3 tests/unit/run_phase_units.py --build build/unit/phase
+	python3 tests/unit/run_phase_units.py --build build/unit/phase_125 --speed-grade 125 align_loop
 	python3 tests/unit/run_spectrum_engine.py --build build/unit/spectrum_engine
+	python3 tests/unit/run_butterfly.py --build build/unit/butterfly
+	bash tests/unit/run_accumulate_unit.sh build/unit/accumulate
+	python3 tests/formal/run_segment_read.py --build build/formal/segment_read
 	bash tests/unit/run_control_units.sh build/unit/control
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
