@@ -145,6 +145,14 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,056
+   * - :doc:`016 <016-grade-placement>`
+     - 125 MHz grade on release 1.1's netlist and outline: placement, clock tree, global route
+     - -0.100
+     - -0.3
+     - -0.269
+     - 0
+     -
+     - 1,917,720
 
 Own checks
 ----------
@@ -216,3 +224,10 @@ Repository layout
 stage before. ``make timing``, ``make cts-trial``, ``make picture`` and ``make power-sources`` report on a stage or
 regenerate the IR-drop sources in signoff/canakkale_pns.toml, and ``make checksums`` gives the checksums of the
 final database, GDS, netlist and views.
+
+The 125 MHz grade is built by the same targets with ``GRADE=125``, from flow/config_125.mk into ``build/flow_125``,
+and signed off with signoff/canakkale_pns_125.toml. Its constraints are generated from the 115 MHz constraints by
+``make sdc-125``, and ``make check-sdc-125`` fails when the committed file is stale. Its floorplan keeps release
+1.1's die, core and rows, and ``make GRADE=125 check-floorplan`` reports its utilization instead of holding it to 53%.
+``make GRADE=125 check-drop-in`` compares the placed database's pins, pin order and outline with the 115 MHz
+floorplan through sign-off's frozen check.
