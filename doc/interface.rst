@@ -727,6 +727,35 @@ Each reset alone, in each phase of a transfer:
      - Both sets of outcomes apply. After both end, the core starts on
        clk_ref with the reset field values and STATUS.tables_valid low.
 
+125 MHz grade
+-------------
+
+The 125 MHz grade (configuration canakkale_pns_125, built with the define
+CANAKKALE_PNS_125) has the ports, pins, registers, memory windows, resets and
+transfer rules given above, with clk_syn at 8.000 ns. Two things are seen to
+differ at the ports, and neither changes a value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - 115 MHz design
+     - 125 MHz grade
+   * - res_data and res_valid after the ADC sample that completes a
+       decimated sample
+     - the word's cycle in its 64-cycle slot
+     - 12 core cycles later in the same slot, because the alignment loop's
+       multiplier is pipelined (specification, Alignment loop)
+   * - spectrum pass with 2 multipliers, from segment ready to the last
+       accumulator write (STATUS busy high)
+     - about 6,250 core cycles (load 519)
+     - about 6,760 core cycles (load 1,031), because the segment buffer is
+       read every other cycle (specification, Spectrum engine)
+
+A segment still completes every 16,384 core cycles, so the spectrum count
+advances at the same rate, and every register read returns the same value
+in both configurations once the pass has ended.
+
 Test coverage
 -------------
 
