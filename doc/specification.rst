@@ -1030,3 +1030,58 @@ from that run's synthesis and floorplan.
      - 2,249.28 x 1,489.32 um
    * - die outline
      - 2,280.00 x 1,519.56 um
+
+125 MHz speed grade
+-------------------
+
+The 125 MHz grade is a second configuration of the same block, for a front
+end whose synthesizer runs clk_syn at 125 MHz (8.000 ns). It has the same
+RTL top, ports, nine SRAMs, die outline and pins as the 115 MHz design, so it
+drops into the same place on the chip. clk_ref, pclk, scan_clk, the modes and
+every other limit stay as they are. Setup uncertainty on clk_syn is 0.24 ns
+(3% of the period), and the port budgets keep their values in ns.
+
+The grade is selected by the top's parameter SPEED_GRADE, which is 125 where
+the define CANAKKALE_PNS_125 is set and 115 otherwise. Each unit below takes
+its own parameter from it. With SPEED_GRADE at 115 every unit is the released
+one, and the 115 MHz configuration synthesizes to release 1.1's netlist byte
+for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - parameter
+     - change at 125 MHz
+     - section
+   * - engine_loader
+     - TWO_CYCLE_READ
+     - the segment buffer is read at most every other cycle and its read
+       register is used two cycles after the read (a two-cycle path)
+     - `Spectrum engine`_
+   * - butterfly, spectrum_split
+     - SPEED_GRADE
+     - slot selects registered once for each operand group, the split's Y
+       word registered before its sums, the subtraction and the product sums
+       re-balanced, write-back still within 8 cycles
+     - `Spectrum engine`_
+   * - spectrum_accumulate
+     - SUM_STAGES = 2
+     - the 48-bit saturating add in three stages, write five cycles after
+       the read
+     - `Spectrum engine`_
+   * - align_loop, align_multiplier
+     - MULTIPLY_PIPELINE, PIPELINED
+     - operand select and multiplier pipelined within the 64-cycle sample
+       period, out_valid 45 cycles after in_valid instead of 33
+     - `Alignment loop`_
+
+The constraints of the grade are generated from the 115 MHz constraints with
+clk_syn's period and uncertainty replaced, and the grade's own exceptions (the
+segment buffer's two-cycle read) appended. The grade keeps release 1.1's
+outline (die 2,280.00 x 1,519.56 um, core 2,249.28 x 1,489.32 um) and its
+floorplan, grid and clock-tree structure, so its utilization is reported on
+that outline rather than set to 53%. Item 9's bound on the RTL and the
+zero-delay netlist is half the grade's clk_syn period, 4.000 ns, and with
+delays a pulse around a switch is compared with the same source's steady
+pulses, as for the 115 MHz design.
