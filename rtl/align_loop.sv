@@ -25,22 +25,22 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
   localparam int STEP_BITS = MULTIPLY_PIPELINE ? 6 : 5;
   localparam logic [STEP_BITS-1:0] SUM_LEAD = STEP_BITS'(MULTIPLY_PIPELINE ? 2 : 1);
   localparam logic [STEP_BITS-1:0] SHIFT_LEAD = SUM_LEAD + 5'd1;
-  localparam logic [STEP_BITS-1:0] OPERAND_LAG = STEP_BITS'(MULTIPLY_PIPELINE ? 1 : 0);
+  localparam logic [STEP_BITS-1:0] OPERAND_LAG = STEP_BITS'(MULTIPLY_PIPELINE ? 1 : 0), DELTA_LAG = OPERAND_LAG;
   localparam logic [STEP_BITS-1:0] STEP_ENTER = 0;
   localparam logic [STEP_BITS-1:0] STEP_EXIT = 1;
   localparam logic [STEP_BITS-1:0] STEP_LEVEL_A = 2;
-  localparam logic [STEP_BITS-1:0] STEP_V3 = STEP_BITS'(MULTIPLY_PIPELINE ? 2 : 1);
-  localparam logic [STEP_BITS-1:0] STEP_V2 = STEP_BITS'(MULTIPLY_PIPELINE ? 8 : 5);
-  localparam logic [STEP_BITS-1:0] STEP_V1 = STEP_BITS'(MULTIPLY_PIPELINE ? 14 : 9);
-  localparam logic [STEP_BITS-1:0] STEP_S1 = STEP_BITS'(MULTIPLY_PIPELINE ? 20 : 13);
-  localparam logic [STEP_BITS-1:0] STEP_Y = STEP_BITS'(MULTIPLY_PIPELINE ? 26 : 17), LOAD_Y = STEP_Y + OPERAND_LAG;
-  localparam logic [STEP_BITS-1:0] STEP_R = STEP_BITS'(MULTIPLY_PIPELINE ? 32 : 21), LOAD_R = STEP_R + OPERAND_LAG;
-  localparam logic [STEP_BITS-1:0] STEP_MAGNITUDE_R = STEP_BITS'(MULTIPLY_PIPELINE ? 34 : 22);
-  localparam logic [STEP_BITS-1:0] STEP_LEVEL_R = STEP_BITS'(MULTIPLY_PIPELINE ? 36 : 24);
-  localparam logic [STEP_BITS-1:0] STEP_MU_DELTA = STEP_BITS'(MULTIPLY_PIPELINE ? 38 : 26);
-  localparam logic [STEP_BITS-1:0] STEP_MU_NEXT = STEP_BITS'(MULTIPLY_PIPELINE ? 39 : 27);
-  localparam logic [STEP_BITS-1:0] STEP_GAIN_DELTA = STEP_BITS'(MULTIPLY_PIPELINE ? 42 : 30);
-  localparam logic [STEP_BITS-1:0] STEP_COMMIT = STEP_BITS'(MULTIPLY_PIPELINE ? 43 : 31);
+  localparam logic [STEP_BITS-1:0] STEP_V3 = STEP_BITS'(MULTIPLY_PIPELINE ? 4 : 1);
+  localparam logic [STEP_BITS-1:0] STEP_V2 = STEP_BITS'(MULTIPLY_PIPELINE ? 10 : 5);
+  localparam logic [STEP_BITS-1:0] STEP_V1 = STEP_BITS'(MULTIPLY_PIPELINE ? 16 : 9);
+  localparam logic [STEP_BITS-1:0] STEP_S1 = STEP_BITS'(MULTIPLY_PIPELINE ? 22 : 13);
+  localparam logic [STEP_BITS-1:0] STEP_Y = STEP_BITS'(MULTIPLY_PIPELINE ? 28 : 17), LOAD_Y = STEP_Y + OPERAND_LAG;
+  localparam logic [STEP_BITS-1:0] STEP_R = STEP_BITS'(MULTIPLY_PIPELINE ? 34 : 21), LOAD_R = STEP_R + OPERAND_LAG;
+  localparam logic [STEP_BITS-1:0] STEP_MAGNITUDE_R = STEP_BITS'(MULTIPLY_PIPELINE ? 36 : 22);
+  localparam logic [STEP_BITS-1:0] STEP_LEVEL_R = STEP_BITS'(MULTIPLY_PIPELINE ? 38 : 24);
+  localparam logic [STEP_BITS-1:0] STEP_MU_DELTA = STEP_BITS'(MULTIPLY_PIPELINE ? 40 : 26), LOAD_MU_DELTA = STEP_MU_DELTA + DELTA_LAG;
+  localparam logic [STEP_BITS-1:0] STEP_MU_NEXT = STEP_BITS'(MULTIPLY_PIPELINE ? 42 : 27);
+  localparam logic [STEP_BITS-1:0] STEP_GAIN_DELTA = STEP_BITS'(MULTIPLY_PIPELINE ? 44 : 30), LOAD_GAIN_DELTA = STEP_GAIN_DELTA + DELTA_LAG;
+  localparam logic [STEP_BITS-1:0] STEP_COMMIT = STEP_BITS'(MULTIPLY_PIPELINE ? 46 : 31);
 
   // clamp of an accumulator sum to 0 .. 2^32 - 1
   function automatic logic [31:0] clamp_unsigned(input logic signed [33:0] value);
@@ -117,7 +117,7 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
   // B is kept as its two newest samples and the differences d0 = b1 - b0,
   // d1 = b2 - b1 and d2 = b3 - b2, which shorten the Farrow sums. d1 is the
   // slope t.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (!MULTIPLY_PIPELINE) begin
     if (in_valid) begin
       b0 <= b_in;
       b1 <= b0;
@@ -277,7 +277,7 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
           sum_load <= running;
         end
         STEP_V3 + SHIFT_LEAD, STEP_V2 + SHIFT_LEAD, STEP_V1 + SHIFT_LEAD, STEP_S1 + SHIFT_LEAD, STEP_Y + SHIFT_LEAD,
-        STEP_MU_DELTA - 5'd3, STEP_MU_DELTA - 5'd2, STEP_MU_DELTA, STEP_MU_NEXT, STEP_MU_DELTA + 5'd2: begin
+        STEP_MU_DELTA - 5'd3, STEP_MU_DELTA - 5'd2, STEP_MU_DELTA, STEP_MU_DELTA + 5'd1, STEP_MU_DELTA + 5'd2: begin
           sum_shift <= running;
         end
         default: begin
@@ -336,9 +336,9 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
     end
   end
 
-  // shifted and clamped update
   // Clamping the shifted product to 33 bits keeps the accumulator clamp
   // exact, since any larger step drives the sum past 0 or 2^32 - 1 anyway.
+  if (!MULTIPLY_PIPELINE)
   assign update_shifted = product_sum >>> update_shift;
 
   always_comb begin
@@ -352,14 +352,14 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
   end
 
   always_ff @(posedge clk) begin
-    if (running && (step == STEP_MU_DELTA || step == STEP_GAIN_DELTA)) begin
+    if (running && (step == LOAD_MU_DELTA || step == LOAD_GAIN_DELTA)) begin
       delta <= update_delta;
     end
   end
 
   // accumulator sums, mu first, gain at the commit
-  // MU and G are kept as unclamped 34-bit sums and clamped where they are read,
-  // which takes the clamp off the commit step, the one step without a spare.
+  // MU and G are kept as unclamped 34-bit sums and clamped where they are read.
+  if (!MULTIPLY_PIPELINE)
   assign clamp_base = update_gain ? gain_acc : mu_acc;
   assign clamp_sum = 34'(clamp_base) + 34'(delta);
 
@@ -467,19 +467,31 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
     logic        [13:0] low_sum;
     logic        [15:0] base_high;
     logic        [15:0] addend_high;
+    logic signed [26:0] v1;
+    logic signed [26:0] v2;
+    logic signed [26:0] v3;
+
+    // farrow sums, a step before the first base
+    always_ff @(posedge clk) begin
+      if (running && step == STEP_V3 - 6'd3) begin
+        v3 <= 27'(28'(d0) - 28'sd2 * 28'(d1) + 28'(d2));
+        v2 <= 27'(28'sd3 * 28'(d1) - 28'sd3 * 28'(d0));
+        v1 <= 27'(28'sd2 * 28'(d0) + 28'sd5 * 28'(d1) - 28'(d2));
+      end
+    end
 
     // base two steps ahead, selects one step ahead of the sum
     always_ff @(posedge clk) begin
       if (running) begin
         case (step)
           STEP_V3 - 6'd2: begin
-            base <= 29'(27'(28'(d0) - 28'sd2 * 28'(d1) + 28'(d2)));
+            base <= 29'(v3);
           end
           STEP_V2 - 6'd2: begin
-            base <= 29'(27'(28'sd3 * 28'(d1) - 28'sd3 * 28'(d0)));
+            base <= 29'(v2);
           end
           STEP_V1 - 6'd2: begin
-            base <= 29'(27'(28'sd2 * 28'(d0) + 28'sd5 * 28'(d1) - 28'(d2)));
+            base <= 29'(v1);
           end
           STEP_S1 - 6'd2: begin
             base <= '0;
@@ -535,6 +547,56 @@ module align_loop #(parameter int SPEED_GRADE = 115, parameter bit MULTIPLY_PIPE
         operand_base <= {base_high + addend_high + 16'(low_sum[13]), low_sum[12:0]};
       end
     end
+  end
+
+  // registered differences
+  // The differences are taken in the cycle after in_valid, from b0 and b1, so
+  // that b_in, which arrives from the drift remover, only meets a 13-bit sum.
+  if (MULTIPLY_PIPELINE) begin : g_delay
+    logic        [13:0] difference_low;
+    logic               difference_load;
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        b0 <= b_in;
+        b1 <= b0;
+        difference_low <= 14'(b0[12:0]) - 14'(b_in[12:0]);
+        a0 <= a_in;
+        a1 <= a0;
+        a2 <= a1;
+      end
+      if (difference_load) begin
+        d0 <= {12'({b1[23], b1[23:13]}) - 12'({b0[23], b0[23:13]}) - 12'(difference_low[13]), difference_low[12:0]};
+        d1 <= d0;
+        d2 <= d1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        difference_load <= 1'b0;
+      end else begin
+        difference_load <= in_valid;
+      end
+    end
+  end
+
+  // registered update
+  // The shifted product and the clamped accumulator are registered at the
+  // product's last step, so delta follows a step later than at 115 MHz.
+  if (MULTIPLY_PIPELINE) begin : g_update
+    logic signed [51:0] shifted;
+    logic        [31:0] base;
+
+    always_ff @(posedge clk) begin
+      if (running && (step == STEP_MU_DELTA || step == STEP_GAIN_DELTA)) begin
+        shifted <= product_sum >>> update_shift;
+        base <= update_gain ? gain_acc : mu_acc;
+      end
+    end
+
+    assign update_shifted = shifted;
+    assign clamp_base = base;
   end
 
 endmodule

@@ -36,6 +36,31 @@ module align_loop_tb #(parameter int SPEED_GRADE = 115);
     end
   end
 
+  // registered difference and update cover
+  int difference_loads = 0;
+  int difference_borrows = 0;
+  int delta_loads = 0;
+  int delta_clamps = 0;
+  int base_loads = 0;
+  int base_clamps = 0;
+
+  if (SPEED_GRADE >= 125) begin : g_update_cover
+    always @(posedge clk) begin
+      if (dut.g_delay.difference_load) begin
+        difference_loads++;
+        difference_borrows += int'(dut.g_delay.difference_low[13]);
+      end
+      if (dut.running && (dut.step == dut.LOAD_MU_DELTA || dut.step == dut.LOAD_GAIN_DELTA)) begin
+        delta_loads++;
+        delta_clamps += int'(dut.g_update.shifted[51:32] != {20{dut.g_update.shifted[32]}});
+      end
+      if (dut.running && (dut.step == dut.STEP_MU_DELTA || dut.step == dut.STEP_GAIN_DELTA)) begin
+        base_loads++;
+        base_clamps += int'((dut.update_gain ? dut.gain_sum[33:32] : dut.mu_sum[33:32]) != 2'b00);
+      end
+    end
+  end
+
   initial begin
     clk = 1'b0;
     forever #5 clk = !clk;
@@ -133,6 +158,14 @@ module align_loop_tb #(parameter int SPEED_GRADE = 115);
       $display("COVER operand_loads=%0d carries=%0d", operand_loads, operand_carries);
       if (operand_carries == 0 || operand_carries == operand_loads) begin
         $fatal(1, "the vectors never load the pipelined operand both with and without a carry into its high half");
+      end
+      $display("COVER difference_loads=%0d borrows=%0d delta_loads=%0d delta_clamps=%0d base_loads=%0d base_clamps=%0d",
+               difference_loads, difference_borrows, delta_loads, delta_clamps, base_loads, base_clamps);
+      if (difference_borrows == 0 || difference_borrows == difference_loads) begin
+        $fatal(1, "the vectors never load a difference both with and without a borrow from its low half");
+      end
+      if (delta_clamps == 0 || delta_clamps == delta_loads || base_clamps == 0 || base_clamps == base_loads) begin
+        $fatal(1, "the vectors never load the registered delta and base both clamped and in range");
       end
     end
     $finish;

@@ -22,7 +22,7 @@ UNWRAP_LATENCY = 2
 DECIMATOR_LATENCY = 3
 DRIFT_LATENCY = 2
 # the loop's latency by speed grade, which is also the least in_valid spacing it takes
-ALIGN_LATENCY = {115: 33, 125: 45}
+ALIGN_LATENCY = {115: 33, 125: 48}
 RESIDUAL_LATENCY = 1
 WRITE_LATENCY = 1
 READY_LATENCY = 2
@@ -544,6 +544,12 @@ def run_unit(unit, build, rtl, seed, grade):
     cover = re.search(r"COVER operand_loads=(\d+) carries=(\d+)", result.stdout)
     if cover:
         summary += f", {cover.group(1)} pipelined operand loads, {cover.group(2)} with a carry into the high half"
+    cover = re.search(r"COVER difference_loads=(\d+) borrows=(\d+) delta_loads=(\d+) delta_clamps=(\d+) "
+                      r"base_loads=(\d+) base_clamps=(\d+)", result.stdout)
+    if cover:
+        loads, borrows, deltas, delta_clamps, bases, base_clamps = cover.groups()
+        summary += (f", {loads} difference loads ({borrows} with a borrow), {deltas} delta loads ({delta_clamps} "
+                    f"clamped), {bases} accumulator base loads ({base_clamps} clamped)")
     return passed, (f"{unit}: {verdict}{grade_note}, {outputs} outputs checked over {cycles} cycles, {mismatches} "
                     f"mismatches ({summary})")
 
