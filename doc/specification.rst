@@ -232,6 +232,17 @@ the carry in the next. The multiplicand is then held in operand_base over the
 slices of its pass. The multiplier splits it at bit 14 and registers both half
 products before it sums them.
 
+The grade also registers the paths that feed the multiplier and the updates.
+The low 13 bits of d0 and their borrow are formed from b_in when the sample
+arrives, and the high 12 bits of d0 follow from b0 and b1 in the next cycle,
+when d1 and d2 shift. The three Farrow sums are registered a step later, so
+the first pass starts two steps later than with the multiplier pipeline
+alone. At the step in which an update product is complete, the product is
+shifted by ks_mu or ks_g into a register, and the clamped MU or G that it
+will be added to is registered beside it. delta is clamped to 33 bits from
+the shifted register in the next step, which puts the commit one more step
+later.
+
 .. list-table::
    :header-rows: 1
 
@@ -241,22 +252,28 @@ products before it sums them.
    * - register stages from addend select to product
      - 2
      - 4
+   * - register stages from b_in to a registered Farrow sum
+     - 2
+     - 3
+   * - register stages from a complete update product to its sum with MU or G
+     - 2
+     - 3
    * - steps per pass
      - 4
      - 6
    * - sequence steps after in_valid
      - 0 to 31
-     - 0 to 43
+     - 0 to 46
    * - in_valid to out_valid
      - 33 cycles
-     - 45 cycles
+     - 48 cycles
    * - least in_valid spacing
      - 33 cycles
-     - 45 cycles
+     - 48 cycles
 
 Both give the same results bit for bit. Because in_valid comes every 64 core
 cycles, every output still belongs to the same decimated sample, and res_data
-leaves 12 core cycles later on the grade, at a fixed place in its slot.
+leaves 15 core cycles later on the grade, at a fixed place in its slot.
 
 Residual output
 ~~~~~~~~~~~~~~~

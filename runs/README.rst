@@ -154,13 +154,14 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      -
      - 1,974,056
    * - :doc:`017 <017-grade-alignment-multiplier>`
-     - 125 MHz grade, synthesis only: the alignment loop's multiplier pipelined, timed at 8.000 ns
-     - +3.782 (operand select, no wires)
+     - 125 MHz grade: the alignment loop's multiplier pipelined, timed at 8.000 ns after synthesis, then its
+       difference, Farrow and update registers, timed after placement
+     - +3.782 (operand select, no wires); placement -0.108 (u_split), loop +0.670
+     - -0.236
+     - -0.268
      -
      -
-     -
-     -
-     -
+     - 1,975,443
    * - :doc:`018 <018-grade-accumulator>`
      - 125 MHz grade, synthesis only: accumulator read-to-write stages, three layouts timed at 8.000 ns
      - +4.54 (accumulator stages, no wires)
