@@ -1090,7 +1090,7 @@ for byte.
    * - align_loop, align_multiplier
      - MULTIPLY_PIPELINE, PIPELINED
      - operand select and multiplier pipelined within the 64-cycle sample
-       period, out_valid 45 cycles after in_valid instead of 33
+       period, out_valid 48 cycles after in_valid instead of 33
      - `Alignment loop`_
 
 The constraints of the grade are generated from the 115 MHz constraints with
