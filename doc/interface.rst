@@ -744,8 +744,8 @@ differ at the ports, and neither changes a value.
    * - res_data and res_valid after the ADC sample that completes a
        decimated sample
      - the word's cycle in its 64-cycle slot
-     - 15 core cycles later in the same slot, because the alignment loop's
-       multiplier is pipelined (specification, Alignment loop)
+     - 15 core cycles later in the same slot, because the alignment loop is
+       pipelined (specification, Alignment loop)
    * - spectrum pass with 2 multipliers, from segment ready to the last
        accumulator write (STATUS busy high)
      - about 6,250 core cycles (load 519)
