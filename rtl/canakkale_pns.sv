@@ -590,8 +590,8 @@ module canakkale_pns #(
     .out_valid   (fluctuation_valid_b),
     .fluctuation (fluctuation_b)
   );
-
-  align_loop #(.SPEED_GRADE (SPEED_GRADE)) u_align_loop (
+  align_loop #(.SPEED_GRADE (SPEED_GRADE))
+             u_align_loop (
     .clk         (clk_phase),
     .rst_n       (rst_core_n),
     .restart     (restart_align),
