@@ -1,9 +1,17 @@
 FLOW_DIR ?= build/flow
-SWITCH_NETLIST ?= $(FLOW_DIR)/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v
+SWITCH_NETLIST ?= $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 SCAN_ODB ?= $(FLOW_DIR)/4_place.odb
 
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
+
+# The grade's configuration sets its own periods, scratch folder and utilization rule. Each check compares the
+# periods with the create_clock lines of SDC_FILE and refuses to run on a difference.
+export CHECKS_DIR ?= build/checks
+CLK_SYN_PERIOD ?= 8.696
+CLK_REF_PERIOD ?= 10.0
+UTILIZATION_HELD ?= yes
+SWITCH_PERIODS = --syn-period $(CLK_SYN_PERIOD) --ref-period $(CLK_REF_PERIOD) --sdc $(SDC_FILE)
 
 .PHONY: check-fourstate check-switch check-switch-netlist check-scan check-clock-tree check-utilization
 
@@ -16,19 +24,24 @@ CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
 #   make check-scan SCAN_FAULT=tests/cases/scan_enable_lost.pl
 #   make check-utilization CHECK_EDIT=tests/cases/floorplan_faults.tcl
 #   make check-floorplan CHECK_EDIT=tests/cases/floorplan_faults.tcl
+#   make check-release-inputs RELEASE_INPUTS=tests/cases/release_inputs_changed.md5
+# the checks that take periods refuse the grade's clk_syn period on the 115 MHz configuration:
+#   make -f Makefile -f tests/cases/periods_grade_on_115.mk check-switch
+#   (likewise check-switch-netlist, check-switch-timed, check-fourstate and check-power)
 # the clock tree check has no bad database, and fails on a skew bound that no tree of this size meets:
 #   make check-clock-tree SKEW_LIMIT=0.05
 
 check-fourstate:
-	python3 checks/fourstate.py $(if $(FOURSTATE_PATCH),--patch $(FOURSTATE_PATCH))
+	python3 checks/fourstate.py --syn-period $(CLK_SYN_PERIOD) --sdc $(SDC_FILE) \
+	  $(if $(FOURSTATE_PATCH),--patch $(FOURSTATE_PATCH))
 
 # two runs on RTL: the workload's register values, then the loop settings left at reset
 check-switch:
-	python3 checks/switch.py $(if $(SWITCH_PATCH),--patch $(SWITCH_PATCH)) \
+	python3 checks/switch.py $(SWITCH_PERIODS) $(if $(SWITCH_PATCH),--patch $(SWITCH_PATCH)) \
 	  $(if $(SWITCH_REGISTERS),--registers $(SWITCH_REGISTERS))
 
 check-switch-netlist:
-	python3 checks/switch.py --netlist $(SWITCH_NETLIST) $(if $(SWITCH_FAULT),--fault $(SWITCH_FAULT))
+	python3 checks/switch.py $(SWITCH_PERIODS) --netlist $(SWITCH_NETLIST) $(if $(SWITCH_FAULT),--fault $(SWITCH_FAULT))
 
 check-scan:
 	python3 checks/scan_flush.py --odb $(SCAN_ODB) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
@@ -45,8 +58,10 @@ check-clock-tree:
 
 # utilization, keep-outs, pin sides, orientations, chains and routing settings of a placed or routed database
 # Routed and port layers, legal placement, the outline and the grid's top layer are judged by sign-off, not here.
+# With UTILIZATION_HELD = no, utilization and its setting are reported and every other item is held.
 check-utilization:
-	CHECK_ODB=$(CLOCK_ODB) $(OPENROAD) flow/scripts/check_floorplan.tcl
+	python3 checks/floorplan.py --odb $(CLOCK_ODB) --threads $(NUM_CORES) \
+	  $(if $(filter no,$(UTILIZATION_HELD)),--report-utilization)
 
 SWITCH_TIMED_ODB ?= $(FLOW_DIR)/6_final.odb
 SWITCH_TIMED_NETLIST ?= $(FLOW_DIR)/6_final.v
@@ -57,6 +72,7 @@ SWITCH_TIMED_NETLIST ?= $(FLOW_DIR)/6_final.v
 #   make check-switch-timed SWITCH_TIMED_SDF_FAULT=tests/cases/switch_timed_late_enable.pl
 check-switch-timed:
 	python3 checks/switch_timed.py --odb $(SWITCH_TIMED_ODB) --netlist $(SWITCH_TIMED_NETLIST) \
+	  --syn-period $(CLK_SYN_PERIOD) --ref-period $(CLK_REF_PERIOD) \
 	  $(if $(SWITCH_TIMED_SPEF),--spef $(SWITCH_TIMED_SPEF)) $(if $(SWITCH_TIMED_FAULT),--fault $(SWITCH_TIMED_FAULT)) \
 	  $(foreach fault,$(SWITCH_TIMED_SDF_FAULT),--sdf-fault $(fault)) \
 	  $(if $(SWITCH_TIMED_WORK),--work $(SWITCH_TIMED_WORK))
@@ -70,5 +86,16 @@ POWER_SPEF ?= $(FLOW_DIR)/6_final.spef
 #   make check-power POWER_FAULT=tests/cases/power_gates_open.pl
 # an empty POWER_SPEF runs on pin capacitances alone, which the check prints
 check-power:
-	python3 checks/power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	python3 checks/power.py --netlist $(POWER_NETLIST) --syn-period $(CLK_SYN_PERIOD) --sdc $(SDC_FILE) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  $(if $(POWER_FAULT),--fault $(POWER_FAULT)) $(if $(POWER_WORK),--work $(POWER_WORK))
+
+RELEASE_INPUTS ?= checks/release_inputs.md5
+
+.PHONY: check-release-inputs
+
+# The 115 MHz configuration's stage files and synthesized netlist against release 1.1's. The list is written once,
+# from the release commit and its build's netlist:
+#   python3 checks/release_inputs.py write --commit ac81ea8 --netlist NETLIST --output checks/release_inputs.md5
+check-release-inputs:
+	python3 checks/release_inputs.py compare --list $(RELEASE_INPUTS) --flow-dir $(FLOW_DIR)

@@ -1,12 +1,13 @@
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-SCRATCH = ROOT / "build" / "checks"
+SCRATCH = ROOT / os.environ.get("CHECKS_DIR", "build/checks")
 SIMULATOR_NOISE = ("$finish", "Not enough words", "- S i m u l a t i o n", "- Verilator:", "VCD info")
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
 
@@ -31,6 +32,44 @@ def require(*paths):
 def tool(name):
     if shutil.which(name) is None:
         fail(f"{name} not found")
+
+
+# the configuration's defines, as the flow passes them to synthesis
+def defines():
+    words = os.environ.get("VERILOG_DEFINES", "").split()
+    names = []
+    while words:
+        word = words.pop(0)
+        if word == "-D" and words:
+            names.append(words.pop(0))
+        elif word.startswith("-D") and len(word) > 2:
+            names.append(word[2:])
+        else:
+            fail(f"VERILOG_DEFINES is not understood at '{word}'")
+    return names
+
+
+# A period given to a check must be the one that the configuration's constraints time, so that a check never runs
+# one grade's clock against the other grade's design.
+def check_periods(sdc, periods):
+    require(sdc)
+    found = {}
+    for name, period in re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s", Path(sdc).read_text(),
+                                   re.MULTILINE):
+        found.setdefault(name, []).append(period)
+    for name, period in periods.items():
+        if period <= 0.0:
+            fail(f"{name} period {period} ns is not a period")
+        given = found.get(name, [])
+        if len(given) != 1:
+            fail(f"{sdc} has {len(given)} create_clock lines for {name}")
+        try:
+            constrained = float(given[0])
+        except ValueError:
+            fail(f"{sdc} gives {name} the period '{given[0]}'")
+        if abs(constrained - period) > 1e-9:
+            fail(f"{name} period {period:.3f} ns given, {constrained:.3f} ns in {sdc}")
+    print("periods " + ", ".join(f"{name} {period:.3f} ns" for name, period in periods.items()) + f" as in {sdc}")
 
 
 def design():

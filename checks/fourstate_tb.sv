@@ -45,7 +45,7 @@ module fourstate_tb;
   // clocks
   initial begin
     #1.3;
-    forever #4.348 clk_syn = !clk_syn;
+    forever #(`SYN_PERIOD_NS / 2.0) clk_syn = !clk_syn;
   end
 
   initial begin

@@ -20,6 +20,8 @@ parser.add_argument("--netlist", default="build/flow/6_final.v", help="final net
 parser.add_argument("--spef", help="extracted parasitics of the final netlist")
 parser.add_argument("--fault", help="netlist fault from tests/cases, a perl substitution")
 parser.add_argument("--work", help="scratch folder")
+parser.add_argument("--syn-period", type=float, required=True, help="clk_syn period in ns")
+parser.add_argument("--sdc", required=True, help="the configuration's constraints, read for the clocks")
 arguments = parser.parse_args()
 begin = time.time()
 
@@ -45,7 +47,8 @@ macros = common.design()["macros"]
 sram_liberty = [Path(os.environ["PDK_ROOT"]) / f"ihp-sg13g2/libs.ref/sg13g2_sram/lib/{name}_typ_1p20V_25C.lib"
                 for name in macros]
 common.require(cell_liberty, *sram_liberty)
-period = next(clock["period_ns"] for clock in common.design()["clocks"] if clock["port"] == "clk_syn")
+common.check_periods(arguments.sdc, {"clk_syn": arguments.syn_period})
+period = arguments.syn_period
 print(f"netlist {netlist}")
 print(f"parasitics {spef if spef else 'none, pin capacitance only'}")
 
@@ -230,7 +233,7 @@ for run in RUNS:
         "POWER_LIBERTY": " ".join(str(path) for path in [cell_liberty, *sram_liberty]),
         "POWER_NETLIST": str(netlist),
         "POWER_SPEF": str(spef),
-        "POWER_SDC": str(common.ROOT / common.design()["flow"]["sdc"][0]),
+        "POWER_SDC": str(Path(arguments.sdc).resolve()),
         "POWER_ACTIVITY": str(work / f"{run}_activity.txt"),
         "POWER_REPORT": str(work / f"{run}_power"),
     }

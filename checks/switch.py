@@ -10,8 +10,14 @@ parser.add_argument("--netlist", help="gate netlist, simulated at zero delay in 
 parser.add_argument("--patch", help="RTL patch from tests/cases, applied to a scratch copy")
 parser.add_argument("--fault", help="netlist fault from tests/cases, a perl substitution")
 parser.add_argument("--registers", help="register values in place of the workload's")
+parser.add_argument("--syn-period", type=float, required=True, help="clk_syn period in ns")
+parser.add_argument("--ref-period", type=float, required=True, help="clk_ref period in ns")
+parser.add_argument("--sdc", required=True, help="the configuration's constraints, which must time the same periods")
 parser.add_argument("--seed", type=int, default=1)
 arguments = parser.parse_args()
+
+common.check_periods(arguments.sdc, {"clk_syn": arguments.syn_period, "clk_ref": arguments.ref_period})
+periods = [f"-DSYN_PERIOD_NS={arguments.syn_period}", f"-DREF_PERIOD_NS={arguments.ref_period}"]
 
 bench = common.ROOT / "checks" / "switch_tb.sv"
 plusargs = [f"+seed={arguments.seed}"]
@@ -41,8 +47,8 @@ if arguments.netlist:
     print(f"netlist {netlist}, probe {probe}")
     image = work / "switch.vvp"
     build = [
-        "iverilog", "-g2012", "-DFUNCTIONAL", "-DNETLIST", f"-DCORE_CLOCK={probe}", "-s", "switch_tb", "-o", image,
-        bench, netlist, *common.cell_models(), *common.sram_models(),
+        "iverilog", "-g2012", "-DFUNCTIONAL", "-DNETLIST", f"-DCORE_CLOCK={probe}", *periods, "-s", "switch_tb",
+        "-o", image, bench, netlist, *common.cell_models(), *common.sram_models(),
     ]
     if common.run(build, work / "build.log", 600) != 0:
         common.fail(f"iverilog failed, see {work / 'build.log'}")
@@ -51,10 +57,12 @@ else:
     common.tool("verilator")
     work = common.workspace("switch")
     sources = common.rtl_sources(work, arguments.patch)
+    defines = [f"-D{name}" for name in common.defines()]
+    print(f"RTL with {' '.join(defines) if defines else 'no defines'}")
     build = [
         "verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-        "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--top-module", "switch_tb", "-Mdir", work / "obj", "-o", "switch_tb",
-        bench, *sources, *common.cell_models(), *common.sram_models(),
+        "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", *defines, *periods, "--top-module", "switch_tb", "-Mdir", work / "obj",
+        "-o", "switch_tb", bench, *sources, *common.cell_models(), *common.sram_models(),
     ]
     if common.run(build, work / "build.log", 900) != 0:
         common.fail(f"verilator failed, see {work / 'build.log'}")

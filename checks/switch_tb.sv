@@ -6,8 +6,9 @@
 
 module switch_tb;
 
-  localparam real SYN_PERIOD = 8.696;
-  localparam real REF_PERIOD = 10.0;
+  // periods from the check's command line
+  localparam real SYN_PERIOD = `SYN_PERIOD_NS;
+  localparam real REF_PERIOD = `REF_PERIOD_NS;
   localparam real SYN_START = 1.3;
   localparam real REF_START = 0.6;
   localparam real SYN_LAUNCH = 3.0;
@@ -17,7 +18,7 @@ module switch_tb;
   // delays trim the phases at the probe, so the bound is judged against the steady pulses from the edge file
   localparam real SHORTEST_ALLOWED = 0.0;
 `else
-  localparam real SHORTEST_ALLOWED = 4.348;
+  localparam real SHORTEST_ALLOWED = SYN_PERIOD / 2.0;
 `endif
   localparam real RESOLUTION = 0.0005;
   localparam int SAMPLE_LIMIT = 512;
@@ -154,6 +155,8 @@ module switch_tb;
       registers_file = settings_file;
     end
     loop_at_reset = $test$plusargs("loop_at_reset");
+    $display("clk_syn period %0.3f ns, clk_ref period %0.3f ns, shortest pulse allowed %0.3f ns", SYN_PERIOD,
+             REF_PERIOD, SHORTEST_ALLOWED);
     $display("registers from %s%s, stimulus of %0d clk_syn and %0d clk_ref samples", registers_file,
              loop_at_reset ? " except the loop settings, left at reset" : "", syn_count, ref_count);
   endtask

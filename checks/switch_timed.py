@@ -18,11 +18,13 @@ parser.add_argument("--sdf-fault", action="append", default=[],
                     help="SDF fault from tests/cases, a perl substitution run on every corner's SDF, repeatable")
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--work", help="scratch folder")
+parser.add_argument("--syn-period", type=float, required=True, help="clk_syn period in ns")
+parser.add_argument("--ref-period", type=float, required=True, help="clk_ref period in ns")
 parser.add_argument("--seed", type=int, default=1)
 arguments = parser.parse_args()
 
 # the testbench holds each clock low for half a period after its start, so it rises at start + period / 2
-SOURCES = {"clk_syn": (1.3, 8.696), "clk_ref": (0.6, 10.0)}
+SOURCES = {"clk_syn": (1.3, arguments.syn_period), "clk_ref": (0.6, arguments.ref_period)}
 PROBE = "u_clock_control/u_test_mux_core/u_cell"
 MUX = "u_clock_control/u_clock_mux/"
 MUX_GATES = [MUX + "u_syn_and", MUX + "u_ref_and", MUX + "u_output_or", PROBE]
@@ -54,6 +56,7 @@ netlist = Path(arguments.netlist).resolve()
 common.require(odb, netlist, cell_library, bench, script)
 if arguments.spef:
     common.require(arguments.spef)
+common.check_periods(os.environ["SDC_FILE"], {clock: period for clock, (_, period) in SOURCES.items()})
 work = Path(arguments.work).resolve() if arguments.work else common.workspace("switch_timed")
 work.mkdir(parents=True, exist_ok=True)
 
@@ -281,7 +284,8 @@ def simulate(corner, netlist_file, sdf, probe):
     build = [
         "iverilog", "-g2012", "-gspecify", "-ginterconnect", f"-T{SELECTION[corner]}", "-DFUNCTIONAL", "-DNETLIST",
         "-DTIMED",
-        f'-DSDF_FILE="{sdf}"', f"-DCORE_CLOCK={probe}", "-s", "switch_tb", "-o", image,
+        f'-DSDF_FILE="{sdf}"', f"-DCORE_CLOCK={probe}", f"-DSYN_PERIOD_NS={arguments.syn_period}",
+        f"-DREF_PERIOD_NS={arguments.ref_period}", "-s", "switch_tb", "-o", image,
         bench, netlist_file, work / "cells.v", *common.sram_models(),
     ]
     log = work / f"build_{corner}.log"

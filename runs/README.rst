@@ -162,16 +162,19 @@ bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails
        extracted parasitics) and skew in syn, ref and shift
    * - check-utilization
      - utilization as the specification counts it, keep-outs, pin sides, macro orientation, scan chains, the
-       flow's routing-layer settings (routed layers, the outline and the grid's top layer are sign-off's)
+       flow's routing-layer settings (routed layers, the outline and the grid's top layer are sign-off's); at the
+       125 MHz grade, utilization on the fixed outline and its setting are reported and every other item is held
    * - check-scan
      - a shift through every chain of the final netlist
    * - check-fourstate
-     - no unknown control output after reset (Icarus, four-state)
+     - no unknown control output after reset (Icarus, four-state), on the RTL with the configuration's defines
    * - check-switch, check-switch-netlist
-     - item 9 on the RTL and on the zero-delay final netlist
+     - item 9 on the RTL with the configuration's defines and on the zero-delay final netlist: no mux-output pulse
+       shorter than half the clk_syn period (4.348 ns, 4.000 ns at the grade), reconvergence within 512 decimated
+       samples with the workload's loop settings and with those left at reset
    * - check-switch-timed
      - item 9 on the final netlist with delays at the slow and fast corners, against the same source's steady
-       pulses
+       pulses, with the steady duty distortion at the mux output from STA
    * - check-power
      - idle against workload standard-cell power from the two runs' activity on the final netlist, typical corner
    * - check-views
@@ -180,8 +183,18 @@ bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails
        session, the LEF's outline and pins against the GDS, and its antenna figures against the final netlist
    * - check-topmetal2
      - the kit's TM2.bR spacing on the final GDS (the block draws nothing on TopMetal2)
+   * - check-release-inputs
+     - the 115 MHz configuration's synthesized netlist and its stage files (flow/config.mk, the SDC, eco.mk,
+       views.mk and every script of flow/scripts/ at release 1.1 except the hand-run power_sources.tcl) against
+       the MD5 sums of release 1.1 in checks/release_inputs.md5, which checks/release_inputs.py wrote from commit
+       ac81ea8 and its build's netlist
 
-The own checks write their scratch files under ``build/checks``.
+The checks follow FLOW_DIR and the configuration. The checks that simulate or time a clock take the periods
+CLK_SYN_PERIOD and CLK_REF_PERIOD (8.696 and 10.0 ns by default) and refuse to run when SDC_FILE constrains
+another period, so that one grade's clock is never checked against the other grade's design. The RTL checks
+pass the configuration's VERILOG_DEFINES to the simulator. The 125 MHz configuration (flow/config_125.mk) sets
+clk_syn to 8.000 ns, the scratch folder ``build/checks_125``, the views folder ``build/views_125`` and
+UTILIZATION_HELD to no. Without it the scratch folder is ``build/checks``.
 
 Repository layout
 -----------------
