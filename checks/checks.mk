@@ -5,8 +5,8 @@ SCAN_ODB ?= $(FLOW_DIR)/4_place.odb
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
 
-# The grade's configuration sets its own periods, scratch folder and utilization rule. Each check compares the
-# periods with the create_clock lines of SDC_FILE and refuses to run on a difference.
+# The grade's configuration sets its own periods, scratch folder and utilization rule. A check that takes a period
+# compares it with the create_clock lines of SDC_FILE and refuses to run on a difference.
 export CHECKS_DIR ?= build/checks
 CLK_SYN_PERIOD ?= 8.696
 CLK_REF_PERIOD ?= 10.0
@@ -69,7 +69,10 @@ SWITCH_TIMED_NETLIST ?= $(FLOW_DIR)/6_final.v
 .PHONY: check-switch-timed
 
 # fails on its bad input from tests/cases:
-#   make check-switch-timed SWITCH_TIMED_SDF_FAULT=tests/cases/switch_timed_late_enable.pl
+#   make check-switch-timed SWITCH_TIMED_SDF_FAULT=tests/cases/switch_timed_enable_high_phase.pl
+# The older case switch_timed_late_enable.pl (3 ns) no longer makes it fail. On release 1.1's layout the clock
+# gating check at the clk_syn gate has 3.497 ns (115 MHz) and 3.169 ns (125 MHz) of setup slack at slow, so an
+# enable 3 ns later still lands in the low phase.
 check-switch-timed:
 	python3 checks/switch_timed.py --odb $(SWITCH_TIMED_ODB) --netlist $(SWITCH_TIMED_NETLIST) \
 	  --syn-period $(CLK_SYN_PERIOD) --ref-period $(CLK_REF_PERIOD) \

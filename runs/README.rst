@@ -150,7 +150,9 @@ Own checks
 ----------
 
 ``make signoff`` runs these beside the sign-off, on the final views, and fails if any fails. Each one fails on the
-bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails on run 011's own database.
+bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails on run 011's own database. The
+older timed case tests/cases/switch_timed_late_enable.pl no longer makes check-switch-timed fail on release 1.1's
+layout at either grade and stays listed there as a miss; tests/cases/switch_timed_enable_high_phase.pl does.
 
 .. list-table::
    :header-rows: 1
