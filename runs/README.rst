@@ -152,7 +152,8 @@ Own checks
 ``make signoff`` runs these beside the sign-off, on the final views, and fails if any fails. Each one fails on the
 bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails on run 011's own database. The
 older timed case tests/cases/switch_timed_late_enable.pl no longer makes check-switch-timed fail on release 1.1's
-layout at either grade and stays listed there as a miss; tests/cases/switch_timed_enable_high_phase.pl does.
+layout at either grade and stays listed there as a miss. tests/cases/switch_timed_enable_high_phase.pl makes it
+fail at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,7 @@ layout at either grade and stays listed there as a miss; tests/cases/switch_time
    * - check-topmetal2
      - the kit's TM2.bR spacing on the final GDS (the block draws nothing on TopMetal2)
    * - check-release-inputs
-     - the 115 MHz configuration's synthesized netlist and its stage files (flow/config.mk, the SDC, eco.mk,
+     - after synthesis of the 115 MHz configuration, its synthesized netlist and its stage files (flow/config.mk, the SDC, eco.mk,
        views.mk and every script of flow/scripts/ at release 1.1 except the hand-run power_sources.tcl) against
        the MD5 sums of release 1.1 in checks/release_inputs.md5, which checks/release_inputs.py wrote from commit
        ac81ea8 and its build's netlist
