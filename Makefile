@@ -142,9 +142,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 
 ifeq ($(GRADE),125)
 check-floorplan:
-	export CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization); \
-	  CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
-	  tclsh flow/scripts/check_floorplan_125.tcl $(FLOW_DIR)/logs/check_floorplan.log
+	CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization) python3 checks/floorplan.py --odb $(FLOW_DIR)/4_place.odb \
+	  --threads $(NUM_CORES) --report-utilization
 	CHECK_ODB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/scripts/check_outline.tcl
 else
 check-floorplan:
