@@ -37,15 +37,39 @@ include checks/checks.mk tests/registers.mk flow/eco.mk flow/views.mk
 
 .PHONY: test synth floorplan pdn place cts grt route final cts-trial congestion timing check-floorplan picture early flow power-sources port-table signoff release checksums lint openroad clean
 
-test: check-registers
+# The unit benches are independent, so `make -j test` runs them side by side.
+TESTS = test-model test-front test-phase test-align-125 test-engine test-butterfly test-accumulate test-segment-read \
+        test-control
+
+.PHONY: $(TESTS)
+
+test: check-registers $(TESTS)
+
+test-model:
 	python3 -m pytest -q model
+
+test-front:
 	python3 tests/unit/run_front_units.py --build build/unit/front
+
+test-phase:
 	python3 tests/unit/run_phase_units.py --build build/unit/phase
+
+test-align-125:
 	python3 tests/unit/run_phase_units.py --build build/unit/phase_125 --speed-grade 125 align_loop
+
+test-engine:
 	python3 tests/unit/run_spectrum_engine.py --build build/unit/spectrum_engine
+
+test-butterfly:
 	python3 tests/unit/run_butterfly.py --build build/unit/butterfly
+
+test-accumulate:
 	bash tests/unit/run_accumulate_unit.sh build/unit/accumulate
+
+test-segment-read:
 	python3 tests/formal/run_segment_read.py --build build/formal/segment_read
+
+test-control:
 	bash tests/unit/run_control_units.sh build/unit/control
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
