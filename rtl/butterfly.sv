@@ -576,13 +576,13 @@ module butterfly #(
         end
       end
     end else if (SPEED_GRADE == 125 && MULTIPLIERS == 2) begin : g_operands_two_graded
-      logic signed [16:0] slot_operand [4][4];
+      logic [3:0][3:0][16:0] slot_operand;
 
-      // operand of each group (x0, y0, x1, y1) in each of the four slots of a bin
-      assign slot_operand[0] = '{split_ar, split_br, split_ar, split_ai};
-      assign slot_operand[1] = '{split_ar, split_br, split_br, split_br};
-      assign slot_operand[2] = '{split_ai, split_bi, split_ai, split_ar};
-      assign slot_operand[3] = '{split_ai, split_bi, split_bi, split_bi};
+      // operand of each group (y1, x1, y0, x0 from the left) in each of the four slots of a bin
+      assign slot_operand[0] = {split_ai, split_ar, split_br, split_ar};
+      assign slot_operand[1] = {split_br, split_br, split_br, split_ar};
+      assign slot_operand[2] = {split_ar, split_ai, split_bi, split_ai};
+      assign slot_operand[3] = {split_bi, split_bi, split_bi, split_ai};
 
       for (genvar g = 0; g < 4; g++) begin : g_select_copy
         logic [3:0]         select;

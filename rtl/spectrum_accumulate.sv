@@ -134,8 +134,8 @@ module spectrum_accumulate #(parameter int SUM_STAGES = 0) (
       logic        [24:0]         low_sum [4];
       logic        [23:0]         high_total [4];
       logic        [10:0]         high_increment [4];
-      logic        [48:0]         sum_next [4];
-      logic        [48:0]         sum [4];
+      logic        [3:0][48:0]    sum_next;
+      logic        [3:0][48:0]    sum;
       logic                       sum_valid;
 
       assign total[0] = acc_rdata_aa;
