@@ -330,9 +330,13 @@ presents the same address again in cycle R + 2. Every word that the engine
 uses therefore comes from a read followed by a cycle with no access at all.
 The window port is idle in R + 1 as well, so the window word taken in R + 3
 is still the one read in R. A write costs the load at most two cycles.
-Without writes the load takes 1,031 cycles (519 at 115 MHz), and with one
-write every 64 cycles up to about 1,065. The unit bench, whose writer races
-the loader with a write every third cycle, measures 1,288.
+At 125 MHz the loader also takes pass_start and the segment base from a
+register in the engine, one cycle after the sequencer starts the pass,
+because pass_start is decoded from the source switch logic of core_control
+far from the loader. Without writes the load takes 1,032 cycles from
+pass_start (519 at 115 MHz), and with one write every 64 cycles up to about
+1,066. The unit bench, whose writer races the loader with a write every
+third cycle, measures 1,288.
 
 The read register's input is therefore a two-cycle path at 125 MHz, in
 clk_syn and clk_ref, and the grade's constraints give it a multicycle
@@ -348,6 +352,9 @@ in between, and that it is the settled word of the next sample in order
 (base + n), with the window read of the same sample. It assumes that a pass
 starts only after the previous one has delivered its 512 words, which the
 sequencer guarantees because a pass starts only while the engine is idle.
+At 125 MHz the loader's start and base are a copy of the sequencer's delayed
+by one cycle, with the same spacing between passes, so the assumption holds
+at the loader's inputs as well.
 
 The proof ends at seg_rdata and load_valid. The rest of the engine is
 covered by its unit bench, which at 125 MHz drives the macro's DOUT with a
@@ -406,12 +413,18 @@ beside u_read and v_read. R + 3 forms the borrow into each nibble of
 ``dv = u - v`` from them, so it holds a 5-bit subtraction and the operand
 select. The compare stays within a nibble because the words reach R + 2
 through the read_swap mux, whose select arrives late. In each
-product cycle the carry out of the low 16 bits of each pair of products is
-registered beside the products, so the product sum in the cycle after is a
-20-bit addition of the upper parts. The clamp leaves the cycle of that sum
-wherever a cycle is free: the real half with 2 multipliers, and both halves
-with 4, which then use the eighth cycle. The split still takes the full
-36-bit sums.
+product cycle the low 16 bits of each pair of products are added and
+registered with their carry beside the products, so the product sum in the
+cycle after is a 20-bit addition of the upper parts. The negate of the
+second product, which the low addition needs, is decoded from the stage tags
+a cycle ahead and registered. The split's bin registers take a second 20-bit
+sum of the same parts with the registered low bits, so their cycle does not
+change and no 36-bit addition stands before the long wire to the bins. That
+sum takes its carry from a register of its own, which carries the keep
+attribute, so that synthesis cannot merge the two additions and the wire to
+the split does not load the clamp's adder. The clamp leaves the cycle of the
+sum wherever a cycle is free: the real half with 2 multipliers, and both
+halves with 4, which then use the eighth cycle.
 
 .. list-table::
    :header-rows: 1
@@ -452,13 +465,14 @@ with 4, which then use the eighth cycle. The split still takes the full
      - partial sum with rounding half (real), partial products
        (imaginary)
      - partial sums with rounding half (product)
-     - as at 115 MHz, and the low carry of the real pair
-     - as at 115 MHz, and the low carry of each pair
+     - as at 115 MHz, and the low 16 bits of the real pair with their
+       carry
+     - as at 115 MHz, and the low 16 bits of each pair with their carry
    * - R + 6
      - real sum, round and clamp (real_held); partial sum (imaginary)
      - product sums, round and clamp, write data registered
      - upper 20 bits of the real sum into real_held, unclamped; partial
-       sum and low carry (imaginary)
+       sum, low 16 bits and carry (imaginary)
      - upper 20 bits of both sums registered, unclamped
    * - R + 7
      - imaginary sum, round and clamp, write data registered
@@ -487,8 +501,8 @@ Pass timing, 4 multipliers: load about 520 cycles (up to 780 while the
 segment writer takes the buffer's port), transform 9 x (256 + 9), split and
 accumulate about 520, about 3,700 cycles in all. With 2 multipliers the
 transform takes 9 x (512 + 9) and the split about 1,030, about 6,500 in all.
-Both fit in the 16,384-cycle segment period. At 125 MHz the split takes one
-cycle more, and with 4 multipliers each transform stage drains one cycle
+Both fit in the 16,384-cycle segment period. At 125 MHz the load and the
+split each take one cycle more, and with 4 multipliers each transform stage drains one cycle
 later, which adds 9 cycles to the transform. If a segment becomes ready while
 a pass is running, it is dropped and engine_overrun is set.
 
@@ -572,8 +586,9 @@ Reads repeat every 2 or every 4 cycles, so a distance collides when it is a
 multiple of the bin period. At 4 multipliers every even D collides, and at 2
 or 3 multipliers every multiple of 4 does. One added stage (D = 4) would
 therefore put each write on the next read at both settings, and the stages
-are added in pairs. The grade's pass ends 2 cycles later than the 115 MHz
-design's (split 524 and 1,036 cycles against 522 and 1,034). The last write
+are added in pairs. The two stages end the grade's split 2 cycles later,
+and the registered Y one more (the unit bench measures 525 and 1,037 cycles
+against 522 and 1,034). The last write
 of a pass still comes with pass_done, so a bus read of an accumulator, which
 is refused until then, never meets a write either.
 

@@ -394,13 +394,13 @@ module butterfly #(
 
   // product sums
   generate
-    if (MULTIPLIERS == 4) begin : g_sums_four
+    if (MULTIPLIERS == 4 && SPEED_GRADE != 125) begin : g_sums_four
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = 36'(product[2]) + 36'(product[3]) + 36'(negated[3]);
     end else if (MULTIPLIERS == 3) begin : g_sums_three
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = 36'(product[0]) + 36'(product[2]);
-    end else begin : g_sums_two
+    end else if (SPEED_GRADE != 125) begin : g_sums_two
       assign first = 36'(product[0]) + 36'(product[1]) + 36'(negated[1]);
       assign second = '0;
     end
@@ -643,26 +643,60 @@ module butterfly #(
   endgenerate
 
   // 125 MHz grade, product sums
-  // The carry out of the low 16 bits of each pair of products is registered in the product
-  // cycle, from the low bits that the product adders settle first, so the sum in the cycle
-  // after is the upper 20 bits alone. The split keeps the full sums.
+  // The low 16 bits of each pair of products are added in the product cycle, from the low bits that the
+  // product adders settle first, and registered with their carry. The sum in the cycle after is then the
+  // upper 20 bits alone, both for the clamp and for the split's bin registers.
   generate
     if (SPEED_GRADE == 125 && MULTIPLIERS != 3) begin : g_sums_graded
       for (genvar p = 0; p < MULTIPLIERS / 2; p++) begin : g_pair
+        logic        negate_next;
+        logic        negate_held;
         logic [16:0] low_sum;
-        logic        carry;
+        logic [16:0] low_held;
+        logic        split_carry;
         logic [19:0] upper;
+        logic [19:0] split_upper;
 
-        assign low_sum = {1'b0, g_multiplier[2 * p].whole[15:0]}
-                         + {1'b0, g_multiplier[2 * p + 1].whole[15:0] ^ {16{g_multiplier[2 * p + 1].negate}}}
-                         + 17'(g_multiplier[2 * p + 1].negate);
+        // negate of the second product, decoded a cycle ahead, as in g_multiplier
+        if (p == 0) begin : g_negate_lower
+          assign negate_next = o_transform || (o_split && (o_slot == 2'd3) && (MULTIPLIERS != 4));
+        end else begin : g_negate_cross
+          assign negate_next = o_split && (o_slot == 2'd1);
+        end
 
         always_ff @(posedge clk) begin
-          carry <= low_sum[16];
+          negate_held <= negate_next;
+        end
+
+        assign low_sum = {1'b0, g_multiplier[2 * p].whole[15:0]}
+                         + {1'b0, g_multiplier[2 * p + 1].whole[15:0] ^ {16{negate_held}}}
+                         + 17'(negate_held);
+
+        // The split's sum takes its carry from a register of its own, so that synthesis keeps a second upper
+        // adder for the bins instead of loading the clamp's adder with the long wire to the split. Both
+        // registers carry keep, because synthesis merges registers with equal inputs.
+        (* keep *)
+        always_ff @(posedge clk) begin
+          low_held <= low_sum;
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          split_carry <= low_sum[16];
         end
 
         assign upper = {product[2 * p][34], product[2 * p][34:16]} + {product[2 * p + 1][34], product[2 * p + 1][34:16]}
-                       + 20'(carry);
+                       + 20'(low_held[16]);
+        assign split_upper = {product[2 * p][34], product[2 * p][34:16]}
+                             + {product[2 * p + 1][34], product[2 * p + 1][34:16]} + 20'(split_carry);
+      end
+
+      assign first = {g_pair[0].split_upper, g_pair[0].low_held[15:0]};
+
+      if (MULTIPLIERS == 4) begin : g_second_pair
+        assign second = {g_pair[1].split_upper, g_pair[1].low_held[15:0]};
+      end else begin : g_second_unused
+        assign second = '0;
       end
     end
   endgenerate

@@ -130,7 +130,7 @@ module spectrum_engine #(
   logic [7:0]         access_acc_addr;
   logic               accumulate_access;
   logic               accumulate_busy;
-
+  logic [9:0]         loader_request;
   engine_sequencer u_sequencer (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -167,8 +167,8 @@ module spectrum_engine #(
                 u_loader (
     .clk            (clk),
     .rst_n          (rst_n),
-    .pass_start     (pass_start),
-    .segment_base   (segment_base),
+    .pass_start     ((SPEED_GRADE == 125) ? loader_request[9] : pass_start),
+    .segment_base   ((SPEED_GRADE == 125) ? loader_request[8:0] : segment_base),
     .seg_write      (seg_write),
     .seg_write_addr (seg_write_addr),
     .seg_write_data (seg_write_data),
@@ -348,5 +348,18 @@ module spectrum_engine #(
 
   assign count_pulse = pass_done;
   assign accumulate_active = accumulate_busy || accumulate_access;
+
+  // loader start, registered in the 125 MHz grade
+  // pass_start is decoded in the sequencer from the source switch logic of core_control, far from the
+  // loader, so the loader takes it and the segment base one cycle later. The load ends a cycle later too.
+  if (SPEED_GRADE == 125) begin : g_loader_request
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loader_request <= '0;
+      end else begin
+        loader_request <= {pass_start, segment_base};
+      end
+    end
+  end
 
 endmodule

@@ -169,6 +169,14 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      -
      -
      - 1,076,210 cells
+   * - :doc:`019 <019-grade-engine-placement>`
+     - 125 MHz grade, placement: split sums with their own adder, loader start registered in the engine
+     - +0.041
+     - 0.0
+     - -0.270
+     -
+     -
+     - 1,954,692
 
 Own checks
 ----------
