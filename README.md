@@ -6,7 +6,8 @@ filters, turned into phase, unwrapped and decimated by 4 more. An adaptive loop 
 in fractional delay and gain. Once it has converged, the block streams the residual A minus aligned B and
 accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAMs. It runs at 115 MHz on
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
-chains on scan_clk.
+chains on scan_clk. A 125 MHz speed grade (canakkale_pns_125, clk_syn at 8.000 ns) is built from the same RTL with
+the define CANAKKALE_PNS_125, on release 1.1's outline and pins.
 
 ![routed design of releases 1.0 and 1.1, coloured by unit as the legend gives](runs/014-routed.png)
 
@@ -22,6 +23,8 @@ views, are in [doc/integration.rst](doc/integration.rst) and the design review i
 [runs/](runs/README.rst).
 
 ## Targets and results
+
+### 115 MHz design (canakkale_pns, release 1.1)
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,12 +60,42 @@ views, are in [doc/integration.rst](doc/integration.rst) and the design review i
 | LEF against the layout | outline, pins and antenna figures equal | pass: outline and 174 pins equal the GDS; 93 gate and 78 diffusion figures equal the final netlist's | run 015, `make check-views` |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 015, `make check-topmetal2` |
 
+### 125 MHz grade (canakkale_pns_125)
+
+The grade is not signed off. Its RTL fixes are in, and its first layout (run 020) was built from the RTL of
+commit 831189c, before the second round of alignment-loop and engine changes (runs 017 and 021). Rows without a
+figure have not been run on the grade.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| timing session of release 1.1's layout at 8.000 ns, syn, slow | (starting point) | -0.568 ns, TNS -17.66 ns, 77 endpoints in seven classes | run 016 |
+| 115 MHz configuration against release 1.1 | netlist byte for byte, stage files unchanged | 40 of 40 equal | run 020, `make check-release-inputs` |
+| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 020, signoff bench |
+| testbench runs, RTL (the locked testbench) | all pass | 12 of 12 | run 020, signoff bench |
+| mutants | 26 of 30, 14 of 20 control | 100% and 100% | run 020, signoff mutants |
+| line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | run 020, signoff coverage |
+| segment buffer's two-cycle read | proof or assertion | proved (abc pdr), fails on two bad inputs | `make test-segment-read` |
+| accumulator: no write on a read slot | assertion at 2 and 4 multipliers | holds at 2, 3 and 4 multipliers, fails on its bad input | `make test-accumulate` |
+| butterfly write-back after the operand read | 8 cycles | 8 at 2 and 4 multipliers, fails on its bad input | `make test-butterfly` |
+| item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 020, `make GRADE=125 check-switch` |
+| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 020, `make GRADE=125 check-switch` |
+| item 9 on the zero-delay and timed final netlist | 4.000 ns; none shorter than steady | not yet run on the grade's netlist | |
+| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 020, `make GRADE=125 check-fourstate` |
+| outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the placed database; fails on a moved pin | run 020, `make GRADE=125 check-drop-in` |
+| utilization on the fixed outline | reported | 54.18% (58.42% with the flow's buffers and ties) at placement | run 020, `make GRADE=125 check-floorplan` |
+| die | 3:2, at most 3,470,000 um2 | 2,280.00 x 1,519.56 um | run 020, outline check |
+| setup WNS, slow corner, syn | 0 | +0.008 ns at placement (estimates, ideal clocks); routed figure in run 020 | run 020 |
+| hold, clock tree, clock-pin slew, port budgets, IR, DRC, LVS, antenna, routing, idle power, scan flush, views | as for the 115 MHz design | not yet run | |
+
 ## Status
+
+### 115 MHz design
 
 Closed, from commit ac81ea8 (release 1.1): the design is signed off in modes syn, ref and shift. Run 015, a clean
 checkout of that commit through `make release`, said SIGNOFF PASS in the whole sign-off run and in
 `signoff run --release`, and every own check passed. The figures above are run 015's, which equal release 1.0's
-(run 014) because the final database is the same file. [signoff/pending](signoff/pending) is empty.
+(run 014) because the final database is the same file. Its open items stand in [tb/pending](tb/pending), the
+project's one list of open items, which has no row for it.
 
 Open, none of them a miss of a limit (details in the integration notes, Open items):
 
@@ -81,6 +114,31 @@ Open, none of them a miss of a limit (details in the integration notes, Open ite
   looks it up once gave the same chains but is not taken, because release 1.1 keeps the stage scripts of 1.0.
 - The SDC sets no `set_max_transition -clock_path`, so the own clock-slew measurement that such a setting calls
   for is not part of the own checks.
+
+### 125 MHz grade
+
+Open: the grade is not signed off, and release 1.2 is not made. Done so far, on main: the timing session of
+release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its seven failing classes behind the
+top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the grade), the unit benches and the
+proof that cover them, the locked testbench, coverage and mutants on the grade, the fixed outline and the drop-in
+check, the grade's generated constraints, the own checks with the grade's periods, and the grade's first layout
+(run 020). Still to do, in this order: the layout from the current RTL through the ECO stage, the whole sign-off
+run of canakkale_pns_125 and its own checks, the grade's hand-off views and their section in the integration
+notes, and `make GRADE=125 release`.
+
+Known weaknesses of the grade:
+
+- The grade's version of each changed process stands beside the released one in a generate block, because the
+  released lines must keep their source positions for the 115 MHz netlist to stay byte for byte release 1.1's.
+  A fix to such a process must be made in both.
+- The butterfly's write data and the split's sums are the nearest paths at placement (+0.041 ns, run 021). The
+  global-route estimate does not correlate with extraction at single endpoints (run 012), so the grade is judged
+  on the extracted routed database.
+- The segment read register also samples DOUT on the first edge after a read, a value that is never used; no
+  timed gate-level simulation has looked at it.
+- The existing timed bad input `switch_timed_late_enable.pl` no longer fails check-switch-timed, because the gate's
+  setup slack absorbs its 3 ns; it stays in as a listed miss, and `switch_timed_enable_high_phase.pl` fails at
+  both grades.
 
 ## Releases
 
@@ -122,7 +180,7 @@ view.
 | SDC, syn, ref, shift | read by check-views' flat timing (shift with the final netlist and slow SPEF only) | read without an error | read without an error |
 | register description | `make check-registers` in `make test` | unchanged | unchanged |
 
-Pending rows that stand with release 1.1: none ([signoff/pending](signoff/pending) is empty). Later commits change only the CI
+Pending rows that stand with release 1.1: none (its signoff/pending was empty). Later commits up to 4a59b3e change only the CI
 script (`.ci/run`), documents and run records.
 
 ### Release 1.0
@@ -145,17 +203,18 @@ above). Pending rows that stood with release 1.0: none.
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with
 OpenROAD and Yosys, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout's Python module
-(`$PYTHON_EXE`), and Python 3 with numpy and pytest.
+(`$PYTHON_EXE`), SymbiYosys (`sby`) for the segment read's proof, and Python 3 with numpy and pytest.
 
 ## Test command
 
-    make test
+    make -j 6 test
 
-runs the reference model's tests, the register description check, and the unit benches. CI (`.ci/run`) runs
-it, then `signoff run signoff/canakkale_pns.toml --only lock,design,bench,coverage,mutants`, the flow through
-global placement with its checks, `signoff run --early` on the placed database, and the floorplan check.
-CI runs the flow in the background beside the tests and the function checks, then the timing step, the floorplan
-check and the early sign-off side by side, and prints each step's wall time. A rehearsal on a clean clone, with an
-empty HOME and the release run loading the machine, took 1,210 s: the flow through placement 1,094 s (synthesis
-201, floorplan 63, grid 8, placement 822), `make test` 367 s and the function checks 322 s beside it, then the
-early sign-off 112 s. Run one after another, the same steps took 1,906 s.
+runs the reference model's tests, the register description check, the unit benches of both configurations and
+the segment read's proof. CI (`.ci/run`) runs it, then the function checks of both configurations side by side
+(`signoff run signoff/canakkale_pns.toml --only lock,design,bench,coverage,mutants` and the same for
+`signoff/canakkale_pns_125.toml`) and `make check-sdc-125`. In the background it synthesizes the 115 MHz
+configuration and runs `make check-release-inputs`, which holds its netlist and stage files to release 1.1's in
+place of its flow, and builds its floorplan for the drop-in check; beside that it runs the grade's flow through
+global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
+check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
+clean clone is in run 020.
