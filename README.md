@@ -63,7 +63,7 @@ views, are in [doc/integration.rst](doc/integration.rst) and the design review i
 ### 125 MHz grade (canakkale_pns_125)
 
 The grade is not signed off. Its RTL fixes are in, and its first layout (run 020) was built from the RTL of
-commit 831189c, before the second round of alignment-loop and engine changes (runs 017 and 021). Rows without a
+commit 33046ac, before the second round of alignment-loop and engine changes (runs 017 and 021). Rows without a
 figure have not been run on the grade.
 
 | target | limit | measured | run |
