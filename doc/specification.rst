@@ -379,8 +379,11 @@ changing wrong word in the cycle after every access, so a word taken one
 edge early spoils the spectra that the bench compares with the model. The
 proof and the bench both fail on ``tests/cases/segment_read_write_in_gap.patch``
 (a read survives a write in cycle R + 1) and on
-``tests/cases/segment_read_early_use.patch`` (load_valid one cycle early).
-The bench takes them with the options ``--grades 125 --multipliers 2 --patch``.
+``tests/cases/segment_read_early_use.patch`` (load_valid one cycle early),
+and on ``tests/cases/segment_read_issue_under_write.patch`` (a read issued in
+the cycle of a write), which is the one control mutant that the top-level
+testbench leaves alive at the grade. The bench takes them with the options
+``--grades 125 --multipliers 2 --patch``.
 
 *Transform.* Nine radix-2 decimation-in-frequency stages, s = 0 to 8, with
 half span ``h = 256 >> s``. For every pair (i, i + h) with ``i mod 2h < h``
