@@ -667,6 +667,47 @@ and ref_enable_q in u_clock_control/u_clock_mux) stay off the chains, because
 scanning them would let shift mode glitch the functional clocks. They run on
 the falling edges of the raw clk_syn and clk_ref and are cleared by rst_n.
 
+125 MHz grade
+-------------
+
+The 125 MHz grade, canakkale_pns_125, drops into the place of the 115 MHz
+block: the same die, pins by edge, order and shape, supply pins, register
+map and reset behaviour. A chip whose synthesizer runs clk_syn at 125 MHz
+takes the grade's views, and one at 115 MHz takes release 1.1's. The grade is
+not signed off yet, so it has no released views. ``make GRADE=125 views``
+builds them into ``build/views_125`` from the grade's final database, with
+the SDC of each mode written from
+flow/constraints/canakkale_pns_125.sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what differs from the 115 MHz views
+     - 115 MHz (release 1.1)
+     - 125 MHz grade
+   * - clk_syn period in the SDC and the syn models
+     - 8.696 ns, 0.26 ns setup uncertainty
+     - 8.000 ns, 0.24 ns setup uncertainty
+   * - residual word after the ADC sample that completes its decimated
+       sample
+     - its cycle in the 64-cycle slot
+     - 15 core cycles later in the same slot
+   * - spectrum pass, segment ready to last accumulator write (2
+       multipliers)
+     - about 6,250 core cycles
+     - about 6,760 core cycles
+   * - segment buffer read register
+     - single-cycle path
+     - two-cycle path from the macro's clock (an exception inside the
+       block, not seen at the pins)
+
+The port budgets of the grade are those of the 115 MHz block in ns (ADC
+input 3.9 ns and residual output 3.5 ns in syn, APB 10 ns each way), and every
+other port keeps half its clock's period, now 4.000 ns on clk_syn. The LEF of
+the grade must equal release 1.1's outline and pins, which sign-off's frozen
+check holds against the 115 MHz floorplan. Its antenna figures follow the
+grade's own netlist and are not the same numbers.
+
 Open items
 ----------
 
