@@ -675,9 +675,9 @@ block: the same die, pins by edge, order and shape, supply pins, register
 map and reset behaviour. A chip whose synthesizer runs clk_syn at 125 MHz
 takes the grade's views, and one at 115 MHz takes release 1.1's. The grade is
 not signed off yet, so it has no released views. ``make GRADE=125 views``
-builds them into ``build/views_125`` from the grade's final database, with
-the SDC of each mode written from
-flow/constraints/canakkale_pns_125.sdc.
+is set to build them into ``build/views_125`` from the grade's final
+database and flow/constraints/canakkale_pns_125.sdc; it has not been run on
+a layout of the grade.
 
 .. list-table::
    :header-rows: 1
