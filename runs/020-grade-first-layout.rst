@@ -42,9 +42,9 @@ Flow
    * - detailed route and antenna repair
      - 5,756
      - 0 router violations after 8 iterations; antenna repair took three rounds of rerouting
-   * - ECO and final
-     - see below
-     -
+   * - ECO (two rounds) and final
+     - 3,241
+     - setup worse after each round, see below
 
 The global-route estimate after repair (-0.52 ns) read 0.36 ns worse than the extraction of the routed database
 below (-0.164 ns), and it does not correlate at single endpoints (run 012), so the grade is judged on the
@@ -85,6 +85,47 @@ the same extraction finds 22 endpoints within 0.3 ns:
 Every class of run 016 other than these two now has more than 0.3 ns. The product class is the one that run 021
 re-balanced (+0.437 ns at its placement). The accumulator's low stage starts at the read register beside the
 macro's pins, whose wire to the sum stage is the rest of the path.
+
+ECO
+---
+
+The ECO stage's two rounds, each on the extraction of its input, in mode syn (setup at slow, hold at fast, worst
+and total in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup
+     - hold
+   * - routed, before ECO
+     - -0.164 (-0.832)
+     - -0.028 (-0.150)
+   * - round 1, after repair, on estimates for the new nets
+     - +0.032 (0)
+     - +0.050 (0)
+   * - round 1, routed and extracted
+     - -0.509 (-3.062)
+     - +0.034 (0)
+   * - round 2, after repair, on estimates
+     - -0.687 (-6.136)
+     - +0.050 (0)
+   * - round 2, routed and extracted (5_4_eco.odb, and 6_final.odb after it)
+     - -1.058 (-9.313)
+     - +0.032 (0)
+
+Round 1 met hold and mended the accumulator's low sum stage, but every endpoint left below +0.1 ns after it (8)
+starts at one register, the sign bit of the butterfly's product (``product[0][35]``), and ends in the split's bins
+(``u_split/bin_aa[9]``, ``bin_re[9]`` and the like). The sign bit is extended into the upper bits of all four bin
+sums, so it drives a wide fanout across the split. Round 2's setup repair buffered that net again (87 sg13g2_buf_2
+among 93 new cells), the stage warned that the step made setup worse (-0.509 to -0.687 ns), and the routed result
+was -1.058 ns at 29 endpoints, all from the same bit. The ECO stage keeps a round's result even when it is worse,
+so the best routed database of this run is the one before ECO.
+
+The cause is structural and sits in the class that run 021 re-balanced after this layout was started: the split's
+bins now sum registered upper parts, so the next layout starts from a different fanout. The ECO stage was not
+changed, because its scripts are release 1.1's and held unchanged for the 115 MHz design; a grade's own ECO
+settings or a check that keeps the better of a round's input and output belong to the next layout.
 
 Checks of the grade on the RTL of this session
 ----------------------------------------------

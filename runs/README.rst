@@ -179,13 +179,14 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      -
      - 1,917,720
    * - :doc:`020 <020-grade-first-layout>`
-     - 125 MHz grade, first layout (RTL of 33046ac): placement to detailed route and antennas, extracted before ECO
-     - -0.164 (syn, extracted)
-     - -0.832
-     - -0.028 (extracted)
+     - 125 MHz grade, first layout (RTL of 33046ac): placement to detailed route, antennas and two ECO rounds;
+       extracted before ECO -0.164 / -0.832 ns, after ECO (shown) worse, from the product's sign bit
+     - -1.058 (syn, extracted)
+     - -9.313
+     - +0.032 (extracted)
      - 0
      - 0
-     - 2,015,428
+     - 2,020,773
    * - :doc:`021 <021-grade-engine-placement>`
      - 125 MHz grade, placement: split sums with their own adder, loader start registered in the engine
      - +0.041

@@ -84,8 +84,10 @@ figure have not been run on the grade.
 | outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the placed database; fails on a moved pin | run 020, `make GRADE=125 check-drop-in` |
 | utilization on the fixed outline | reported | 54.18% (58.42% with the flow's buffers and ties) at placement | run 020, `make GRADE=125 check-floorplan` |
 | die | 3:2, at most 3,470,000 um2 | 2,280.00 x 1,519.56 um | run 020, outline check |
-| setup WNS, slow corner, syn | 0 | +0.008 ns at placement (estimates, ideal clocks); routed figure in run 020 | run 020 |
-| hold, clock tree, clock-pin slew, port budgets, IR, DRC, LVS, antenna, routing, idle power, scan flush, views | as for the 115 MHz design | not yet run | |
+| setup WNS, slow corner, syn | 0 | -0.164 ns on the extracted routed database before ECO (TNS -0.832 ns, two classes); the ECO stage's rounds made it worse (-1.058 ns, all from the product's sign bit into the split's bins) | run 020 |
+| hold WNS, fast corner, syn | 0 | -0.028 ns before ECO, +0.032 ns after | run 020, ECO stage's extraction |
+| routing | no overflow, 0 router violations | no global-route overflow; 0 violations after detailed route and after ECO | run 020 |
+| clock tree, clock-pin slew, port budgets, IR, DRC, LVS, antenna, idle power, scan flush, item 9 on the netlist, views, whole sign-off | as for the 115 MHz design | not yet run on the grade | |
 
 ## Status
 
@@ -122,7 +124,9 @@ release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its sev
 top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the grade), the unit benches and the
 proof that cover them, the locked testbench, coverage and mutants on the grade, the fixed outline and the drop-in
 check, the grade's generated constraints, the own checks with the grade's periods, and the grade's first layout
-(run 020). Still to do, in this order: the layout from the current RTL through the ECO stage, the whole sign-off
+(run 020, routed at -0.164 ns before ECO; its ECO rounds made setup worse at the butterfly product's sign bit, a
+class that run 021's RTL has since re-balanced). Still to do, in this order: the layout from the current RTL
+through the ECO stage (with a rule that keeps a round's input when the round makes setup worse), the whole sign-off
 run of canakkale_pns_125 and its own checks, the grade's hand-off views and their section in the integration
 notes, and `make GRADE=125 release`.
 
