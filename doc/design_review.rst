@@ -248,7 +248,7 @@ paths and the kit's slow Liberty.
        layout.
      - timing session on release 1.1's layout (run 016); the two-cycle
        path's proof or assertion; the grade's sign-off slack in syn at slow
-     - fixed in the RTL: proof passes (make test-segment-read) and fails on two bad inputs; the locked testbench passes on the grade (run 020); routed slack in run 020
+     - fixed in the RTL: proof passes (make test-segment-read) and fails on two bad inputs; the locked testbench passes on the grade (run 020); on run 020's routed and extracted layout the segment read has more than +0.3 ns
    * - GR-2
      - One more register in the accumulate add moves the write onto the
        next bin's read slot of the single-port accumulator at two
@@ -285,7 +285,7 @@ paths and the kit's slow Liberty.
        64-cycle sample period.
      - timing session classes (run 016); the grade's sign-off slack; the
        locked testbench's workload and switch runs on the grade
-     - fixed in the RTL: butterfly write-back 8 cycles at 2 and 4 multipliers, its assertion fails on its bad input (make test-butterfly); alignment loop pipelined within the sample period (runs 017 and 021); the locked testbench's workload and switch runs pass on the grade (run 020); routed slack in run 020
+     - fixed in the RTL: butterfly write-back 8 cycles at 2 and 4 multipliers, its assertion fails on its bad input (make test-butterfly); alignment loop pipelined within the sample period (runs 017 and 021); the locked testbench's workload and switch runs pass on the grade (run 020); open: on run 020's routed layout the butterfly product into the split's bins was the worst class (-0.130 ns before ECO, -1.058 ns after the ECO rounds, all from the product's sign bit), re-balanced in the RTL by run 021 and not yet routed
    * - GR-5
      - A 4.000 ns bound on every mux-output pulse fails the timed netlist in
        every cycle, because the steady duty distortion (about 0.11 ns,
