@@ -297,4 +297,4 @@ paths and the kit's slow Liberty.
        shorter than the same source's steady pulses, with the duty
        distortion from STA. The checks take the periods as parameters.
      - check-switch, check-switch-netlist and check-switch-timed at 125 MHz
-     - partly run: check-switch at 125 MHz on the RTL passes (4.000 ns, reconvergence 243 and 252 samples, run 020); check-switch-netlist and check-switch-timed take the periods and passed at 8.000 ns on release 1.1's netlist (steady low phase 3.891 ns slow); not yet run on the grade's final netlist
+     - passes: check-switch at 125 MHz on the RTL passes (4.000 ns, reconvergence 243 and 252 samples, run 020); check-switch-netlist and check-switch-timed take the periods and passed at 8.000 ns on release 1.1's netlist (steady low phase 3.891 ns slow); on run 020's final netlist check-switch-netlist (4.000 ns) and check-switch-timed (steady low phase 3.890 ns slow, 3.957 ns fast) pass

@@ -158,8 +158,26 @@ These ran on main after the second-round merges (commit adf2a1c and its RTL):
    * - ``make GRADE=125 check-drop-in`` on the placed database
      - frozen pins, pin order and outline: 3 of 3 pass against the 115 MHz floorplan
 
-The netlist-level own checks (check-switch-netlist, check-switch-timed, check-scan, check-clock-tree,
-check-power, check-views, check-topmetal2) and the whole sign-off were not run on this layout.
+Own checks on this layout's final database and netlist (after the ECO rounds), with ``make GRADE=125
+FLOW_DIR=build/flow_run020``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check-clock-tree
+     - pass: insertion 2.391 ns (syn) and 2.392 ns (ref), limit 2.70 ns; skew 0.447 ns in syn and ref, 0.473 ns
+       over every tree in shift, limit 0.60 ns
+   * - check-scan
+     - pass: 9,824 of 9,824 scan flops on the eight chains
+   * - check-switch-netlist (zero delay)
+     - pass: shortest pulse 4.000 ns, both runs
+   * - check-switch-timed (slow and fast)
+     - pass: no pulse around a switch shorter than the same source's steady pulses; steady clk_syn low phase
+       3.890 ns at slow and 3.957 ns at fast, duty distortion +0.115 and +0.046 ns from STA
+
+check-power, check-views, check-topmetal2 and the whole sign-off were not run on this layout.
 
 CI rehearsal
 ------------

@@ -79,7 +79,11 @@ figure have not been run on the grade.
 | butterfly write-back after the operand read | 8 cycles | 8 at 2 and 4 multipliers, fails on its bad input | `make test-butterfly` |
 | item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 020, `make GRADE=125 check-switch` |
 | item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 020, `make GRADE=125 check-switch` |
-| item 9 on the zero-delay and timed final netlist | 4.000 ns; none shorter than steady | not yet run on the grade's netlist | |
+| item 9 on the zero-delay final netlist | 4.000 ns | 4.000 ns in both runs | run 020, `make GRADE=125 check-switch-netlist` |
+| item 9 with delays, slow and fast | none shorter than the source's steady pulses | none shorter (steady low phase of clk_syn 3.890 ns slow, 3.957 ns fast; duty distortion +0.115 and +0.046 ns from STA) | run 020, `make GRADE=125 check-switch-timed` |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.391 and 2.392 ns | run 020, `make GRADE=125 check-clock-tree` |
+| skew in each mode | 0.6 ns | 0.447 ns (syn, ref), 0.473 ns (shift) | run 020, `make GRADE=125 check-clock-tree` |
+| scan flush through every chain, final netlist | all 8 chains | 9,824 of 9,824 scan flops | run 020, `make GRADE=125 check-scan` |
 | four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 020, `make GRADE=125 check-fourstate` |
 | outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the placed database; fails on a moved pin | run 020, `make GRADE=125 check-drop-in` |
 | utilization on the fixed outline | reported | 54.18% (58.42% with the flow's buffers and ties) at placement | run 020, `make GRADE=125 check-floorplan` |
@@ -87,7 +91,7 @@ figure have not been run on the grade.
 | setup WNS, slow corner, syn | 0 | -0.164 ns on the extracted routed database before ECO (TNS -0.832 ns, two classes); the ECO stage's rounds made it worse (-1.058 ns, all from the product's sign bit into the split's bins) | run 020 |
 | hold WNS, fast corner, syn | 0 | -0.028 ns before ECO, +0.032 ns after | run 020, ECO stage's extraction |
 | routing | no overflow, 0 router violations | no global-route overflow; 0 violations after detailed route and after ECO | run 020 |
-| clock tree, clock-pin slew, port budgets, IR, DRC, LVS, antenna, idle power, scan flush, item 9 on the netlist, views, whole sign-off | as for the 115 MHz design | not yet run on the grade | |
+| clock-pin slew, port budgets, IR, DRC, LVS, antenna, idle power, views, whole sign-off | as for the 115 MHz design | not yet run on the grade | |
 
 ## Status
 
