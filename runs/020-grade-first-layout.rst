@@ -177,7 +177,10 @@ FLOW_DIR=build/flow_run020``:
      - pass: no pulse around a switch shorter than the same source's steady pulses; steady clk_syn low phase
        3.890 ns at slow and 3.957 ns at fast, duty distortion +0.115 and +0.046 ns from STA
 
-check-power, check-views, check-topmetal2 and the whole sign-off were not run on this layout.
+   * - check-power (typical corner, final netlist and SPEF)
+     - pass: idle 7.482 mW against the workload's 92.319 mW, 8.1% (limit 15%)
+
+check-views, check-topmetal2 and the whole sign-off were not run on this layout.
 
 CI rehearsal
 ------------
@@ -202,3 +205,8 @@ function checks above loaded the machine. It passed in 1,576 s:
      - 36, 14, 65, 114
    * - total
      - 1,576
+
+A second rehearsal on a clean clone of commit 15b0d7b, with only the own checks above beside it, passed in
+1,331 s: the grade's flow through placement 1,193 s (synthesis 162, floorplan 100, grid 6, placement 925), the 115
+MHz synthesis and floorplan 204 s, ``make -j 6 test`` 178 s, both function checks 487 s side by side, then the
+grade's timing 30 s, floorplan check 13 s, drop-in 66 s and early sign-off 136 s.

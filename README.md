@@ -91,7 +91,8 @@ figure have not been run on the grade.
 | setup WNS, slow corner, syn | 0 | -0.164 ns on the extracted routed database before ECO (TNS -0.832 ns, two classes); the ECO stage's rounds made it worse (-1.058 ns, all from the product's sign bit into the split's bins) | run 020 |
 | hold WNS, fast corner, syn | 0 | -0.028 ns before ECO, +0.032 ns after | run 020, ECO stage's extraction |
 | routing | no overflow, 0 router violations | no global-route overflow; 0 violations after detailed route and after ECO | run 020 |
-| clock-pin slew, port budgets, IR, DRC, LVS, antenna, idle power, views, whole sign-off | as for the 115 MHz design | not yet run on the grade | |
+| idle standard-cell power | 15% of the workload's | 8.1% (7.482 against 92.319 mW, typical corner) | run 020, `make GRADE=125 check-power` |
+| clock-pin slew, port budgets, IR, DRC, LVS, antenna, views, whole sign-off | as for the 115 MHz design | not yet run on the grade | |
 
 ## Status
 
@@ -225,4 +226,4 @@ configuration and runs `make check-release-inputs`, which holds its netlist and 
 place of its flow, and builds its floorplan for the drop-in check; beside that it runs the grade's flow through
 global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
 check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
-clean clone is in run 020.
+clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020.
