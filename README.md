@@ -72,9 +72,9 @@ figure have not been run on the grade.
 | 115 MHz configuration against release 1.1 | netlist byte for byte, stage files unchanged | 40 of 40 equal | run 020, `make check-release-inputs` |
 | segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 020, signoff bench |
 | testbench runs, RTL (the locked testbench) | all pass | 12 of 12 | run 020, signoff bench |
-| mutants | 26 of 30, 14 of 20 control | 100% and 100% | run 020, signoff mutants |
+| mutants | 26 of 30, 14 of 20 control | 100% and 95% (control survivor 107, a read issued under a segment write, is caught by the proof and the engine bench) | run 020, signoff mutants |
 | line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | run 020, signoff coverage |
-| segment buffer's two-cycle read | proof or assertion | proved (abc pdr), fails on two bad inputs | `make test-segment-read` |
+| segment buffer's two-cycle read | proof or assertion | proved (abc pdr), fails on three bad inputs | `make test-segment-read` |
 | accumulator: no write on a read slot | assertion at 2 and 4 multipliers | holds at 2, 3 and 4 multipliers, fails on its bad input | `make test-accumulate` |
 | butterfly write-back after the operand read | 8 cycles | 8 at 2 and 4 multipliers, fails on its bad input | `make test-butterfly` |
 | item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 020, `make GRADE=125 check-switch` |
