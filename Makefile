@@ -2,11 +2,13 @@
 GRADE ?= 115
 ifeq ($(GRADE),115)
 FLOW_CONFIG = flow/config.mk
+ECO_RULES = flow/eco.mk
 SIGNOFF_CONFIG = signoff/canakkale_pns.toml
 RELEASE_DIR = build/release
 SIGNOFF_RELEASE_DIR = build/signoff_release
 else ifeq ($(GRADE),125)
 FLOW_CONFIG = flow/config_125.mk
+ECO_RULES = flow/eco_125.mk
 SIGNOFF_CONFIG = signoff/canakkale_pns_125.toml
 RELEASE_DIR = build/release_125
 SIGNOFF_RELEASE_DIR = build/signoff_release_125
@@ -33,13 +35,13 @@ export SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 STAGE = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(OPENROAD)
 
-include checks/checks.mk tests/registers.mk flow/eco.mk flow/views.mk
+include checks/checks.mk tests/registers.mk $(ECO_RULES) flow/views.mk
 
 .PHONY: test synth floorplan pdn place cts grt route final cts-trial congestion timing check-floorplan picture early flow power-sources port-table signoff release checksums lint openroad clean
 
 # The unit benches are independent, so `make -j test` runs them side by side.
 TESTS = test-model test-front test-phase test-align-125 test-engine test-butterfly test-accumulate test-segment-read \
-        test-control
+        test-control test-eco-keep
 
 .PHONY: $(TESTS)
 
@@ -71,6 +73,9 @@ test-segment-read:
 
 test-control:
 	bash tests/unit/run_control_units.sh build/unit/control
+
+test-eco-keep:
+	bash tests/unit/run_eco_keep.sh build/unit/eco_keep
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 

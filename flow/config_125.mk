@@ -17,3 +17,7 @@ export CHECKS_DIR = build/checks_125
 CLK_SYN_PERIOD = 8.000
 CLK_REF_PERIOD = 10.0
 UTILIZATION_HELD = no
+
+# ECO (flow/eco_125.mk): round 1 as release 1.1's rounds, round 2 repairs setup by cell size and pin swap only
+ECO_SETUP_ARGS_1 =
+ECO_SETUP_ARGS_2 = -skip_buffering -skip_gate_cloning -skip_buffer_removal
