@@ -18,6 +18,8 @@ CLK_SYN_PERIOD = 8.000
 CLK_REF_PERIOD = 10.0
 UTILIZATION_HELD = no
 
-# ECO (flow/eco_125.mk): round 1 as release 1.1's rounds, round 2 repairs setup by cell size and pin swap only
-ECO_SETUP_ARGS_1 =
-ECO_SETUP_ARGS_2 = -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# ECO (flow/eco_125.mk): round 1 repairs setup by cell size and pin swap only (on run 020's routed database it
+# reached +0.071 ns of setup and +0.038 ns of hold, routed and extracted, where release 1.1's round reached -0.509);
+# round 2 repairs as release 1.1's rounds do and is kept only if it is better
+ECO_SETUP_ARGS_1 = -skip_buffering -skip_gate_cloning -skip_buffer_removal
+ECO_SETUP_ARGS_2 =

@@ -5,9 +5,10 @@ eco: $(FLOW_DIR)/5_4_eco.odb
 
 # Two rounds as in flow/eco.mk, each from the better of the previous round's input and output
 # (flow/scripts/eco_keep.py): run 020's two rounds each left setup worse, and the stage kept the last. Round 1
-# repairs as release 1.1's rounds do (ECO_SETUP_ARGS_1 empty); round 2 repairs setup by cell size and pin swap
-# only (ECO_SETUP_ARGS_2, see flow/scripts/eco_125.tcl), so that it mends what round 1's new wires cost without
-# adding nets of its own. A round is kept only if it is better once routed and extracted.
+# repairs setup by cell size and pin swap only (ECO_SETUP_ARGS_1, see flow/scripts/eco_125.tcl): on run 020's
+# routed database it went from -0.164 to +0.071 ns of setup and from -0.028 to +0.038 ns of hold, routed and
+# extracted (run 022). Round 2 repairs as release 1.1's rounds do (ECO_SETUP_ARGS_2 empty). A round is kept only if
+# it is better once routed and extracted.
 ECO_125_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_125.tcl flow/scripts/eco_keep.py
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_antenna.odb $(ECO_125_SCRIPTS)
