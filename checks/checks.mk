@@ -59,9 +59,16 @@ check-clock-tree:
 # utilization, keep-outs, pin sides, orientations, chains and routing settings of a placed or routed database
 # Routed and port layers, legal placement, the outline and the grid's top layer are judged by sign-off, not here.
 # With UTILIZATION_HELD = no, utilization and its setting are reported and every other item is held.
+# Where utilization is not held (the grade), the floorplan's CORE_UTILIZATION was derived from the netlist and is
+# read from the flow folder.
+ifeq ($(UTILIZATION_HELD),no)
 check-utilization:
-	python3 checks/floorplan.py --odb $(CLOCK_ODB) --threads $(NUM_CORES) \
-	  $(if $(filter no,$(UTILIZATION_HELD)),--report-utilization)
+	utilization=$$(cat $(FLOW_DIR)/core_utilization) && CORE_UTILIZATION=$$utilization \
+	  python3 checks/floorplan.py --odb $(CLOCK_ODB) --threads $(NUM_CORES) --report-utilization
+else
+check-utilization:
+	python3 checks/floorplan.py --odb $(CLOCK_ODB) --threads $(NUM_CORES)
+endif
 
 SWITCH_TIMED_ODB ?= $(FLOW_DIR)/6_final.odb
 SWITCH_TIMED_NETLIST ?= $(FLOW_DIR)/6_final.v

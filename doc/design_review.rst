@@ -248,7 +248,7 @@ paths and the kit's slow Liberty.
        layout.
      - timing session on release 1.1's layout (run 016); the two-cycle
        path's proof or assertion; the grade's sign-off slack in syn at slow
-     - fixed in the RTL: proof passes (make test-segment-read) and fails on two bad inputs; the locked testbench passes on the grade (run 020); on run 020's routed and extracted layout the segment read has more than +0.3 ns
+     - fixed in the RTL: proof passes (make test-segment-read) and fails on three bad inputs; the locked testbench passes on the grade (runs 020 and 022); on the routed and extracted layouts of runs 020 and 022 the segment read has more than +0.3 ns before ECO; sign-off slack in syn at slow +0.151 ns on run 022's final database (SIGNOFF PASS)
    * - GR-2
      - One more register in the accumulate add moves the write onto the
        next bin's read slot of the single-port accumulator at two
@@ -260,7 +260,7 @@ paths and the kit's slow Liberty.
        specification, never one that puts a write on a read slot.
      - unit-bench assertion that no write meets a read, at two and four
        multipliers; the locked testbench's spectrum runs on the grade
-     - fixed in the RTL: the unit bench's assertion holds at 2, 3 and 4 multipliers and fails on its bad input (make test-accumulate); the locked testbench passes on the grade (run 020)
+     - fixed in the RTL: the unit bench's assertion holds at 2, 3 and 4 multipliers and fails on its bad input (make test-accumulate); the locked testbench passes on the grade (runs 020 and 022); the accumulator's class has more than +0.3 ns on run 022's routed layout before ECO
    * - GR-3
      - The grade's added registers push utilization past the 53.0 +/- 0.5%
        check on the fixed core, and the floorplan script sizes the die from
@@ -274,7 +274,7 @@ paths and the kit's slow Liberty.
        1.1's layout (pins, pin order, outline).
      - floorplan check of the grade; sign-off goals (die area, aspect); the
        pin and outline comparison, seen to fail once on a moved pin
-     - fixed: the outline check stops the floorplan unless die, core and rows are release 1.1's; sign-off's frozen check (pins, pin order, outline) passes on the grade's placed database and fails on tests/cases/drop_in_moved_pin.tcl (make GRADE=125 check-drop-in, run 020); utilization 54.18% at placement
+     - fixed: the outline check stops the floorplan unless die, core and rows are release 1.1's; sign-off's frozen check (pins, pin order, outline) passes on the grade's placed database and fails on tests/cases/drop_in_moved_pin.tcl (make GRADE=125 check-drop-in, run 020), and passes in the whole sign-off on run 022's final database; goals die area 3,464,600 um2 and aspect 1.5004 pass; utilization 54.63% on run 022's final database; no global-route overflow
    * - GR-4
      - The plan left out the butterfly (its output at +0.091 ns at 115 MHz,
        about -0.59 ns at 8.000 ns) and the alignment loop's multiplier
@@ -285,7 +285,7 @@ paths and the kit's slow Liberty.
        64-cycle sample period.
      - timing session classes (run 016); the grade's sign-off slack; the
        locked testbench's workload and switch runs on the grade
-     - fixed in the RTL: butterfly write-back 8 cycles at 2 and 4 multipliers, its assertion fails on its bad input (make test-butterfly); alignment loop pipelined within the sample period (runs 017 and 021); the locked testbench's workload and switch runs pass on the grade (run 020); open: on run 020's routed layout the butterfly product into the split's bins was the worst class (-0.130 ns before ECO, -1.058 ns after the ECO rounds, all from the product's sign bit), re-balanced in the RTL by run 021 and not yet routed
+     - fixed in the RTL: butterfly write-back 8 cycles at 2 and 4 multipliers, its assertion fails on its bad input (make test-butterfly); alignment loop pipelined within the sample period (runs 017 and 021); the locked testbench's workload and switch runs pass on the grade (runs 020 and 022); run 020's worst routed class, the butterfly product into the split's bins (-0.130 ns before ECO), was re-balanced by run 021 and has more than +0.3 ns on run 022's routed layout before ECO; sign-off slack +0.151 ns in syn at slow (run 022, SIGNOFF PASS)
    * - GR-5
      - A 4.000 ns bound on every mux-output pulse fails the timed netlist in
        every cycle, because the steady duty distortion (about 0.11 ns,
@@ -297,4 +297,4 @@ paths and the kit's slow Liberty.
        shorter than the same source's steady pulses, with the duty
        distortion from STA. The checks take the periods as parameters.
      - check-switch, check-switch-netlist and check-switch-timed at 125 MHz
-     - passes: check-switch at 125 MHz on the RTL passes (4.000 ns, reconvergence 243 and 252 samples, run 020); check-switch-netlist and check-switch-timed take the periods and passed at 8.000 ns on release 1.1's netlist (steady low phase 3.891 ns slow); on run 020's final netlist check-switch-netlist (4.000 ns) and check-switch-timed (steady low phase 3.890 ns slow, 3.957 ns fast) pass
+     - passes: check-switch at 125 MHz on the RTL passes (4.000 ns, reconvergence 243 and 252 samples, run 020); check-switch-netlist and check-switch-timed take the periods and passed at 8.000 ns on release 1.1's netlist (steady low phase 3.891 ns slow); on run 020's final netlist check-switch-netlist (4.000 ns) and check-switch-timed (steady low phase 3.890 ns slow, 3.957 ns fast) pass; on run 022's final netlist, the signed-off one, check-switch (243 and 252 samples), check-switch-netlist (4.000 ns) and check-switch-timed (steady low phase 3.891 ns slow, 3.956 ns fast) pass

@@ -673,11 +673,17 @@ the falling edges of the raw clk_syn and clk_ref and are cleared by rst_n.
 The 125 MHz grade, canakkale_pns_125, drops into the place of the 115 MHz
 block: the same die, pins by edge, order and shape, supply pins, register
 map and reset behaviour. A chip whose synthesizer runs clk_syn at 125 MHz
-takes the grade's views, and one at 115 MHz takes release 1.1's. The grade is
-not signed off yet, so it has no released views. ``make GRADE=125 views``
-is set to build them into ``build/views_125`` from the grade's final
-database and flow/constraints/canakkale_pns_125.sdc; it has not been run on
-a layout of the grade.
+takes the grade's views, and one at 115 MHz takes release 1.1's. The
+grade's views are not released: release 1.2 has not been made.
+``make GRADE=125 views`` builds them into ``build/views_125`` from the
+grade's final database and flow/constraints/canakkale_pns_125.sdc, with the
+same scripts, file names and checks as release 1.1's views. Run 022 built
+them from its final database, which sign-off passed, and ``make GRADE=125
+check-views`` passed on them: every arc of the twelve Liberty models (syn and
+ref, slow, typical and fast, late and early) within 0.1 ps of derated flat
+timing, chip-level arrivals within 3.7 ps, the LEF's outline and 174 pins
+those of the GDS, and its antenna figures (93 gate, 77 diffusion) those of
+the grade's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +712,8 @@ input 3.9 ns and residual output 3.5 ns in syn, APB 10 ns each way), and every
 other port keeps half its clock's period, now 4.000 ns on clk_syn. The LEF of
 the grade must equal release 1.1's outline and pins, which sign-off's frozen
 check holds against the 115 MHz floorplan. Its antenna figures follow the
-grade's own netlist and are not the same numbers.
+grade's own netlist and are not the same numbers (release 1.1: 93 gate and
+78 diffusion figures).
 
 Open items
 ----------

@@ -195,6 +195,15 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      -
      -
      - 1,954,692
+   * - :doc:`022 <022-grade-layout>`
+     - 125 MHz grade, layout from the final RTL, grade ECO stage, whole sign-off: SIGNOFF PASS (30 passed) on the
+       working build; routed before ECO -0.064 ns (sign-off's extraction)
+     - +0.151 (sign-off)
+     - 0.0
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 2,035,555
 
 Own checks
 ----------

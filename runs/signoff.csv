@@ -19,3 +19,24 @@ canakkale_pns,setup_slack_ns,0.108096
 canakkale_pns,synth_cells,75652
 canakkale_pns,timed_endpoints,66020
 canakkale_pns,wire_length_um,3.8538e+06
+canakkale_pns_125,bench_idle_end_ns,107637
+canakkale_pns_125,bench_idle_start_ns,7037
+canakkale_pns_125,bench_pass_cycles_bound,6903
+canakkale_pns_125,bench_segment_cycles,16384
+canakkale_pns_125,bench_workload_end_ns,869377
+canakkale_pns_125,bench_workload_start_ns,475957
+canakkale_pns_125,cell_area_um2,1.40229e+06
+canakkale_pns_125,core_area_um2,3.3499e+06
+canakkale_pns_125,die_area_um2,3.4646e+06
+canakkale_pns_125,die_aspect,1.50043
+canakkale_pns_125,excepted_endpoints,9196
+canakkale_pns_125,exceptions,27
+canakkale_pns_125,hold_slack_ns,0.042805
+canakkale_pns_125,max_delays_ns,134
+canakkale_pns_125,multicycles,3
+canakkale_pns_125,period_ns,8
+canakkale_pns_125,power_mw,59.2777
+canakkale_pns_125,setup_slack_ns,0.151407
+canakkale_pns_125,synth_cells,76617
+canakkale_pns_125,timed_endpoints,70738
+canakkale_pns_125,wire_length_um,3.9645e+06

@@ -62,37 +62,44 @@ views, are in [doc/integration.rst](doc/integration.rst) and the design review i
 
 ### 125 MHz grade (canakkale_pns_125)
 
-The grade is not signed off. Its RTL fixes are in, and its first layout (run 020) was built from the RTL of
-commit 33046ac, before the second round of alignment-loop and engine changes (runs 017 and 021). Rows without a
-figure have not been run on the grade.
+The grade is signed off on the build of run 022 (working copy, RTL of commit adf2a1c, ECO stage of commit
+1fb9d71): the whole sign-off run said SIGNOFF PASS (30 passed) and every own check passed. Release 1.2 is not
+made: its run from a clean checkout (`make GRADE=125 release`) has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timing session of release 1.1's layout at 8.000 ns, syn, slow | (starting point) | -0.568 ns, TNS -17.66 ns, 77 endpoints in seven classes | run 016 |
-| 115 MHz configuration against release 1.1 | netlist byte for byte, stage files unchanged | 40 of 40 equal | run 020, `make check-release-inputs` |
-| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 020, signoff bench |
-| testbench runs, RTL (the locked testbench) | all pass | 12 of 12 | run 020, signoff bench |
-| mutants | 26 of 30, 14 of 20 control | 100% and 95% (control survivor 107, a read issued under a segment write, is caught by the proof and the engine bench) | run 020, signoff mutants |
-| line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | run 020, signoff coverage |
+| the same classes on the grade's routed layout before ECO | (measure) | every class above +0.3 ns; WNS -0.064 ns at one clock-gate enable | run 022 |
+| 115 MHz configuration against release 1.1 | netlist byte for byte, stage files unchanged | 40 of 40 equal | run 020, `make check-release-inputs`; CI rehearsal 4 (run 022) |
+| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 022, signoff bench and goals |
+| testbench runs, RTL (the locked testbench) | all pass | 12 of 12 | run 022, signoff bench |
+| gate-level simulation of the final netlist | sign-off gatesim | 24 of 24 items pass | run 022, signoff gatesim |
+| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30) and 95% (19 of 20; survivor 107, a read issued under a segment write, is caught by the proof and the engine bench) | run 022, signoff mutants |
+| line and branch coverage | 90% | 99.17% of lines, 98.25% of branches | run 022, signoff coverage |
 | segment buffer's two-cycle read | proof or assertion | proved (abc pdr), fails on three bad inputs | `make test-segment-read` |
 | accumulator: no write on a read slot | assertion at 2 and 4 multipliers | holds at 2, 3 and 4 multipliers, fails on its bad input | `make test-accumulate` |
 | butterfly write-back after the operand read | 8 cycles | 8 at 2 and 4 multipliers, fails on its bad input | `make test-butterfly` |
-| item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 020, `make GRADE=125 check-switch` |
-| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 020, `make GRADE=125 check-switch` |
-| item 9 on the zero-delay final netlist | 4.000 ns | 4.000 ns in both runs | run 020, `make GRADE=125 check-switch-netlist` |
-| item 9 with delays, slow and fast | none shorter than the source's steady pulses | none shorter (steady low phase of clk_syn 3.890 ns slow, 3.957 ns fast; duty distortion +0.115 and +0.046 ns from STA) | run 020, `make GRADE=125 check-switch-timed` |
-| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.391 and 2.392 ns | run 020, `make GRADE=125 check-clock-tree` |
-| skew in each mode | 0.6 ns | 0.447 ns (syn, ref), 0.473 ns (shift) | run 020, `make GRADE=125 check-clock-tree` |
-| scan flush through every chain, final netlist | all 8 chains | 9,824 of 9,824 scan flops | run 020, `make GRADE=125 check-scan` |
-| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 020, `make GRADE=125 check-fourstate` |
-| outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the placed database; fails on a moved pin | run 020, `make GRADE=125 check-drop-in` |
-| utilization on the fixed outline | reported | 54.18% (58.42% with the flow's buffers and ties) at placement | run 020, `make GRADE=125 check-floorplan` |
-| die | 3:2, at most 3,470,000 um2 | 2,280.00 x 1,519.56 um | run 020, outline check |
-| setup WNS, slow corner, syn | 0 | -0.164 ns on the extracted routed database before ECO (TNS -0.832 ns, two classes); the ECO stage's rounds made it worse (-1.058 ns, all from the product's sign bit into the split's bins) | run 020 |
-| hold WNS, fast corner, syn | 0 | -0.028 ns before ECO, +0.032 ns after | run 020, ECO stage's extraction |
-| routing | no overflow, 0 router violations | no global-route overflow; 0 violations after detailed route and after ECO | run 020 |
-| idle standard-cell power | 15% of the workload's | 8.1% (7.482 against 92.319 mW, typical corner) | run 020, `make GRADE=125 check-power` |
-| clock-pin slew, port budgets, IR, DRC, LVS, antenna, views, whole sign-off | as for the 115 MHz design | not yet run on the grade | |
+| setup WNS, slow corner, OCV | 0 | +0.151 ns (syn), +1.394 ns (ref), +5.745 ns (shift) | run 022, signoff slack |
+| hold WNS, fast corner | 0 | +0.047 ns (syn, ref), +0.043 ns (shift) | run 022, signoff slack |
+| clock-pin slew, typical | 150 ps | 136.7 ps, 0 of 10,008 pins over | run 022, signoff clocks |
+| port budgets (skew of port registers) | 0.5 ns (clk_syn, clk_ref), 0.6 ns (pclk), 1.2 ns (scan_clk) | 0.128, 0.128, 0.032 and 0.126 ns at slow | run 022, signoff clocks |
+| IR drop per rail | 3% | VSS 0.050%, VDD 0.043% | run 022, signoff ir |
+| DRC, LVS, antenna | clean | 862 KLayout rules clean; 220,472 instances, 91,460 nets, 174 ports matched; 0 antenna nets | run 022, signoff drc, lvs, antenna |
+| routing | Metal1 to Metal5, no open or short | 0 violations, 0 nets above Metal5; no global-route overflow | run 022, signoff routing |
+| die and aspect | at most 3,470,000 um2, 3:2 | 3,464,600 um2 (2,280.00 x 1,519.56 um), 1.5004 | run 022, signoff goals |
+| outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the final database; fails on a moved pin | run 022, signoff frozen; `make GRADE=125 check-drop-in` |
+| utilization on the fixed outline | reported | 54.63% counted, 60.76% with the flow's buffers and ties (final database; CORE_UTILIZATION 0.546) | run 022, `make GRADE=125 check-utilization` |
+| item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 022, `make GRADE=125 check-switch` |
+| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 022, `make GRADE=125 check-switch` |
+| item 9 on the zero-delay final netlist | 4.000 ns | 4.000 ns in both runs | run 022, `make GRADE=125 check-switch-netlist` |
+| item 9 with delays, slow and fast | none shorter than the source's steady pulses | none shorter (steady low phase of clk_syn 3.891 ns slow, 3.956 ns fast; duty distortion +0.115 and +0.046 ns from STA) | run 022, `make GRADE=125 check-switch-timed` |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.564 and 2.551 ns | run 022, `make GRADE=125 check-clock-tree` |
+| skew in each mode | 0.6 ns | 0.579 ns in syn, ref and over every tree in shift | run 022, `make GRADE=125 check-clock-tree` |
+| scan flush through every chain, final netlist | all 8 chains | 9,999 of 9,999 scan flops | run 022, `make GRADE=125 check-scan` |
+| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 022, `make GRADE=125 check-fourstate` |
+| idle standard-cell power | 15% of the workload's | 8.0% (7.481 against 93.977 mW, typical corner) | run 022, `make GRADE=125 check-power` |
+| TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 022, `make GRADE=125 check-topmetal2` |
+| views against flat timing and the layout | 5% or 20 ps; LEF equal to the GDS and netlist | worst 0.1 ps over 12 models, chip-level arrivals within 3.7 ps; outline and 174 pins equal, 93 gate and 77 diffusion antenna figures equal | run 022, `make GRADE=125 check-views` |
 
 ## Status
 
@@ -124,30 +131,43 @@ Open, none of them a miss of a limit (details in the integration notes, Open ite
 
 ### 125 MHz grade
 
-Open: the grade is not signed off, and release 1.2 is not made. Done so far, on main: the timing session of
-release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its seven failing classes behind the
-top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the grade), the unit benches and the
-proof that cover them, the locked testbench, coverage and mutants on the grade, the fixed outline and the drop-in
-check, the grade's generated constraints, the own checks with the grade's periods, and the grade's first layout
-(run 020, routed at -0.164 ns before ECO; its ECO rounds made setup worse at the butterfly product's sign bit, a
-class that run 021's RTL has since re-balanced). Still to do, in this order: the layout from the current RTL
-through the ECO stage (with a rule that keeps a round's input when the round makes setup worse), the whole sign-off
-run of canakkale_pns_125 and its own checks, the grade's hand-off views and their section in the integration
-notes, and `make GRADE=125 release`.
+Signed off on a working build, not released. Run 022 built the grade's layout from the RTL that main carries
+(commit adf2a1c's) with the ECO stage of commit 1fb9d71, and `make GRADE=125 signoff` on that build said
+`SIGNOFF PASS canakkale_pns_125: 30 passed; not applicable: rebuilt, levels, faults, record`, with every own check
+passing and the views built and checked. Its figures went to runs/signoff.csv under canakkale_pns_125. Release
+1.2 is not made: it needs one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` from a clean checkout, which
+by run 022's stage times takes about 4 h 50 min (flow 2 h 40 min, sign-off 1 h 30 min, release bars about
+30 min). The stages repeat exactly at 8 threads (run 015 showed it for release 1.1), so that run is expected to
+rebuild run 022's final database.
+
+Done on main: the timing session of release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its
+seven failing classes behind the top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the
+grade), the unit benches and the proof that cover them, the fixed outline and the drop-in check, the grade's
+generated constraints, the own checks with the grade's periods, the grade's ECO stage (`flow/eco_125.mk`), and
+runs 020 and 022.
 
 Known weaknesses of the grade:
 
 - The grade's version of each changed process stands beside the released one in a generate block, because the
   released lines must keep their source positions for the 115 MHz netlist to stay byte for byte release 1.1's.
   A fix to such a process must be made in both.
-- The butterfly's write data and the split's sums are the nearest paths at placement (+0.041 ns, run 021). The
-  global-route estimate does not correlate with extraction at single endpoints (run 012), so the grade is judged
-  on the extracted routed database.
+- The grade's ECO stage adds options to the setup repair of release 1.1's `eco.tcl` by renaming OpenROAD's
+  `repair_timing` command and wrapping it (`flow/scripts/eco_125.tcl`), because `eco.tcl` is held unchanged for the
+  115 MHz design. An OpenROAD whose `repair_timing` is not a renamable command breaks the stage.
+- Skew is 0.579 ns in every mode against the 0.6 ns limit, 21 ps of margin (run 022; run 020 had 0.447 ns). The
+  ECO's clock-leaf upsizing is the likely cause; it was not examined.
+- u_bank0_ram's clock pins read 0.244 ns at the slow corner after the ECO, above the ECO's own 0.185 ns; their
+  leaf has no larger size. Sign-off's clock-pin slew check does not count the SRAMs' clock pins (as in release 1.1).
+- Hold at fast has +0.047 ns in syn and +0.043 ns in shift (run 022); round 1 of the ECO ended at +0.012 ns, and
+  round 2's hold repair raised it.
+- The global-route estimate does not correlate with extraction at single endpoints (run 012; run 022: -0.27 ns at
+  global route, -0.064 ns extracted after routing), so the grade is judged on the extracted routed database.
 - The segment read register also samples DOUT on the first edge after a read, a value that is never used; no
   timed gate-level simulation has looked at it.
 - The existing timed bad input `switch_timed_late_enable.pl` no longer fails check-switch-timed, because the gate's
   setup slack absorbs its 3 ns; it stays in as a listed miss, and `switch_timed_enable_high_phase.pl` fails at
   both grades.
+- Control mutant 107 survives the locked top-level bench at the grade; the proof and the engine bench catch it.
 
 ## Releases
 
@@ -226,4 +246,7 @@ configuration and runs `make check-release-inputs`, which holds its netlist and 
 place of its flow, and builds its floorplan for the drop-in check; beside that it runs the grade's flow through
 global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
 check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
-clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020.
+clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020; rehearsal 4
+(clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022. `make test` includes
+`test-eco-keep`, which runs the grade's ECO selection on round logs from tests/cases and fails unless it keeps the
+input of a worse round and stops on two bad logs.
