@@ -233,3 +233,12 @@ scratch ECO round above loaded the machine. It passed in 1,398 s: 115 MHz synthe
 floorplan 87 (background 305); grade flow through placement 1,287 (synthesis 215, floorplan 205, grid 11,
 placement 856); ``make -j 6 test`` 257; function checks of both configurations side by side 596 and 600; then
 grade timing 30, floorplan check 16, drop-in 55 and early 108 side by side.
+
+CI rehearsal 5
+--------------
+
+A clean clone of commit 9e924cf ran ``.ci/run`` with an empty HOME beside ``signoff run --release`` on this build
+(``-j 6``, below). It passed in 1,435 s (exit 0): 115 MHz synthesis 182, check-release-inputs 0, floorplan 56
+(background 238); grade flow through placement 1,278 (synthesis 179, floorplan 133, grid 10, placement 956);
+``make -j 6 test`` 202; function checks of both configurations side by side 525 and 528; then grade timing 34,
+floorplan check 15, drop-in 76 and early 155 side by side.

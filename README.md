@@ -171,6 +171,13 @@ Known weaknesses of the grade:
 
 ## Releases
 
+### Release 1.2 (125 MHz grade): not made
+
+Release 1.2 is to be the grade canakkale_pns_125 from one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` on
+a clean checkout. That run has not been made. Run 022 signed the grade off on a working build of the same inputs
+(see Status); the release's commit, verdicts, wall time and checksums will be recorded here and in runs/ once the
+run is made.
+
 ### Release 1.1
 
 **Release 1.1 is commit ac81ea8.** It changes the hand-off views and the release run, not the design: RTL,
