@@ -225,6 +225,22 @@ This is a working build: synthesis, floorplan and grid came from an earlier invo
 the ECO stage was started by hand after ``make route``. It is not release 1.2, which needs one ``make GRADE=125
 release`` from a clean checkout.
 
+Release bars on this build
+--------------------------
+
+``signoff run signoff/canakkale_pns_125.toml -j 6 --release --out build/signoff_release_125_trial`` on the same
+build, from 20:30 to 21:12, beside CI rehearsal 5:
+
+.. code-block:: none
+
+   PASS  lvs          14 of 14 items passed, 1642 s
+   PASS  drc          3 of 3 items passed, 1851 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS canakkale_pns_125: 31 passed; not applicable: rebuilt, levels, faults
+
+The record item compared the run's figures with the rows that the sign-off run above wrote to runs/signoff.csv.
+This is a trial on a working build, not release 1.2.
+
 CI rehearsal 4
 --------------
 

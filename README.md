@@ -134,7 +134,8 @@ Open, none of them a miss of a limit (details in the integration notes, Open ite
 Signed off on a working build, not released. Run 022 built the grade's layout from the RTL that main carries
 (commit adf2a1c's) with the ECO stage of commit 1fb9d71, and `make GRADE=125 signoff` on that build said
 `SIGNOFF PASS canakkale_pns_125: 30 passed; not applicable: rebuilt, levels, faults, record`, with every own check
-passing and the views built and checked. Its figures went to runs/signoff.csv under canakkale_pns_125. Release
+passing and the views built and checked; `signoff run --release` on the same build said `SIGNOFF PASS
+canakkale_pns_125: 31 passed` (record 23 of 23). Its figures went to runs/signoff.csv under canakkale_pns_125. Release
 1.2 is not made: it needs one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` from a clean checkout, which
 by run 022's stage times takes about 4 h 50 min (flow 2 h 40 min, sign-off 1 h 30 min, release bars about
 30 min). The stages repeat exactly at 8 threads (run 015 showed it for release 1.1), so that run is expected to
