@@ -156,7 +156,13 @@ Known weaknesses of the grade:
   `repair_timing` command and wrapping it (`flow/scripts/eco_125.tcl`), because `eco.tcl` is held unchanged for the
   115 MHz design. An OpenROAD whose `repair_timing` is not a renamable command breaks the stage.
 - Skew is 0.579 ns in every mode against the 0.6 ns limit, 21 ps of margin (run 022; run 020 had 0.447 ns). The
-  ECO's clock-leaf upsizing is the likely cause; it was not examined.
+  latest sinks are u_bank1_ram's clock pins and its read register, behind the tree's branch
+  clkbuf_engine_0_1_4_5 and its far buffer. Read with `flow/scripts/clock_report.tcl` on run 022's databases and
+  the ECO stage's slow extractions, that branch put them at 2.720 ns before the ECO (insertion over the 2.7 ns
+  limit, skew 0.714 ns; wires of 0.108 and 0.099 ns into the two buffers), and the ECO's upsizing of
+  clkbuf_engine_0_1_4_5 to sg13g2_buf_16 took them to 2.633 ns (skew 0.598 ns; 0.579 ns on the final
+  extraction). The ECO lowers skew; the long branch to u_bank1_ram comes from the tree builder, and the layout
+  passes the insertion limit only after the ECO.
 - u_bank0_ram's clock pins read 0.244 ns at the slow corner after the ECO, above the ECO's own 0.185 ns; their
   leaf has no larger size. Sign-off's clock-pin slew check does not count the SRAMs' clock pins (as in release 1.1).
 - Hold at fast has +0.047 ns in syn and +0.043 ns in shift (run 022); round 1 of the ECO ended at +0.012 ns, and
