@@ -208,8 +208,23 @@ ifeq ($(GRADE),125)
 DROP_IN_START ?= build/flow/2_floorplan.odb
 DROP_IN_DIR = build/drop_in_125
 
+# It is built as a plain `make floorplan` builds it. The variables that the grade's configuration exports are taken
+# out of the sub-make's environment: VERILOG_DEFINES left in it made the 115 MHz netlist the grade's, and its
+# floorplan a larger die than release 1.1's (run 023, where sign-off's frozen check failed on it). The rule then
+# holds the netlist and stage files to release 1.1's (check-release-inputs), so that such a leak stops the grade's
+# release in its first minutes; CI builds the floorplan through this rule.
+GRADE_EXPORTS := $(shell sed -n 's/^export \([A-Za-z0-9_]*\) .*/\1/p' flow/config_125.mk)
+ifeq ($(filter VERILOG_DEFINES,$(GRADE_EXPORTS)),)
+$(error flow/config_125.mk: no exported VERILOG_DEFINES found to keep out of the 115 MHz floorplan)
+endif
+
+.PHONY: drop-in-start
+drop-in-start: $(DROP_IN_START)
+
 $(DROP_IN_START):
-	$(MAKE) floorplan GRADE=115 FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START)))
+	env $(addprefix -u ,$(GRADE_EXPORTS)) $(MAKE) floorplan GRADE=115 FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START)))
+	env $(addprefix -u ,$(GRADE_EXPORTS)) $(MAKE) check-release-inputs GRADE=115 \
+	  FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START))) || { rm -f $@; exit 1; }
 
 signoff: $(DROP_IN_START)
 
