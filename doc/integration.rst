@@ -674,7 +674,9 @@ The 125 MHz grade, canakkale_pns_125, drops into the place of the 115 MHz
 block: the same die, pins by edge, order and shape, supply pins, register
 map and reset behaviour. A chip whose synthesizer runs clk_syn at 125 MHz
 takes the grade's views, and one at 115 MHz takes release 1.1's. The
-grade's views are not released: release 1.2 has not been made.
+grade's views are not released: release 1.2 has not been made (run 023,
+the release run, failed sign-off's frozen check on a wrongly built
+reference floorplan; see the README).
 ``make GRADE=125 views`` builds them into ``build/views_125`` from the
 grade's final database and flow/constraints/canakkale_pns_125.sdc, with the
 same scripts, file names and checks as release 1.1's views. Run 022 built

@@ -204,6 +204,15 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 2,035,555
+   * - :doc:`023 <023-release-attempt>`
+     - 125 MHz grade, release attempt from a clean checkout of 2a37480: every database the same file as run 022's;
+       sign-off's frozen check failed on the drop-in floorplan, which held the grade's netlist (fixed in 48a8382)
+     - +0.151 (sign-off)
+     - 0.0
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 2,035,555
 
 Own checks
 ----------
@@ -246,7 +255,7 @@ fail at both grades.
    * - check-topmetal2
      - the kit's TM2.bR spacing on the final GDS (the block draws nothing on TopMetal2)
    * - check-release-inputs
-     - after synthesis of the 115 MHz configuration, its synthesized netlist and its stage files (flow/config.mk, the SDC, eco.mk,
+     - after synthesis of the 115 MHz configuration (and inside ``make GRADE=125 drop-in-start``), its synthesized netlist and its stage files (flow/config.mk, the SDC, eco.mk,
        views.mk and every script of flow/scripts/ at release 1.1 except the hand-run power_sources.tcl) against
        the MD5 sums of release 1.1 in checks/release_inputs.md5, which checks/release_inputs.py wrote from commit
        ac81ea8 and its build's netlist
@@ -297,4 +306,8 @@ and signed off with signoff/canakkale_pns_125.toml. Its constraints are generate
 ``make sdc-125``, and ``make check-sdc-125`` fails when the committed file is stale. Its floorplan keeps release
 1.1's die, core and rows, and ``make GRADE=125 check-floorplan`` reports its utilization instead of holding it to 53%.
 ``make GRADE=125 check-drop-in`` compares the placed database's pins, pin order and outline with the 115 MHz
-floorplan through sign-off's frozen check.
+floorplan through sign-off's frozen check. ``make GRADE=125 signoff`` and ``check-drop-in`` build that floorplan
+first, when it is missing, through ``make GRADE=125 drop-in-start``: a plain 115 MHz ``make floorplan`` with the
+variables that flow/config_125.mk exports taken out of its environment, followed by check-release-inputs on its
+netlist. Run 023 showed why: without that, VERILOG_DEFINES reached the 115 MHz synthesis, and the floorplan was
+the grade's netlist on a larger die.

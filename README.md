@@ -63,8 +63,10 @@ views, are in [doc/integration.rst](doc/integration.rst) and the design review i
 ### 125 MHz grade (canakkale_pns_125)
 
 The grade is signed off on the build of run 022 (working copy, RTL of commit adf2a1c, ECO stage of commit
-1fb9d71): the whole sign-off run said SIGNOFF PASS (30 passed) and every own check passed. Release 1.2 is not
-made: its run from a clean checkout (`make GRADE=125 release`) has not been run.
+1fb9d71): the whole sign-off run said SIGNOFF PASS (30 passed) and every own check passed. Run 023, the release
+run from a clean checkout, rebuilt the same final database, but its sign-off failed the frozen check on a wrongly
+built 115 MHz floorplan (see Releases), so release 1.2 is not made. The figures below are run 022's, which equal
+run 023's wherever run 023 measured them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -136,16 +138,19 @@ Signed off on a working build, not released. Run 022 built the grade's layout fr
 `SIGNOFF PASS canakkale_pns_125: 30 passed; not applicable: rebuilt, levels, faults, record`, with every own check
 passing and the views built and checked; `signoff run --release` on the same build said `SIGNOFF PASS
 canakkale_pns_125: 31 passed` (record 23 of 23). Its figures went to runs/signoff.csv under canakkale_pns_125. Release
-1.2 is not made: it needs one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` from a clean checkout, which
-by run 022's stage times takes about 4 h 50 min (flow 2 h 40 min, sign-off 1 h 30 min, release bars about
-30 min). The stages repeat exactly at 8 threads (run 015 showed it for release 1.1), so that run is expected to
-rebuild run 022's final database.
+1.2 is not made. Run 023 ran `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` on a clean clone of commit
+2a37480: every database from the floorplan to the final one is the same file as run 022's, but sign-off's frozen
+check failed, because the rule that built the 115 MHz floorplan for the drop-in comparison passed the grade's
+VERILOG_DEFINES to its synthesis. Commit 48a8382 fixes the rule, and the frozen check on run 023's final database
+against the floorplan it builds passes. The release run is to be made again from a commit with that fix; by run
+023's times it takes about 5 hours (stages 2 h 46 min from 21:38, sign-off run 1 h 31 min with the own checks
+beside it, then the release bars).
 
 Done on main: the timing session of release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its
 seven failing classes behind the top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the
 grade), the unit benches and the proof that cover them, the fixed outline and the drop-in check, the grade's
-generated constraints, the own checks with the grade's periods, the grade's ECO stage (`flow/eco_125.mk`), and
-runs 020 and 022.
+generated constraints, the own checks with the grade's periods, the grade's ECO stage (`flow/eco_125.mk`), the
+drop-in floorplan's rule (`make GRADE=125 drop-in-start`), and runs 020, 022 and 023.
 
 Known weaknesses of the grade:
 
@@ -180,10 +185,18 @@ Known weaknesses of the grade:
 
 ### Release 1.2 (125 MHz grade): not made
 
-Release 1.2 is to be the grade canakkale_pns_125 from one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` on
-a clean checkout. That run has not been made. Run 022 signed the grade off on a working build of the same inputs
-(see Status); the release's commit, verdicts, wall time and checksums will be recorded here and in runs/ once the
-run is made.
+Release 1.2 is to be the grade canakkale_pns_125 from one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14`
+on a clean checkout. Run 023 ([runs/023-release-attempt.rst](runs/023-release-attempt.rst)) was that run on a clean
+clone of commit 2a37480, and it is not a release: sign-off's frozen check failed. The grade's layout was right,
+every database the same file as run 022's and every other check passing, but the 115 MHz floorplan that the
+drop-in check compares with was built by a sub-make that inherited the grade's VERILOG_DEFINES, so it held the
+grade's netlist on a die of 2,314.08 x 1,542.24 um instead of release 1.1's. Run 022 had passed because its build
+already held a correct 115 MHz floorplan. Commit 48a8382 builds that floorplan without the grade's exported
+variables, as release 1.1's build does (the same file, MD5 5fcc0072f9b6c4276c64b75a10f550b0), holds its netlist
+to release 1.1's inside the rule, and makes CI build it the same way; sign-off's frozen check on run 023's final
+database against it passes (3 of 3). Run 023's lock check was not applicable (the clone's folder held no locked
+files to compare with), where run 022's passed. The release run is to be made again from a commit with that fix,
+in a clone in which the lock check compares.
 
 ### Release 1.1
 
@@ -255,10 +268,11 @@ OpenROAD and Yosys, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Icarus Verilog
 runs the reference model's tests, the register description check, the unit benches of both configurations and
 the segment read's proof. CI (`.ci/run`) runs it, then the function checks of both configurations side by side
 (`signoff run signoff/canakkale_pns.toml --only lock,design,bench,coverage,mutants` and the same for
-`signoff/canakkale_pns_125.toml`) and `make check-sdc-125`. In the background it synthesizes the 115 MHz
-configuration and runs `make check-release-inputs`, which holds its netlist and stage files to release 1.1's in
-place of its flow, and builds its floorplan for the drop-in check; beside that it runs the grade's flow through
-global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
+`signoff/canakkale_pns_125.toml`) and `make check-sdc-125`. In the background it builds the 115 MHz floorplan
+for the drop-in check through `make GRADE=125 drop-in-start`, the rule that the grade's sign-off uses, which
+synthesizes the 115 MHz configuration without the grade's exported variables and runs `make check-release-inputs`
+on it (its netlist and stage files against release 1.1's, in place of its flow); beside that it runs the grade's
+flow through global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
 check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
 clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020; rehearsal 4
 (clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022. `make test` includes
