@@ -154,7 +154,31 @@ the clone's runs/signoff.csv was unchanged after the run.
 The lock check was not applicable, where run 022 passed it: in the folder this clone stood in, sign-off found no
 locked files to compare with. A release run is to be made from a clone in which the lock check compares.
 
-``signoff run --release`` on this build followed; its outcome is recorded below once it has ended.
+``signoff run --release`` on the same build (``--out build/signoff_release_125``) followed, from 01:59 to 02:30:
+
+.. code-block:: none
+
+   FAIL  frozen       1 of 3 items passed, 508 s
+   PASS  lvs          14 of 14 items passed, 1765 s
+   PASS  drc          3 of 3 items passed, 1880 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL canakkale_pns_125 (not signed off): 29 passed; failed: frozen; not applicable: lock, rebuilt, levels, faults
+
+Its frozen lines are those above. Record compared the run's figures with the rows in runs/signoff.csv and passed
+23 of 23. Wall times from ``build/release_125/summary.txt`` (commit 2a374809f45b76d7b90572f174ddcaf3271c4302):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - ``make GRADE=125 signoff``: the drop-in floorplan and stages to the GDS (2 h 46 min), then the views,
+       ``signoff run --record`` and the own checks
+     - 15,639 s (4 h 21 min)
+   * - ``signoff run --release``
+     - 1,894 s (32 min)
+   * - ``make GRADE=125 release``, whole, ``exit 2``
+     - 17,533 s (4 h 52 min)
 
 Own checks
 ----------
@@ -171,7 +195,43 @@ the chip-level session's arrivals within 3.7 ps (pready); the LEF's outline and 
 Checksums
 ---------
 
-Recorded below once ``make release`` has ended.
+From ``build/release_125/checksums.txt`` (``flow/scripts/checksums.py``, MD5). They are the checksums of a failed
+run, not of a release:
+
+.. code-block:: none
+
+   0f4cfff93806f64080cc15a3bf74bd34  build/flow_125/6_final.odb
+   bcbaf49bc04e1f45d9efdb804070492d  build/flow_125/6_final.gds
+   a539c955f9a64b6e76f7d72732c88579  build/flow_125/6_final.gds (dates set to zero)
+   963a7532e726dd874dfd00f5fa24b7fe  build/flow_125/6_final.v
+   bcbaf49bc04e1f45d9efdb804070492d  build/views_125/canakkale_pns.gds
+   a539c955f9a64b6e76f7d72732c88579  build/views_125/canakkale_pns.gds (dates set to zero)
+   587717ca12c36a0986dab6ce3656e5a9  build/views_125/canakkale_pns.lef
+   963a7532e726dd874dfd00f5fa24b7fe  build/views_125/canakkale_pns.v
+   8df1b733fbe7aab545c36d13b508d7ec  build/views_125/canakkale_pns_slow_1p08V_125C.spef
+   ec114137c0725c8442e159724a66b981  build/views_125/canakkale_pns_typ_1p20V_25C.spef
+   c49032bbb7521e427231eb0df65731bb  build/views_125/canakkale_pns_fast_1p32V_m40C.spef
+   d41738399d2e1c789e0018834f2c2271  build/views_125/parasitics.txt
+   e76d15c71f33234a18774309259be13a  build/views_125/canakkale_pns_syn_slow_1p08V_125C_max.lib
+   1f0746fad950bb1db4550a96c6aa5c13  build/views_125/canakkale_pns_syn_slow_1p08V_125C_min.lib
+   0193ec5ddd40326c0e9b29a6f5e3fe99  build/views_125/canakkale_pns_syn_typ_1p20V_25C_max.lib
+   eab703e1beed210b28247212b1d23a3f  build/views_125/canakkale_pns_syn_typ_1p20V_25C_min.lib
+   813f3917fd1dcf42fe876369a627786d  build/views_125/canakkale_pns_syn_fast_1p32V_m40C_max.lib
+   90607b815321dde0399e2db0189f83e6  build/views_125/canakkale_pns_syn_fast_1p32V_m40C_min.lib
+   64d97ca92767403a35973724d7d578f0  build/views_125/canakkale_pns_ref_slow_1p08V_125C_max.lib
+   e927725e56372a18d8ad9996d3f13eda  build/views_125/canakkale_pns_ref_slow_1p08V_125C_min.lib
+   64ac956d078783fa0dd55852827ed4ca  build/views_125/canakkale_pns_ref_typ_1p20V_25C_max.lib
+   a86ce483a01e5549db99cece834090b6  build/views_125/canakkale_pns_ref_typ_1p20V_25C_min.lib
+   2b466e4639b6add99bff6aee0d4a865e  build/views_125/canakkale_pns_ref_fast_1p32V_m40C_max.lib
+   042848862e4ed54e84fcf882e6eb1a12  build/views_125/canakkale_pns_ref_fast_1p32V_m40C_min.lib
+   374e077519733bd08957251c65d6161b  build/views_125/canakkale_pns_syn.sdc
+   59b3f33342cb08d29aef86aa50100f50  build/views_125/canakkale_pns_ref.sdc
+   0f0a40ca3e40e308a122e00b2c71b9b8  build/views_125/canakkale_pns_shift.sdc
+
+The final database and netlist are run 022's files (the same MD5 sums), the GDS equals run 022's with its dates set
+to zero, and every view but the three SPEF files is the same file as run 022's; those differ only in their
+``*DATE`` header line. A release run from the fixed commit is expected to give these checksums for everything but
+the GDS's own checksum and the SPEF files, which carry their write time.
 
 CI
 --

@@ -144,7 +144,7 @@ check failed, because the rule that built the 115 MHz floorplan for the drop-in 
 VERILOG_DEFINES to its synthesis. Commit 48a8382 fixes the rule, and the frozen check on run 023's final database
 against the floorplan it builds passes. The release run is to be made again from a commit with that fix; by run
 023's times it takes about 5 hours (stages 2 h 46 min from 21:38, sign-off run 1 h 31 min with the own checks
-beside it, then the release bars).
+beside it, release bars 32 min; 17,533 s in all).
 
 Done on main: the timing session of release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its
 seven failing classes behind the top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the
@@ -187,8 +187,10 @@ Known weaknesses of the grade:
 
 Release 1.2 is to be the grade canakkale_pns_125 from one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14`
 on a clean checkout. Run 023 ([runs/023-release-attempt.rst](runs/023-release-attempt.rst)) was that run on a clean
-clone of commit 2a37480, and it is not a release: sign-off's frozen check failed. The grade's layout was right,
-every database the same file as run 022's and every other check passing, but the 115 MHz floorplan that the
+clone of commit 2a37480, and it is not a release: sign-off's frozen check failed (`make GRADE=125 signoff`:
+`SIGNOFF FAIL canakkale_pns_125 (not signed off): 28 passed; failed: frozen`; `signoff run --release`: 29 passed,
+record 23 of 23, failed: frozen; exit 2 after 17,533 s). The grade's layout was right,
+every database the same file as run 022's and every other check that ran passing, but the 115 MHz floorplan that the
 drop-in check compares with was built by a sub-make that inherited the grade's VERILOG_DEFINES, so it held the
 grade's netlist on a die of 2,314.08 x 1,542.24 um instead of release 1.1's. Run 022 had passed because its build
 already held a correct 115 MHz floorplan. Commit 48a8382 builds that floorplan without the grade's exported
@@ -275,6 +277,8 @@ on it (its netlist and stage files against release 1.1's, in place of its flow);
 flow through global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
 check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
 clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020; rehearsal 4
-(clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022. `make test` includes
+(clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022; rehearsal 7 (clean clone of
+48a8382, the first with the drop-in floorplan built through the grade's rule, under run 023's sign-off) took
+1,433 s and is in run 023. `make test` includes
 `test-eco-keep`, which runs the grade's ECO selection on round logs from tests/cases and fails unless it keeps the
 input of a worse round and stops on two bad logs.
