@@ -274,7 +274,7 @@ paths and the kit's slow Liberty.
        1.1's layout (pins, pin order, outline).
      - floorplan check of the grade; sign-off goals (die area, aspect); the
        pin and outline comparison, seen to fail once on a moved pin
-     - fixed: the outline check stops the floorplan unless die, core and rows are release 1.1's; sign-off's frozen check (pins, pin order, outline) passes on the grade's placed database and fails on tests/cases/drop_in_moved_pin.tcl (make GRADE=125 check-drop-in, run 020), and passes in the whole sign-off on run 022's final database; in run 023, a clean release run, it failed because the 115 MHz floorplan it compares with was synthesized with the grade's VERILOG_DEFINES (the reference was wrong, not the layout); the rule that builds that floorplan now drops the grade's exported variables and holds its netlist to release 1.1's, and the frozen check on run 023's final database against the floorplan it builds passes; goals die area 3,464,600 um2 and aspect 1.5004 pass; utilization 54.63% on run 022's final database; no global-route overflow
+     - fixed: the outline check stops the floorplan unless die, core and rows are release 1.1's; sign-off's frozen check (pins, pin order, outline) passes on the grade's placed database and fails on tests/cases/drop_in_moved_pin.tcl (make GRADE=125 check-drop-in, run 020), and passes in the whole sign-off on run 022's final database; in run 023, a clean release run, it failed because the 115 MHz floorplan it compares with was synthesized with the grade's VERILOG_DEFINES (the reference was wrong, not the layout); the rule that builds that floorplan now drops the grade's exported variables and holds its netlist to release 1.1's, and the frozen check on run 023's final database against the floorplan it builds passes; in run 024, the release run of release 1.2, the rule built release 1.1's floorplan and frozen passed (3 of 3) in the whole sign-off and in signoff run --release; goals die area 3,464,600 um2 and aspect 1.5004 pass; utilization 54.63% on the final database of runs 022 and 024; no global-route overflow
    * - GR-4
      - The plan left out the butterfly (its output at +0.091 ns at 115 MHz,
        about -0.59 ns at 8.000 ns) and the alignment loop's multiplier

@@ -674,18 +674,19 @@ The 125 MHz grade, canakkale_pns_125, drops into the place of the 115 MHz
 block: the same die, pins by edge, order and shape, supply pins, register
 map and reset behaviour. A chip whose synthesizer runs clk_syn at 125 MHz
 takes the grade's views, and one at 115 MHz takes release 1.1's. The
-grade's views are not released: release 1.2 has not been made (run 023,
-the release run, failed sign-off's frozen check on a wrongly built
-reference floorplan; see the README).
+grade's views are release 1.2's (commit b00029e, run 024, SIGNOFF PASS in
+the whole sign-off run and in ``signoff run --release``).
 ``make GRADE=125 views`` builds them into ``build/views_125`` from the
 grade's final database and flow/constraints/canakkale_pns_125.sdc, with the
-same scripts, file names and checks as release 1.1's views. Run 022 built
-them from its final database, which sign-off passed, and ``make GRADE=125
-check-views`` passed on them: every arc of the twelve Liberty models (syn and
-ref, slow, typical and fast, late and early) within 0.1 ps of derated flat
-timing, chip-level arrivals within 3.7 ps, the LEF's outline and 174 pins
-those of the GDS, and its antenna figures (93 gate, 77 diffusion) those of
-the grade's final netlist.
+same scripts, file names and checks as release 1.1's views: GDS, LEF with
+antenna figures, late and early Liberty models for syn and ref at slow,
+typical and fast, netlist, SPEF for each corner and SDC for syn, ref and
+shift; the register description is release 1.1's. In run 024 ``make
+GRADE=125 check-views`` passed on them: every arc of the twelve Liberty
+models within 0.1 ps of derated flat timing, chip-level arrivals within
+5% or 20 ps, the LEF's outline and 174 pins those of the GDS, and its
+antenna figures (93 gate, 77 diffusion) those of the grade's final netlist.
+The run record gives each view's MD5 checksum.
 
 .. list-table::
    :header-rows: 1

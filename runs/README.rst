@@ -213,6 +213,15 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 2,035,555
+   * - :doc:`024 <024-release-1.2>`
+     - 125 MHz grade, release 1.2: clean checkout of b00029e through ``make GRADE=125 release``, SIGNOFF PASS (30
+       passed; ``--release`` 31 passed, record 23 of 23), 16,416 s; final DEF and netlist run 022's
+     - +0.151 (sign-off)
+     - 0.0
+     - +0.047 (sign-off)
+     - 0
+     - 0
+     - 2,035,555
 
 Own checks
 ----------

@@ -7,7 +7,7 @@ in fractional delay and gain. Once it has converged, the block streams the resid
 accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAMs. It runs at 115 MHz on
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk. A 125 MHz speed grade (canakkale_pns_125, clk_syn at 8.000 ns) is built from the same RTL with
-the define CANAKKALE_PNS_125, on release 1.1's outline and pins.
+the define CANAKKALE_PNS_125, on release 1.1's outline and pins; it is release 1.2.
 
 ![routed design of releases 1.0 and 1.1, coloured by unit as the legend gives](runs/014-routed.png)
 
@@ -60,48 +60,48 @@ views, are in [doc/integration.rst](doc/integration.rst) and the design review i
 | LEF against the layout | outline, pins and antenna figures equal | pass: outline and 174 pins equal the GDS; 93 gate and 78 diffusion figures equal the final netlist's | run 015, `make check-views` |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 015, `make check-topmetal2` |
 
-### 125 MHz grade (canakkale_pns_125)
+### 125 MHz grade (canakkale_pns_125, release 1.2)
 
-The grade is signed off on the build of run 022 (working copy, RTL of commit adf2a1c, ECO stage of commit
-1fb9d71): the whole sign-off run said SIGNOFF PASS (30 passed) and every own check passed. Run 023, the release
-run from a clean checkout, rebuilt the same final database, but its sign-off failed the frozen check on a wrongly
-built 115 MHz floorplan (see Releases), so release 1.2 is not made. The figures below are run 022's, which equal
-run 023's wherever run 023 measured them.
+Release 1.2 is commit b00029e. Run 024, a clean checkout of it through `make GRADE=125 release`, said SIGNOFF PASS
+in the whole sign-off run (30 passed) and in `signoff run --release` (31 passed, record 23 of 23), and every own check
+passed (see Releases). Its final layout is run 022's (the same final DEF and netlist), and every figure that run 024
+measured equals run 022's; rows that name run 024 were measured there, rows that name an earlier run were not
+part of the release run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timing session of release 1.1's layout at 8.000 ns, syn, slow | (starting point) | -0.568 ns, TNS -17.66 ns, 77 endpoints in seven classes | run 016 |
 | the same classes on the grade's routed layout before ECO | (measure) | every class above +0.3 ns; WNS -0.064 ns at one clock-gate enable | run 022 |
-| 115 MHz configuration against release 1.1 | netlist byte for byte, stage files unchanged | 40 of 40 equal | run 020, `make check-release-inputs`; CI rehearsal 4 (run 022) |
-| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 022, signoff bench and goals |
-| testbench runs, RTL (the locked testbench) | all pass | 12 of 12 | run 022, signoff bench |
-| gate-level simulation of the final netlist | sign-off gatesim | 24 of 24 items pass | run 022, signoff gatesim |
-| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30) and 95% (19 of 20; survivor 107, a read issued under a segment write, is caught by the proof and the engine bench) | run 022, signoff mutants |
-| line and branch coverage | 90% | 99.17% of lines, 98.25% of branches | run 022, signoff coverage |
+| 115 MHz configuration against release 1.1 | netlist byte for byte, stage files unchanged | 40 of 40 equal | run 020, `make check-release-inputs`; CI rehearsal 4 (run 022); run 024's drop-in floorplan |
+| segment period (bench_segment_cycles) | 16,384 cycles | 16,384 | run 024, signoff bench and goals |
+| testbench runs, RTL (the locked testbench) | all pass | 12 of 12 | run 024, signoff bench |
+| gate-level simulation of the final netlist | sign-off gatesim | 24 of 24 items pass | run 024, signoff gatesim |
+| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30) and 95% (19 of 20; survivor 107, a read issued under a segment write, is caught by the proof and the engine bench) | run 024, signoff mutants |
+| line and branch coverage | 90% | 99.17% of lines, 98.25% of branches | run 024, signoff coverage |
 | segment buffer's two-cycle read | proof or assertion | proved (abc pdr), fails on three bad inputs | `make test-segment-read` |
 | accumulator: no write on a read slot | assertion at 2 and 4 multipliers | holds at 2, 3 and 4 multipliers, fails on its bad input | `make test-accumulate` |
 | butterfly write-back after the operand read | 8 cycles | 8 at 2 and 4 multipliers, fails on its bad input | `make test-butterfly` |
-| setup WNS, slow corner, OCV | 0 | +0.151 ns (syn), +1.394 ns (ref), +5.745 ns (shift) | run 022, signoff slack |
-| hold WNS, fast corner | 0 | +0.047 ns (syn, ref), +0.043 ns (shift) | run 022, signoff slack |
-| clock-pin slew, typical | 150 ps | 136.7 ps, 0 of 10,008 pins over | run 022, signoff clocks |
-| port budgets (skew of port registers) | 0.5 ns (clk_syn, clk_ref), 0.6 ns (pclk), 1.2 ns (scan_clk) | 0.128, 0.128, 0.032 and 0.126 ns at slow | run 022, signoff clocks |
-| IR drop per rail | 3% | VSS 0.050%, VDD 0.043% | run 022, signoff ir |
-| DRC, LVS, antenna | clean | 862 KLayout rules clean; 220,472 instances, 91,460 nets, 174 ports matched; 0 antenna nets | run 022, signoff drc, lvs, antenna |
-| routing | Metal1 to Metal5, no open or short | 0 violations, 0 nets above Metal5; no global-route overflow | run 022, signoff routing |
-| die and aspect | at most 3,470,000 um2, 3:2 | 3,464,600 um2 (2,280.00 x 1,519.56 um), 1.5004 | run 022, signoff goals |
-| outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the final database; fails on a moved pin | run 022, signoff frozen; `make GRADE=125 check-drop-in` |
-| utilization on the fixed outline | reported | 54.63% counted, 60.76% with the flow's buffers and ties (final database; CORE_UTILIZATION 0.546) | run 022, `make GRADE=125 check-utilization` |
-| item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 022, `make GRADE=125 check-switch` |
-| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 022, `make GRADE=125 check-switch` |
-| item 9 on the zero-delay final netlist | 4.000 ns | 4.000 ns in both runs | run 022, `make GRADE=125 check-switch-netlist` |
-| item 9 with delays, slow and fast | none shorter than the source's steady pulses | none shorter (steady low phase of clk_syn 3.891 ns slow, 3.956 ns fast; duty distortion +0.115 and +0.046 ns from STA) | run 022, `make GRADE=125 check-switch-timed` |
-| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.564 and 2.551 ns | run 022, `make GRADE=125 check-clock-tree` |
-| skew in each mode | 0.6 ns | 0.579 ns in syn, ref and over every tree in shift | run 022, `make GRADE=125 check-clock-tree` |
-| scan flush through every chain, final netlist | all 8 chains | 9,999 of 9,999 scan flops | run 022, `make GRADE=125 check-scan` |
-| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 022, `make GRADE=125 check-fourstate` |
-| idle standard-cell power | 15% of the workload's | 8.0% (7.481 against 93.977 mW, typical corner) | run 022, `make GRADE=125 check-power` |
-| TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 022, `make GRADE=125 check-topmetal2` |
-| views against flat timing and the layout | 5% or 20 ps; LEF equal to the GDS and netlist | worst 0.1 ps over 12 models, chip-level arrivals within 3.7 ps; outline and 174 pins equal, 93 gate and 77 diffusion antenna figures equal | run 022, `make GRADE=125 check-views` |
+| setup WNS, slow corner, OCV | 0 | +0.151 ns (syn), +1.394 ns (ref), +5.745 ns (shift) | run 024, signoff slack |
+| hold WNS, fast corner | 0 | +0.047 ns (syn, ref), +0.043 ns (shift) | run 024, signoff slack |
+| clock-pin slew, typical | 150 ps | 136.7 ps, 0 of 10,008 pins over | run 024, signoff clocks |
+| port budgets (skew of port registers) | 0.5 ns (clk_syn, clk_ref), 0.6 ns (pclk), 1.2 ns (scan_clk) | 0.128, 0.128, 0.032 and 0.126 ns at slow | run 024, signoff clocks |
+| IR drop per rail | 3% | VSS 0.050%, VDD 0.043% | run 024, signoff ir |
+| DRC, LVS, antenna | clean | 862 KLayout rules clean; 220,472 instances, 91,460 nets, 174 ports matched; 0 antenna nets | run 024, signoff drc, lvs, antenna |
+| routing | Metal1 to Metal5, no open or short | 0 violations, 0 nets above Metal5; no global-route overflow | run 024, signoff routing |
+| die and aspect | at most 3,470,000 um2, 3:2 | 3,464,600 um2 (2,280.00 x 1,519.56 um), 1.5004 | run 024, signoff goals |
+| outline and pins (drop-in) | release 1.1's die, core, pins and pin order | equal: sign-off frozen (pins, pin_order, outline) passes on the final database; fails on a moved pin | run 024, signoff frozen; run 020, `make GRADE=125 check-drop-in` (the moved pin) |
+| utilization on the fixed outline | reported | 54.63% counted, 60.76% with the flow's buffers and ties (final database; CORE_UTILIZATION 0.546) | run 024, `make GRADE=125 check-utilization` |
+| item 9: shortest mux-output pulse, RTL | 4.000 ns | 4.000 ns in both runs | run 024, `make GRADE=125 check-switch` |
+| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | run 024, `make GRADE=125 check-switch` |
+| item 9 on the zero-delay final netlist | 4.000 ns | 4.000 ns in both runs | run 024, `make GRADE=125 check-switch-netlist` |
+| item 9 with delays, slow and fast | none shorter than the source's steady pulses | none shorter (steady low phase of clk_syn 3.891 ns slow, 3.956 ns fast; duty distortion +0.115 and +0.046 ns from STA) | run 024, `make GRADE=125 check-switch-timed` |
+| insertion delay, clk_syn and clk_ref | 2.7 ns | 2.564 and 2.551 ns | run 024, `make GRADE=125 check-clock-tree` |
+| skew in each mode | 0.6 ns | 0.579 ns in syn, ref and over every tree in shift | run 024, `make GRADE=125 check-clock-tree` |
+| scan flush through every chain, final netlist | all 8 chains | 9,999 of 9,999 scan flops | run 024, `make GRADE=125 check-scan` |
+| four-state reset simulation | no unknown control output | pass, 0 unknown in 10,415 samples | run 024, `make GRADE=125 check-fourstate` |
+| idle standard-cell power | 15% of the workload's | 8.0% (7.481 against 93.977 mW, typical corner) | run 024, `make GRADE=125 check-power` |
+| TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 024, `make GRADE=125 check-topmetal2` |
+| views against flat timing and the layout | 5% or 20 ps; LEF equal to the GDS and netlist | worst 0.1 ps over 12 models, chip-level arrivals within 3.7 ps; outline and 174 pins equal, 93 gate and 77 diffusion antenna figures equal | run 024, `make GRADE=125 check-views` |
 
 ## Status
 
@@ -133,24 +133,20 @@ Open, none of them a miss of a limit (details in the integration notes, Open ite
 
 ### 125 MHz grade
 
-Signed off on a working build, not released. Run 022 built the grade's layout from the RTL that main carries
-(commit adf2a1c's) with the ECO stage of commit 1fb9d71, and `make GRADE=125 signoff` on that build said
-`SIGNOFF PASS canakkale_pns_125: 30 passed; not applicable: rebuilt, levels, faults, record`, with every own check
-passing and the views built and checked; `signoff run --release` on the same build said `SIGNOFF PASS
-canakkale_pns_125: 31 passed` (record 23 of 23). Its figures went to runs/signoff.csv under canakkale_pns_125. Release
-1.2 is not made. Run 023 ran `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14` on a clean clone of commit
-2a37480: every database from the floorplan to the final one is the same file as run 022's, but sign-off's frozen
-check failed, because the rule that built the 115 MHz floorplan for the drop-in comparison passed the grade's
-VERILOG_DEFINES to its synthesis. Commit 48a8382 fixes the rule, and the frozen check on run 023's final database
-against the floorplan it builds passes. The release run is to be made again from a commit with that fix; by run
-023's times it takes about 5 hours (stages 2 h 46 min from 21:38, sign-off run 1 h 31 min with the own checks
-beside it, release bars 32 min; 17,533 s in all).
+Closed, from commit b00029e (release 1.2): the grade is signed off in modes syn, ref and shift. Run 024, a clean
+checkout of that commit through `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14`, said `SIGNOFF PASS
+canakkale_pns_125: 30 passed; not applicable: rebuilt, levels, faults, record` in the whole sign-off run and
+`SIGNOFF PASS canakkale_pns_125: 31 passed; not applicable: rebuilt, levels, faults` in `signoff run --release`
+(lock 3 of 3, frozen 3 of 3, record 23 of 23), and every own check passed, in 16,416 s. Its open items stand in
+[tb/pending](tb/pending), the project's one list of open items, which has no row. Run 023, the first release run
+(commit 2a37480), failed sign-off's frozen check on a wrongly built 115 MHz floorplan; commit 48a8382 fixed the
+rule that builds it, and run 024 is the release run from a commit with that fix.
 
 Done on main: the timing session of release 1.1's layout at 8.000 ns (run 016), structural fixes for each of its
 seven failing classes behind the top's SPEED_GRADE (runs 017, 018 and 021, and the specification's section on the
 grade), the unit benches and the proof that cover them, the fixed outline and the drop-in check, the grade's
 generated constraints, the own checks with the grade's periods, the grade's ECO stage (`flow/eco_125.mk`), the
-drop-in floorplan's rule (`make GRADE=125 drop-in-start`), and runs 020, 022 and 023.
+drop-in floorplan's rule (`make GRADE=125 drop-in-start`), runs 020, 022 and 023, and the release run 024.
 
 Known weaknesses of the grade:
 
@@ -183,22 +179,47 @@ Known weaknesses of the grade:
 
 ## Releases
 
-### Release 1.2 (125 MHz grade): not made
+### Release 1.2 (125 MHz grade)
 
-Release 1.2 is to be the grade canakkale_pns_125 from one `make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14`
-on a clean checkout. Run 023 ([runs/023-release-attempt.rst](runs/023-release-attempt.rst)) was that run on a clean
-clone of commit 2a37480, and it is not a release: sign-off's frozen check failed (`make GRADE=125 signoff`:
-`SIGNOFF FAIL canakkale_pns_125 (not signed off): 28 passed; failed: frozen`; `signoff run --release`: 29 passed,
-record 23 of 23, failed: frozen; exit 2 after 17,533 s). The grade's layout was right,
-every database the same file as run 022's and every other check that ran passing, but the 115 MHz floorplan that the
-drop-in check compares with was built by a sub-make that inherited the grade's VERILOG_DEFINES, so it held the
-grade's netlist on a die of 2,314.08 x 1,542.24 um instead of release 1.1's. Run 022 had passed because its build
-already held a correct 115 MHz floorplan. Commit 48a8382 builds that floorplan without the grade's exported
-variables, as release 1.1's build does (the same file, MD5 5fcc0072f9b6c4276c64b75a10f550b0), holds its netlist
-to release 1.1's inside the rule, and makes CI build it the same way; sign-off's frozen check on run 023's final
-database against it passes (3 of 3). Run 023's lock check was not applicable (the clone's folder held no locked
-files to compare with), where run 022's passed. The release run is to be made again from a commit with that fix,
-in a clone in which the lock check compares.
+**Release 1.2 is commit b00029e.** It adds the 125 MHz speed grade canakkale_pns_125 beside release 1.1, which
+stays released and buildable from main (`make release`; CI holds its netlist and stage files to release 1.1's). The
+grade is built from the same RTL with the define CANAKKALE_PNS_125, the grade's generated constraints (clk_syn at
+8.000 ns), release 1.1's outline, pins and pin order, and the grade's ECO stage (`flow/eco_125.mk`); runs 016 to
+022 and the specification's section on the grade record what it changes.
+
+Run 024 ([runs/024-release-1.2.rst](runs/024-release-1.2.rst)) cloned b00029e beside the project's checkout,
+linked `build/` to an empty folder and ran
+
+    make GRADE=125 release NUM_CORES=8 SIGNOFF_JOBS=14
+
+in 4 h 34 min (16,416 s; `make GRADE=125 signoff` 14,793 s, `signoff run --release` 1,623 s), exit 0. Verdicts:
+
+    make GRADE=125 signoff:  SIGNOFF PASS canakkale_pns_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff run --release:   SIGNOFF PASS canakkale_pns_125: 31 passed; not applicable: rebuilt, levels, faults
+
+and every own check passed. Checksums (MD5, from `build/release_125/checksums.txt`; every view's is in the run
+record): final database 01169c138e9683f76c5dc5a326ab1ae7, netlist 963a7532e726dd874dfd00f5fa24b7fe, GDS
+215571b02806b063df28efa3bf965f1e (a539c955f9a64b6e76f7d72732c88579 with its stream dates set to zero), LEF
+587717ca12c36a0986dab6ce3656e5a9. The netlist, the zero-dated GDS, the LEF, the twelve Liberty models and the
+SDC files are the same files as runs 022 and 023; the final database's checksum differs from run 023's, while the
+DEF written from it (`6_final.def`) is run 023's file.
+
+The grade's views (`build/views_125`, `make GRADE=125 views`) have release 1.1's names and checks: GDS, LEF with
+antenna figures, late and early Liberty models for syn and ref at slow, typical and fast, netlist, SPEF for each
+corner, SDC for syn, ref and shift, and the register description, which is release 1.1's. check-views passed on
+them in run 024. What differs from the 115 MHz views, and which views a chip takes for which grade, is in the
+integration notes.
+
+Run 023 ([runs/023-release-attempt.rst](runs/023-release-attempt.rst)), the first release run of the grade, on a
+clean clone of commit 2a37480, is not a release: sign-off's frozen check failed (`SIGNOFF FAIL canakkale_pns_125
+(not signed off): 28 passed; failed: frozen`), because the 115 MHz floorplan that the drop-in check compares with
+was built by a sub-make that inherited the grade's VERILOG_DEFINES. Commit 48a8382 builds that floorplan without
+the grade's exported variables and holds its netlist to release 1.1's; run 024's drop-in floorplan is release 1.1's
+file (MD5 5fcc0072f9b6c4276c64b75a10f550b0). Run 023's lock check was not applicable because its clone stood where
+sign-off finds no locked files; run 024's clone stood beside the project's checkout, and lock passed.
+
+Pending rows that stand with release 1.2: none (tb/pending is empty). Later commits change only run records and
+documents.
 
 ### Release 1.1
 
@@ -279,6 +300,7 @@ check and `signoff run --early`, side by side, and prints each step's wall time.
 clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020; rehearsal 4
 (clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022; rehearsal 7 (clean clone of
 48a8382, the first with the drop-in floorplan built through the grade's rule, under run 023's sign-off) took
-1,433 s and is in run 023. `make test` includes
+1,433 s and is in run 023; rehearsal 8 (clean clone of b00029e, the release 1.2 commit, under run 024's
+placement) took 1,264 s and is in run 024. `make test` includes
 `test-eco-keep`, which runs the grade's ECO selection on round logs from tests/cases and fails unless it keeps the
 input of a worse round and stops on two bad logs.
