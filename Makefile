@@ -35,13 +35,13 @@ export SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 STAGE = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(OPENROAD)
 
-include checks/checks.mk tests/registers.mk $(ECO_RULES) flow/views.mk
+include checks/checks.mk tests/registers.mk $(ECO_RULES) flow/views.mk flow/functional_eco.mk
 
 .PHONY: test synth floorplan pdn place cts grt route final cts-trial congestion timing check-floorplan picture early flow power-sources port-table signoff release checksums lint openroad clean
 
 # The unit benches are independent, so `make -j test` runs them side by side.
 TESTS = test-model test-front test-phase test-align-125 test-engine test-butterfly test-accumulate test-segment-read \
-        test-control test-eco-keep
+        test-control test-eco-keep test-eco
 
 .PHONY: $(TESTS)
 
@@ -261,43 +261,67 @@ power-sources:
 port-table:
 	PORT_ODB=$(FLOW_DIR)/6_final.odb PORT_DOCUMENT=doc/integration.rst $(OPENROAD) flow/scripts/port_table.tcl
 
-# The whole sign-off run, and every own check on the final views beside it, one after another; the target fails
-# if any of them failed, and the checks' lines go to the log named below.
+# The whole sign-off run of the ECO (release 1.3), and every own check on its final views beside it, one after
+# another; the target fails if any of them failed, and the checks' lines go to the log named below.
+# `make signoff-base` does the same for the released layout without the ECO (releases 1.1 and 1.2).
 OWN_CHECKS = check-clock-tree check-utilization check-scan check-fourstate check-switch check-switch-netlist \
              check-switch-timed check-power check-views check-topmetal2
 
-signoff: final
-	mkdir -p $(FLOW_DIR)/logs
-	( status=0; \
-	  for check in $(OWN_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_DIR)/6_final.odb SWITCH_NETLIST=$(FLOW_DIR)/6_final.v \
-	      || { echo "== $$check FAILED"; status=1; }; \
-	  done; exit $$status ) > $(FLOW_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
-	wait $$own || status=1; \
-	grep "^== " $(FLOW_DIR)/logs/own_checks.log; \
-	exit $$status
+# The ECO's sign-off adds the review's testbench cases on the released and the ECO's final netlists.
+ECO_OWN_CHECKS = $(OWN_CHECKS) check-review-netlists
 
-# A release run: the whole sign-off with its record, then the release bars on the same build, and the checksums
-# of what is handed off. The summary gives both verdicts and the wall time of each part.
-RELEASE_FILES = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(VIEWS_FILES)
+define own_checks
+	mkdir -p $(1)/logs
+	( status=0; \
+	  for check in $(5); do \
+	    echo "== $$$$check"; \
+	    $(MAKE) --no-print-directory $$$$check $(2) || { echo "== $$$$check FAILED"; status=1; }; \
+	  done; exit $$$$status ) > $(1)/logs/own_checks.log 2>&1 & own=$$$$!; \
+	status=0; \
+	signoff run $(3) -j $(SIGNOFF_JOBS) $(4) || status=1; \
+	wait $$$$own || status=1; \
+	grep "^== " $(1)/logs/own_checks.log; \
+	exit $$$$status
+endef
+
+.PHONY: signoff-base signoff-once
+
+signoff: $(ECO_DIR)/6_final.gds
+	$(call own_checks,$(ECO_DIR),$(ECO_VARS),$(ECO_CONFIG),--record,$(ECO_OWN_CHECKS))
+
+# the release bars in the one sign-off run, where runs/signoff.csv holds the figures of a working build already
+signoff-once: $(ECO_DIR)/6_final.gds
+	$(call own_checks,$(ECO_DIR),$(ECO_VARS),$(ECO_CONFIG),--release --out $(SIGNOFF_RELEASE_DIR),$(ECO_OWN_CHECKS))
+
+signoff-base: final
+	$(call own_checks,$(FLOW_DIR),SCAN_ODB=$(FLOW_DIR)/6_final.odb SWITCH_NETLIST=$(FLOW_DIR)/6_final.v,$(SIGNOFF_CONFIG),--record,$(OWN_CHECKS))
+
+# A release run: the whole sign-off of the ECO with its record, then the release bars on the same build, and the
+# checksums of what is handed off. With SIGNOFF_ONCE = 1 the release bars are the one sign-off run. The summary
+# gives the verdicts and the wall time of each part.
+SIGNOFF_ONCE ?= 0
 
 release:
 	mkdir -p $(RELEASE_DIR)
 	status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
-	middle=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_DIR) \
-	  > $(RELEASE_DIR)/release.log 2>&1 || status=1; \
+	if [ "$(SIGNOFF_ONCE)" = 1 ]; then \
+	  $(MAKE) --no-print-directory signoff-once > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
+	  middle=$$(date +%s); cp $(RELEASE_DIR)/signoff.log $(RELEASE_DIR)/release.log; \
+	else \
+	  $(MAKE) --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
+	  middle=$$(date +%s); \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_DIR) \
+	    > $(RELEASE_DIR)/release.log 2>&1 || status=1; \
+	fi; \
 	end=$$(date +%s); \
-	python3 flow/scripts/checksums.py $(RELEASE_FILES) > $(RELEASE_DIR)/checksums.txt || status=1; \
+	$(MAKE) --no-print-directory -s checksums $(ECO_VARS) > $(RELEASE_DIR)/checksums.txt || status=1; \
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "make signoff: $$((middle - start)) s"; grep -h "^SIGNOFF\|^== " $(RELEASE_DIR)/signoff.log; \
 	  echo "signoff run --release: $$((end - middle)) s"; grep -h "^SIGNOFF" $(RELEASE_DIR)/release.log; \
 	  echo "wall time: $$((end - start)) s"; } | tee $(RELEASE_DIR)/summary.txt; \
 	exit $$status
+
+RELEASE_FILES = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(VIEWS_FILES)
 
 checksums:
 	python3 flow/scripts/checksums.py $(RELEASE_FILES)

@@ -73,7 +73,7 @@ def check_periods(sdc, periods):
 
 
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    return json.loads((ROOT / os.environ.get("CHECKS_DESIGN", "design.json")).read_text())
 
 
 def library(name):

@@ -201,7 +201,9 @@ and passes.
      - The timeout raises a cancel that clears the core-side request
        synchronizer asynchronously and is released through the core clock.
        The crossing answers PSLVERR at once until the core confirms the
-       cancel (specification, Register file and crossings).
+       cancel (specification, Register file and crossings). A request that
+       the engine has already taken still runs when the clock returns
+       (PR-6).
      - testbench run test=memories (core clock stopped under a window write,
        entry checked after the clock returns)
      - passes (bench and register file unit bench)
@@ -298,3 +300,119 @@ paths and the kit's slow Liberty.
        distortion from STA. The checks take the periods as parameters.
      - check-switch, check-switch-netlist and check-switch-timed at 125 MHz
      - passes: check-switch at 125 MHz on the RTL passes (4.000 ns, reconvergence 243 and 252 samples, run 020); check-switch-netlist and check-switch-timed take the periods and passed at 8.000 ns on release 1.1's netlist (steady low phase 3.891 ns slow); on run 020's final netlist check-switch-netlist (4.000 ns) and check-switch-timed (steady low phase 3.890 ns slow, 3.957 ns fast) pass; on run 022's final netlist, the signed-off one, check-switch (243 and 252 samples), check-switch-netlist (4.000 ns) and check-switch-timed (steady low phase 3.891 ns slow, 3.956 ns fast) pass
+
+Released RTL (releases 1.1 and 1.2)
+-----------------------------------
+
+The RTL of releases 1.1 and 1.2 was reviewed once against the specification,
+the interface and the requirements, at limits, errors and mode changes. Each
+finding except PR-6 was shown in a simulation of a copy of the RTL and the
+testbench, and both configurations carry every row. Release 1.3 makes the
+RTL changes by a functional ECO (specification, RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - PR-1
+     - Converged, default settings. The CONTROL.run = 0 write reaches the
+       core in the cycle in which align_loop commits a sample, so the phase
+       path's gate shuts before residual_out takes the word, and its inputs
+       stay at valid 1 and converged 1. The rise of run restarts the path,
+       and residual_out, which has no restart, loads the frozen word at the
+       first edge. res_valid rises while STATUS.converged is 0 (seen at
+       115 MHz, about one fall in 64 while converged). presetn alone, which
+       sends run = 0, reaches the same path.
+     - high
+     - residual_out takes in_valid = align_valid and path_clocked (one AND
+       gate). A restart input on residual_out would drop a word judged just
+       before a CONTROL.restart, so it is not used.
+     - testbench run test=design_review, case stop_in_commit (run written 0 in
+       the commit cycle while converged, then 1, no word before
+       STATUS.converged is high again)
+     - fixed in release 1.3; @@RUN@@
+   * - PR-2
+     - ALIGN_CONV.hold at most 1 (115 MHz) or up to about 3 (125 MHz). A
+       restart early in a pass's load clears segment_writer's write_pointer,
+       the loop converges again about 4 samples later, and the writer stores
+       at addresses 0, 1 and on while the loader still reads the ready
+       segment at (base + n) mod 512, low addresses last. With
+       ALIGN_CONV = 0x00010204, base 1 and the restart at load sample 4,
+       the pass read a new word at address 0, and with a rectangular window
+       every bin of AA, BB and RE differed from the ready segment's result.
+       No flag is set.
+     - medium
+     - A restart clears the writer's count and segment state but not
+       write_pointer, so the writer keeps replacing the oldest words.
+     - testbench run test=design_review, case restart_in_pass (ALIGN_CONV =
+       0x00010204, rectangular window, restart at load sample 4 of a pass
+       with base 1, AA, BB, RE and IM against the model of the ready
+       segment)
+     - fixed in release 1.3; @@RUN@@
+   * - PR-3
+     - ALIGN_CONV with enter 0, exit 2 and hold 3, which the interface
+       allows. A judged sample can be both good and bad. The reference
+       model ends its run of good samples on a bad one, but good_run_next
+       in align_loop looked only at good, so converged rose at sample 8
+       while the model held it low, and residual and segment words left
+       for samples 8 and 9.
+     - medium
+     - good_run_next is 0 when the sample is not good or is bad (one gate).
+       The specification states the rule (Alignment loop).
+     - unit align_loop shifts (align_loop against the reference model,
+       enter below exit and an enter shift that wraps the 40-bit compare,
+       at SPEED_GRADE 115 and 125)
+     - fixed in release 1.3; @@RUN@@
+   * - PR-4
+     - The interface says that memory accesses wait with PREADY low while
+       the field crossing is in flight, and after rst_n until the send is
+       acknowledged, but apb_regfile started a memory access without
+       looking at either. A window read right after an NCO_A_SYN write
+       started with the bundle in flight. At the specified clocks the
+       bundle reached the core about 40 ns ahead of the access. While a
+       source switch pauses the core clock, both can reach the core
+       synchronizers at the same edge, and the order then rests on the
+       core's internal latencies.
+     - low
+     - A memory access starts only when the memory and field crossings are
+       idle and no send is due (access_ready in IDLE and MEMORY_WAIT, two
+       gates). The order holds by the handshake at every clock setting, and
+       an access after a core-bound write takes up to 6 more wait states.
+     - unit apb_access_order (no access start while bundle_idle is low after a
+       core-bound write, none after a core reset until the send has been
+       loaded and the bundle is idle again)
+     - fixed in release 1.3; @@RUN@@
+   * - PR-5
+     - The interface gave STATUS.core_reset the reset value 1, but presetn
+       clears the status synchronizer, so the first STATUS read after
+       presetn alone shows core_reset 0 (0x40 before presetn, 0x00000000 in
+       the first access after).
+     - low
+     - None in the RTL, since core_reset follows rst_n and not presetn. The
+       interface and the register description give the reset value 0 and
+       say when STATUS and FLAGS are current after presetn.
+     - ``make check-registers``; the testbench's reset-value read (run
+       test=registers, with rst_n low)
+     - ``make check-registers`` passes; the first read after presetn alone
+       is not tested
+   * - PR-6
+     - Reasoned, not shown. A memory access whose request engine_memory_access
+       has taken when its APB time-out ends still runs when the core clock
+       returns, so a write that the host was told had failed can land later.
+       It needs the selected source to stop within a few core cycles of the
+       request.
+     - note
+     - None in the RTL. The time-out needs the selected source to stop,
+       which the host must never let happen, and a source switch pauses the
+       core clock for at most about 4 cycles against the 64 pclk cycles of
+       the time-out. The interface states the case and the host's recovery
+       (rst_n as for a stopped clk_syn, or the entry written again or read
+       back).
+     - this row and the interface (Memories and crossings)
+     - documented

@@ -9,6 +9,8 @@ the north edge. The ports and registers are specified in :doc:`interface`, and
 the block's behaviour in :doc:`specification`. The block is signed off at
 release 1.1 (commit ac81ea8, run 015), whose layout is that of release 1.0
 (commit 6a0aa3d, run 014); the items still open are listed in `Open items`_.
+Release 1.3 corrects faults of releases 1.0 to 1.2 by an ECO on both layouts
+(see `Release 1.3`_).
 
 Hand-off views
 --------------
@@ -386,7 +388,11 @@ clk_ref before the synthesizer stops:
    CLOCK and pulse rst_n. The mux restarts on clk_ref, and the tables must be
    loaded again (see `Memory contents after a reset`_). Register accesses
    keep working meanwhile, and accesses that need the core end with PSLVERR
-   after 64 pclk cycles.
+   after 64 pclk cycles. The rst_n pulse also discards a memory access that
+   the engine had taken before the clock stopped. If clk_syn comes back
+   without it, such an access is carried out then, so a window or twiddle
+   write that ended with PSLVERR can still change its entry (see
+   :doc:`interface`, Memories and crossings).
 
 A handover lasts from the cycle in which the select and the running source
 differ until 16 core cycles after they agree again. Through a handover the
@@ -516,12 +522,13 @@ Resets
 Both resets are active low, asserted asynchronously and released through
 two-flop synchronizers, and either can be applied alone. rst_n is released
 in clk_syn, clk_ref and the core clock, and it reaches pclk through two flops
-in both directions. As seen from the bus, the core is in reset from the
-second rising pclk edge after rst_n falls until the second rising pclk edge
-after it rises (STATUS.core_reset). No port accepts a transfer while the logic
-behind it is in reset. CONTROL and FLAGS writes and memory accesses end with
-PSLVERR while the core is in reset, and no transfer is answered while the
-register file is in reset.
+in both directions. As seen from the bus, the core is in reset
+(STATUS.core_reset) from the second rising pclk edge after rst_n falls until
+its own reset has ended and crossed back into pclk, at the fourth or fifth
+rising pclk edge after rst_n rises at the specified clocks. No port accepts
+a transfer while the logic behind it is in reset. CONTROL and FLAGS writes
+and memory accesses end with PSLVERR while the core is in reset, and no
+transfer is answered while the register file is in reset.
 
 At power-up:
 
@@ -717,6 +724,102 @@ the grade must equal release 1.1's outline and pins, which sign-off's frozen
 check holds against the 115 MHz floorplan. Its antenna figures follow the
 grade's own netlist and are not the same numbers (release 1.1: 93 gate and
 78 diffusion figures).
+
+Release 1.3
+-----------
+
+Release 1.3 corrects three faults of releases 1.0 to 1.2 (PR-1 to PR-3 in
+:doc:`design_review`) and makes a memory access wait for the field crossing
+(PR-4), in both configurations. The changes are a functional ECO on the final
+databases of release 1.1 (115 MHz) and release 1.2 (125 MHz grade), with no
+new synthesis, global placement or clock tree synthesis. The ECO adds
+@@FIGURE@@ cells to the 115 MHz layout and @@FIGURE@@ to the grade's, in
+free sites, and routes the changed nets again. Ports, pins, registers,
+memory windows, reset behaviour and constraints stay as they were.
+
+.. list-table:: Errata of releases 1.0 to 1.2
+   :header-rows: 1
+   :widths: 6 30 30 30
+
+   * - id
+     - condition
+     - effect
+     - workaround in releases 1.0 to 1.2
+   * - PR-1
+     - CONTROL.run falls while the loop is converged, in the core cycle in
+       which the loop judges a sample (about one fall in 64). presetn alone,
+       whose send brings run low, can do the same.
+     - When run rises again, one stale residual word leaves a few core
+       cycles after the restart, while STATUS.converged is low.
+     - Discard residual words for 128 core cycles after the write of
+       CONTROL.run = 1. No true word can leave earlier than 256 core cycles
+       after the restart, because the loop judges its first sample four
+       decimated samples after it.
+   * - PR-2
+     - A restart (CONTROL.restart, a rise of CONTROL.run or the end of a
+       handover) comes early in a pass's load, the segment base is not 0,
+       and the loop converges again before the load ends. This needs a small
+       ALIGN_CONV.hold (1 at 115 MHz and up to about 3 at 125 MHz in the
+       review's cases).
+     - The writer starts again at address 0 and overwrites words that the
+       loader has not read yet. The pass accumulates wrong spectra and sets
+       no flag.
+     - Keep ALIGN_CONV.hold at 16 or more (the reset value is 32). The
+       writer's first store after a restart then comes at least
+       (3 + hold) x 64 core cycles after it, later than the end of any load
+       (about 1,070 core cycles at most).
+   * - PR-3
+     - ALIGN_CONV.enter_shift is below exit_shift, or large enough that
+       ``PR << enter`` wraps in 40 bits, so a sample can be judged both good
+       and bad.
+     - Such a sample does not end the run of good samples. STATUS.converged
+       can rise earlier than specified, and residual and segment words leave
+       for samples that the specification does not send.
+     - Keep enter_shift at or above exit_shift and at most 14 (the reset
+       values are 4 and 2). No sample is then both good and bad.
+
+Releases 1.0 to 1.2 also start a memory access without waiting for the field
+crossing or for the send after rst_n. At the specified clocks the bundle
+still reaches the core about 40 ns ahead of the access, but while a source
+switch pauses the core clock both can reach the core at the same edge.
+Release 1.3 makes the access wait, which adds up to 6 wait states to an
+access that directly follows a core-bound write. The interface now also
+gives the reset value of STATUS.core_reset as 0 (PR-5) and states that a
+memory write that times out can still land when the core clock returns
+(PR-6). These two describe every release, and the RTL is unchanged there.
+
+.. list-table:: Hand-off views of release 1.3
+   :header-rows: 1
+
+   * - view
+     - against releases 1.1 and 1.2
+   * - GDS
+     - new, with the added cells and the changed routes
+   * - netlist
+     - new, with the added cells and the changed connections. The scan
+       chains are unchanged.
+   * - SPEF
+     - new, every corner
+   * - Liberty
+     - new, every mode and corner, because the changed nets, the clock nets
+       among them, are routed again
+   * - LEF
+     - outline, pins, supply pins and obstructions kept. The antenna figures
+       are written again and change only on port nets whose connections the
+       ECO changes (@@FIGURE@@ nets).
+   * - SDC
+     - unchanged
+   * - register description
+     - STATUS.core_reset has the reset value 0x0 (1 before)
+
+The views are built and checked with the scripts and checks of releases 1.1
+and 1.2. Sign-off of release 1.3 gives @@FIGURE@@ ns setup and @@FIGURE@@ ns
+hold slack at 115 MHz and @@FIGURE@@ ns and @@FIGURE@@ ns on the grade
+(@@RUN@@), and the run record gives each view's MD5 checksum.
+
+The layouts have no spare cells, so the ECO places its cells in free sites
+and changes the base layers as well as the metal. A later fix will again be
+an ECO on all layers.
 
 Open items
 ----------

@@ -2,8 +2,9 @@ Interface
 =========
 
 This document specifies what is seen at the ports and registers of
-Canakkale-PNS. The arithmetic behind the data ports is in
-:doc:`specification`.
+Canakkale-PNS release 1.3. The arithmetic behind the data ports is in
+:doc:`specification`. Releases 1.0 to 1.2 differ in the cases listed as
+errata in :doc:`integration` (Release 1.3).
 
 Ports
 -----
@@ -139,8 +140,13 @@ APB transfers
 Every transfer has a setup cycle and at least one access cycle. Register
 accesses complete in the first access cycle. A write to a core-bound field
 waits with PREADY low while the field crossing is in flight. A memory access
-waits for the core, at most 64 pclk cycles. PSLVERR is given with PREADY in
-the last cycle, and a write that ends in PSLVERR changes nothing.
+waits with PREADY low until the field crossing is idle and no send after a
+reset is due, and then for the core. If the core has not answered by the
+64th access cycle, counted over both waits, the access ends there with
+PSLVERR. At the specified clocks a memory access has 5 or 6 wait states, and
+one that directly follows a core-bound write 9 to 11. PSLVERR is given with
+PREADY in the last cycle, and a write that ends in PSLVERR changes nothing,
+except a memory write that times out (see `Memories and crossings`_).
 
 PSLVERR is returned for:
 
@@ -151,8 +157,8 @@ PSLVERR is returned for:
 - a memory access while the memory crossing is still busy from a timed-out
   access;
 - a memory access or a wait for the field crossing that runs 64 pclk cycles
-  without an answer from the core (the core clock is stopped). The access is
-  never carried out later, and FLAGS.access_timeout is set.
+  without an answer from the core (the core clock is stopped).
+  FLAGS.access_timeout is set.
 
 Registers
 ---------
@@ -161,6 +167,12 @@ All registers are 32 bits wide. Unused bits read zero and ignore writes.
 Reset values are those after presetn. Access ``rw`` reads back what was
 written; ``w1s`` bits are strobes that read zero; ``w1c`` bits clear when
 written with one.
+
+STATUS, FLAGS and the counts are read from pclk copies of core state, and
+presetn clears the copies. Their reset values are only seen until the copies
+are refreshed (see `Resets`_). The reset value of STATUS.core_reset is the
+one with rst_n high. The field reads 1 whenever the core is in reset as seen
+from the bus, right after presetn as well.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +273,8 @@ written with one.
      - 5
      - core_reset
      - r
-     - 1
-     - the core is in reset
+     - 0
+     - the core is in reset, as seen from the bus
    * -
      -
      - 6
@@ -549,12 +561,15 @@ Concurrent requests
 Where two requests can meet on one memory, register or piece of state, the
 outcome is as below. Where the order is free, either outcome is correct.
 
-As seen from the bus, the core is in reset from the second rising pclk edge
-after rst_n falls until the second rising pclk edge after it rises
-(STATUS.core_reset), because rst_n reaches pclk through two flops in both
-directions. A change of rst_n close to a pclk edge can add one edge. The
-register file is in reset while presetn is low and until the second rising
-pclk edge after it rises.
+As seen from the bus, the core is in reset (STATUS.core_reset) from the
+second rising pclk edge after rst_n falls, because rst_n reaches pclk through
+two flops. It stays in reset until the core has left reset itself and that
+state has crossed back through two pclk flops. The core needs its clock for
+this, which the mux starts again after rst_n, so at the specified clocks the
+core leaves reset as seen from the bus at the fourth or fifth rising pclk
+edge after rst_n rises. A change of rst_n close to a pclk edge can add one
+edge. The register file is in reset while presetn is low and until the
+second rising pclk edge after it rises.
 
 Memories and crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -570,12 +585,28 @@ Memories and crossings
        high ends with PSLVERR and leaves the memory untouched. Memory
        accesses and CONTROL strobes reach the core in APB order, because a
        memory access waits with PREADY low while the field crossing is in
-       flight. A memory access after an accepted arm therefore gets PSLVERR.
+       flight or a send after a reset is due. A memory access after an
+       accepted arm therefore gets PSLVERR.
    * - segment writer and loader on u_segment_ram in one cycle
      - The write goes first and the read follows one cycle later. The pass
        loads the 512 words of the ready segment unchanged, because the
        writer overwrites only the oldest entries, which the loader has
-       already read.
+       already read. A restart during the load does not move the writer's
+       pointer, so this also holds across a restart.
+   * - a memory access and a stop of the selected core clock
+     - An access whose request is still in the memory crossing when the
+       64-cycle time-out ends is cancelled and never carried out. One that
+       the engine has already taken is carried out when the core clock
+       returns without rst_n, or was carried out before the clock stopped,
+       so a memory write that ended with PSLVERR and FLAGS.access_timeout
+       can still change its entry. A read changes nothing. rst_n discards
+       such an access, and it leaves the memories undefined in any case.
+       A source switch pauses the core clock for at most about 4 cycles of
+       the new source (40 ns on clk_ref), far shorter than the time-out
+       (1.28 us at 50 MHz), so this case needs the selected source to stop,
+       which the host must not let happen (see :doc:`integration`,
+       Switching sources). After a time-out the host writes the entry again
+       or reads it back once the clock runs.
    * - a core-bound field write or a strobe while the field crossing is in
        flight, including a second write of the same field
      - The write waits with PREADY low until the crossing is idle, then is
@@ -627,9 +658,15 @@ The engine is stopped while STATUS.armed and STATUS.busy are both low.
      - Refused. arm_refused is set, and the accumulators and SEGMENT_COUNT
        keep their values.
    * - loss of convergence, restart or a fall of CONTROL.run during a pass
-     - The pass completes and is counted, and the run stays armed. The
-       writer's count restarts, so the next segment needs 512 new
-       consecutive converged samples.
+     - The pass completes on the ready segment's words and is counted, and
+       the run stays armed. The writer's count restarts, so the next
+       segment needs 512 new consecutive converged samples.
+   * - a fall of CONTROL.run and a later rise (also through presetn, whose
+       send brings run low)
+     - res_valid is low from the fall on. A sample judged in the core cycle
+       in which the fall takes effect is not sent. The rise restarts the
+       data path, and no word leaves until the loop judges a sample with
+       the converged flag high again, which is the first word sent.
 
 Clock switching
 ~~~~~~~~~~~~~~~
@@ -699,9 +736,10 @@ Each reset alone, in each phase of a transfer:
        CONTROL.run and starts with the restart that follows its rise.
    * - rst_n, the first access after it ends
      - Accesses that need the core get PSLVERR until the core leaves reset as
-       seen from the bus. After that, core-bound writes, strobes and memory
-       accesses wait with PREADY low until the send after the reset has been
-       acknowledged. arm is refused until STATUS.tables_valid is high.
+       seen from the bus. After that, core-bound writes and strobes go with
+       the send after the reset or wait with PREADY low for it, and memory
+       accesses wait with PREADY low until it has been acknowledged. arm is
+       refused until STATUS.tables_valid is high.
    * - presetn, an APB transfer in any phase
      - No transfer is accepted while the register file is in reset. PREADY
        and PSLVERR are low and PRDATA is zero. A transfer still in its access
@@ -720,9 +758,13 @@ Each reset alone, in each phase of a transfer:
      - CLOCK.source_select returns to clk_ref at once. If the core ran on
        clk_syn, a handover to clk_ref follows with the outcomes of a switch.
    * - presetn, status and counts
-     - STATUS, FLAGS and the counts read their reset values (core_reset
-       reads 1) until refreshed, within 16 and 32 pclk cycles after the
-       register file leaves reset.
+     - presetn clears the pclk copies of STATUS, FLAGS and the counts. Only
+       the first transfer after presetn can see them cleared: STATUS reads 0
+       except core_reset, which reads 1 only while rst_n is low as seen from
+       the bus, and FLAGS reads 0. STATUS and FLAGS are current from the
+       fourth rising pclk edge after presetn rises, and the counts within 32
+       pclk cycles after the register file leaves reset while the core clock
+       runs.
    * - rst_n and presetn together, in any phase
      - Both sets of outcomes apply. After both end, the core starts on
        clk_ref with the reset field values and STATUS.tables_valid low.
@@ -793,8 +835,9 @@ Registers and memory windows
    * - CONTROL.restart
      - registers and memories (ALIGN_INIT reaches ALIGN_STATE), units
        apb_regfile and restart_anchor (four restart cycles), the front and
-       phase unit benches (unit state after a restart). A restart strobe under
-       traffic, checked against the reference model: none.
+       phase unit benches (unit state after a restart), design_review (case
+       restart_in_pass, a restart early in a pass, spectra against the model
+       of the ready segment)
    * - CLOCK
      - switch, registers, reset_apb and reset_both (reset value), reset_core
        (kept through rst_n), units apb_regfile and clock_mux, check-switch
@@ -856,7 +899,9 @@ Registers and memory windows
        second run of the switch check leaves it at reset (0x0804).
    * - ALIGN_CONV
      - every data run at its reset value, against the model. Other values:
-       read back in registers only.
+       design_review (case restart_in_pass, 0x00010204), unit align_loop
+       shifts (enter below exit, and an enter shift that wraps the compare,
+       against the model), registers (read back)
    * - ALIGN_INIT
      - registers, memories and every sweep point of the reset runs (through a
        restart into ALIGN_STATE). As the loop's start, at its reset value in
@@ -895,6 +940,9 @@ Ports and transfers
    * - res_data and res_valid, one word for each converged decimated sample
      - every data run (monitor: the model's word in its decimated slot, at
        most one word in 64 cycles)
+   * - no word after a rise of CONTROL.run until the flag is judged high
+       again, also when the fall met a commit cycle
+     - design_review (case stop_in_commit)
    * - res_valid low through a handover
      - switch (no word within 21 cycles of E0), unit clock_mux (a receiver on
        res_clock_select takes each word once)
@@ -910,8 +958,11 @@ Ports and transfers
        in flight
      - unit apb_regfile (back-to-back writes), memories (a waiting write that
        times out)
-   * - memory access waiting for the core, at most 64 pclk cycles
-     - memories (time-out after 64 cycles), unit apb_regfile
+   * - memory access waiting for the field crossing, a send after a reset
+       and the core, at most 64 pclk cycles
+     - memories (time-out after 64 cycles), units apb_regfile and
+       apb_access_order (no access start while the field crossing is busy or
+       a send is due)
    * - PSLVERR with PREADY in the last cycle, PRDATA zero with it
      - every refused access of the bench runs, unit apb_regfile
    * - a write that ends in PSLVERR changes nothing
@@ -931,9 +982,13 @@ Ports and transfers
      - memories, units apb_regfile and spectrum_engine
    * - PSLVERR while the memory crossing is held by a timed-out access
      - memories
-   * - time-out with the core clock stopped, access never carried out later
+   * - time-out with the core clock stopped, an access still in the memory
+       crossing never carried out
      - memories, switch, unit apb_regfile (request stopped in either
        synchronizer flop)
+   * - time-out with the request taken by the engine, carried out when the
+       clock returns
+     - none
    * - no transfer answered while the register file is in reset
      - reset_apb, reset_both (transfers held through the reset), unit
        apb_regfile
@@ -960,17 +1015,21 @@ Requests that meet
 
    * - case
      - exercised by
-   * - core in reset as seen from the bus, two pclk edges after rst_n falls
-       and rises
+   * - core in reset as seen from the bus, from two pclk edges after rst_n
+       falls until the core's own reset has ended and crossed back
      - STATUS.core_reset set and cleared in registers, memories and the reset
-       runs. The edge count: none.
+       runs. The edge counts: none.
    * - APB and the spectrum engine on the window, twiddle or accumulator
        memories
      - memories (PSLVERR while armed, while busy, and right after an arm),
        unit spectrum_engine
    * - segment writer and loader on u_segment_ram in one cycle
      - unit spectrum_engine (writer racing the loader, results against the
-       model), workload (four passes against the model)
+       model), workload (four passes against the model), design_review
+       (case restart_in_pass, a restart during a load with base 1)
+   * - a memory access and a stop of the selected core clock
+     - memories (an access stopped in the crossing). An access taken by the
+       engine before the clock stops: none.
    * - a core-bound field write or a strobe while the field crossing is in
        flight
      - unit apb_regfile (back-to-back writes, every strobe in one write),
@@ -1007,9 +1066,13 @@ Requests that meet
    * - clear during a pass
      - none
    * - loss of convergence, restart or a fall of CONTROL.run during a pass
-     - workload (CONTROL.run falls in its last pass, after the stop). Loss of
-       convergence and restart during a pass, and a run that stays armed
-       through them: none.
+     - workload (CONTROL.run falls in its last pass, after the stop),
+       design_review (case restart_in_pass, a restart during a pass, the pass
+       against the ready segment). Loss of convergence during a pass, and a
+       run that stays armed through a loss or a restart: none.
+   * - a fall of CONTROL.run and a later rise
+     - design_review (case stop_in_commit, the fall in a commit cycle while
+       converged). Through presetn: none.
    * - a switch during a segment
      - switch (the clk_ref stream against the model from its sample 0)
    * - a switch during a pass
@@ -1048,7 +1111,8 @@ Requests that meet
      - reset_core, reset_both (residual against the model after the reset)
    * - rst_n, the first access after it ends
      - reset_core, reset_both (an access in the first cycle after each reset
-       point), unit apb_regfile
+       point), units apb_regfile and apb_access_order (no memory access
+       before the send after the reset has been acknowledged)
    * - presetn, an APB transfer in any phase
      - reset_apb, reset_both, unit apb_regfile
    * - presetn, the field crossing in any phase
@@ -1060,7 +1124,7 @@ Requests that meet
    * - presetn, the clock select
      - reset_apb, reset_both
    * - presetn, status and counts
-     - reset_apb (values after the refresh). The reset values until the
-       refresh and its 16 and 32 cycle bounds: none.
+     - reset_apb (values after the refresh). The cleared values in the first
+       transfer after presetn, and the refresh bounds: none.
    * - rst_n and presetn together, in any phase
      - reset_both, unit apb_regfile, check-fourstate

@@ -211,8 +211,11 @@ of B (b0 the newest) and a2 the sample of A two samples back:
    ``PR << exit > PA`` (shifts in 40 bits; enter and exit from ALIGN_CONV,
    enter > exit gives the hysteresis). The flag converged rises after
    ALIGN_CONV.hold consecutive good samples and falls on the first bad one.
-   The first three samples after a restart only fill the delay line and are
-   not used for updates or statistics.
+   A sample that is both good and bad, which can happen when enter is below
+   exit or when ``PR << enter`` wraps, counts as bad: it ends the run of
+   good samples and clears the flag. The first three samples after a
+   restart only fill the delay line and are not used for updates or
+   statistics.
 
 Steps 1 to 7 use the values of MU, G, PR and PA from before the sample. The
 updates take effect for the next sample.
@@ -283,6 +286,12 @@ res_data carries ``sign-extend(sat32(r))`` for one cycle with res_valid high.
 res_valid is low in every other cycle, and while the core is in reset. The
 words leave at the decimated rate, so one word every 64 core cycles.
 
+residual_out has no restart. It takes a sample only when the phase path's
+clock gate was open in the cycle before (in_valid is align_loop's out_valid
+and path_clocked). A sample judged in the core cycle in which a fall of
+CONTROL.run shuts the gate is therefore not sent, and no word from before
+the fall leaves after the next rise.
+
 Segment writer
 ~~~~~~~~~~~~~~
 
@@ -299,6 +308,11 @@ samples after that (768, 1,024 and so on). The ready segment is the 512
 latest words, oldest first from the write pointer. A segment period is
 therefore 256 x 64 = 16,384 core cycles. A source switch or restart also
 resets the count.
+
+A restart clears the count and the segment state but leaves the write
+pointer where it is, and only rst_n returns the pointer to zero. The writer
+therefore goes on replacing the oldest words, and a pass already under way
+loads the ready segment unchanged, whatever base it has.
 
 Spectrum engine
 ~~~~~~~~~~~~~~~
@@ -878,9 +892,19 @@ out, while the engine is armed or busy, or for an unmapped address. If the
 acknowledge does not return within 64 pclk cycles the access ends with
 PSLVERR. The pclk end then raises a cancel that clears the request
 synchronizer in the core asynchronously and is released through the core
-clock, so a timed-out access is never carried out later. The crossing
+clock, so a timed-out access whose request has not yet reached the engine
+is never carried out. A request that engine_memory_access has taken runs to
+its end when the core clock returns, and its acknowledge is dropped. The
+time-out can only end that way if the selected source stops. The crossing
 answers PSLVERR at once until the core has confirmed the cancel or rst_n has
 cleared both ends.
+
+A memory access starts only while the field crossing is idle and no send
+after a reset is due. Every earlier field write and strobe has then been
+captured by the core before the access reaches it, at every clock setting
+and also when a source switch pauses the core clock. The 64 pclk cycles
+count from the first access cycle, over the wait for the field crossing and
+the access itself.
 
 Status returns through two-flop synchronizers. SEGMENT_COUNT, OVR_COUNT and
 ALIGN_STATE return as a snapshot through a third handshake that runs
@@ -892,11 +916,12 @@ Unit interfaces
 Every unit has ``clk`` (its gated clock) and ``rst_n`` (the core reset,
 asserted asynchronously and released synchronously), unless noted.
 ``restart`` returns a unit's state to its after-reset value in every cycle in
-which it is high; core_control holds it high for 4 core cycles after a
-CONTROL.restart strobe, a rise of CONTROL.run and the end of a clock
-handover, with the unit's clock gate open. Sample-rate signals use
-``_valid`` pulses of one cycle. Outputs hold their last value between valid
-pulses. Widths are in brackets; all sample values are signed.
+which it is high, except the segment writer's write pointer; core_control
+holds it high for 4 core cycles after a CONTROL.restart strobe, a rise of
+CONTROL.run and the end of a clock handover, with the unit's clock gate
+open. Sample-rate signals use ``_valid`` pulses of one cycle. Outputs hold
+their last value between valid pulses. Widths are in brackets; all sample
+values are signed.
 
 .. list-table::
    :header-rows: 1
@@ -1065,6 +1090,12 @@ from that run's synthesis and floorplan.
      - 2,249.28 x 1,489.32 um
    * - die outline
      - 2,280.00 x 1,519.56 um
+
+Release 1.3 changes align_loop, apb_regfile, segment_writer and the top by a
+functional ECO (design review, PR-1 to PR-4). ``rtl/`` keeps the RTL of
+releases 1.1 and 1.2, so that make rebuilds their databases, and the changes
+are a patch in ``eco/`` that make applies to a copy. This document describes
+release 1.3.
 
 125 MHz speed grade
 -------------------

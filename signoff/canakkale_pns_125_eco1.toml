@@ -1,0 +1,62 @@
+include = ["signoff/canakkale_pns_125.limits.toml", "signoff/canakkale_pns_common.toml"]
+design = "designs/canakkale_pns_125_eco1.json"
+patience = 4
+
+[vars]
+flow = "build/eco1_125"
+base = "build/flow_125"
+
+[files]
+synth = "$flow/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "syn"
+sdc = ["flow/constraints/canakkale_pns_125.sdc"]
+
+[[mode]]
+name = "ref"
+sdc = ["flow/constraints/canakkale_pns_125.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/canakkale_pns_125.sdc"]
+
+# The ECO changes the released layout in place. Its start is the released final database, which the base flow
+# rebuilds from the frozen RTL and scripts.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_segment_writer._1100_", "u_segment_writer._1101_", "u_segment_writer._1103_", "u_segment_writer._1104_",
+    "u_segment_writer._1105_", "u_segment_writer._1106_", "u_segment_writer._1107_", "u_segment_writer._1108_",
+    "u_segment_writer._1109_", "u_segment_writer._1110_", "u_segment_writer._1111_", "u_segment_writer._1112_",
+    "u_segment_writer._1113_", "u_segment_writer._1114_", "u_segment_writer._1115_", "u_segment_writer._1116_",
+    "u_segment_writer._1117_", "u_segment_writer._1118_", "u_segment_writer._1119_", "u_segment_writer._1120_",
+    "u_segment_writer._1121_", "u_segment_writer._1122_", "u_segment_writer._1129_", "u_segment_writer._1130_",
+    "u_segment_writer._1131_", "u_segment_writer._1133_", "u_segment_writer._1134_", "u_segment_writer._1364_",
+    "u_segment_writer._1365_", "u_segment_writer._1366_"]
+reason = "the segment writer's old pointer logic, whose gates lost every load when eco/release_1_3.tcl gave the pointer registers the next-state cone of the patched netlist, and which the ECO removes"
+
+# Each fix of the patch, taken out of the patched copy again, fails a test that passes with it.
+[[fault]]
+name = "residual_stale_word"
+build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr1.patch"
+fails = "bench:test=design_review"
+
+[[fault]]
+name = "writer_pointer_cleared"
+build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr2.patch"
+fails = "bench:test=design_review"
+
+[[fault]]
+name = "good_run_counts_bad"
+build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr3.patch"
+command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --build build/unit/review_fault"
+says = "align_loop enter below exit at 115 MHz: FAIL"
+
+[[fault]]
+name = "access_before_field"
+build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr4.patch"
+command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --build build/unit/review_fault"
+says = "apb_regfile access order seed 1: FAIL"
