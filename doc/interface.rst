@@ -253,7 +253,9 @@ from the bus, right after presetn as well.
      - converged
      - r
      - 0
-     - the alignment loop has converged
+     - the alignment loop has converged. While CONTROL.run is 0 the loop's
+       clock is stopped, and the flag keeps its value from the stop until
+       the restart at the next rise of run clears it.
    * -
      -
      - 3

@@ -34,7 +34,10 @@ proc find_net {name} {
     return $net
 }
 
-proc register_output {pattern} {
+# A register that resets to 1 is built from a flop that resets to 0, with its value held inverted (Yosys's
+# $_DFF_PN1_ and $_DFFE_PN1P_ names keep the reset value). register_output gives the output of a register held as
+# it is, and inverted_register_output that of one held inverted.
+proc find_register {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
         if {[string match $pattern [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
@@ -44,9 +47,26 @@ proc register_output {pattern} {
     if {[llength $found] != 1} {
         error "eco: [llength $found] registers match $pattern"
     }
-    set net [[[lindex $found 0] findITerm Q] getNet]
+    set inst [lindex $found 0]
+    set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
         error "eco: $pattern drives no net"
+    }
+    return [list $net [regexp {\$_S?DFFE?_[NP][NP]1[NP]?_$} [$inst getName]]]
+}
+
+proc register_output {pattern} {
+    lassign [find_register $pattern] net inverted
+    if {$inverted} {
+        error "eco: $pattern holds its value inverted"
+    }
+    return $net
+}
+
+proc inverted_register_output {pattern} {
+    lassign [find_register $pattern] net inverted
+    if {!$inverted} {
+        error "eco: $pattern holds its value as it is"
     }
     return $net
 }
@@ -135,15 +155,14 @@ new_gate u_align_loop/eco_good_kept sg13g2_nor2b_1 [list A $bad B_N $good Y $goo
 move_loads $loads $good_kept
 
 # memory access start
-# An access starts only with the access and field crossings idle and no resend due.
+# An access starts only with the access and field crossings idle and no resend due. resend_q resets to 1, so its
+# register holds it inverted and gives "no resend due" as it is.
 set access_idle [find_net access_idle]
 set bundle_idle [find_net bundle_idle]
-set resend [register_output {u_apb_regfile/resend_q$*}]
+set no_resend [inverted_register_output {u_apb_regfile/resend_q$*}]
 set loads [logic_loads $access_idle u_apb_regfile/*]
-set crossings_idle [new_net eco_crossings_idle]
 set access_ready [new_net eco_access_ready]
-new_gate u_apb_regfile/eco_crossings_idle sg13g2_and2_1 [list A $access_idle B $bundle_idle X $crossings_idle]
-new_gate u_apb_regfile/eco_access_ready sg13g2_nor2b_1 [list A $resend B_N $crossings_idle Y $access_ready]
+new_gate u_apb_regfile/eco_access_ready sg13g2_and3_1 [list A $access_idle B $bundle_idle C $no_resend X $access_ready]
 move_loads $loads $access_ready
 
 # write pointer

@@ -24,7 +24,14 @@ ECO_FROZEN = $(sort $(wildcard rtl/*.sv model/*.py tests/unit/*)) tb/canakkale_p
 .PHONY: eco-source check-eco-patch eco-synth eco-start check-eco-start eco-route eco-final
 
 # patched copy
+# The copy is made again whenever a frozen file or the patch changes. The checksums of its RTL change only with their
+# content, and the synthesis follows them, not the copy's dates.
+ECO_DIGEST = build/eco/rtl.md5
+
 eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_DIGEST): $(ECO_SOURCE)/patched
+	test -f $@
 
 $(ECO_SOURCE)/patched: $(ECO_PATCH) $(ECO_FROZEN)
 	rm -rf $(ECO_SOURCE)
@@ -34,6 +41,9 @@ $(ECO_SOURCE)/patched: $(ECO_PATCH) $(ECO_FROZEN)
 	cp -r tests/unit $(ECO_SOURCE)/tests/
 	patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	touch $@
+	cd $(ECO_SOURCE) && md5sum rtl/*.sv > rtl.md5.new
+	if cmp -s $(ECO_SOURCE)/rtl.md5.new $(ECO_DIGEST); then rm $(ECO_SOURCE)/rtl.md5.new; \
+	  else mkdir -p $(dir $(ECO_DIGEST)) && mv $(ECO_SOURCE)/rtl.md5.new $(ECO_DIGEST); fi
 
 # The patch must apply to the frozen RTL and testbench exactly, without offsets taken on trust. It fails on its bad
 # input from tests/cases:
@@ -50,8 +60,8 @@ check-eco-patch:
 # synthesis of the patched copy, which equivalence takes as the ECO's reference netlist
 eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 
-$(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/patched
-	export VERILOG_FILES="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv)"; $(ECO_ORFS) synth
+$(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(ECO_DIGEST)
+	export VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)"; $(ECO_ORFS) synth
 
 # The next-state logic of the segment writer's pointer is copied from the patched netlist.
 $(ECO_DIR)/eco_cone.tcl: $(ECO_SYNTH_RESULTS)/1_2_yosys.v flow/scripts/eco_cone.py
@@ -71,11 +81,14 @@ check-eco-start:
 # The rules for the ECO's files stand only where its folder is not the base flow's, since the views and own checks
 # of the ECO are made by a sub-make that takes the ECO's folder as FLOW_DIR.
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
-$(ECO_DIR)/5_4_eco.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/eco_cone.tcl eco/release_1_3.tcl
+$(ECO_DIR)/7_2_route.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/eco_cone.tcl eco/release_1_3.tcl
 	$(MAKE) --no-print-directory check-eco-start
 	export ECO_START=$(ECO_BASE)/6_final.odb ECO_CONE=$(ECO_DIR)/eco_cone.tcl; \
 	  $(ECO_STAGE) eco/release_1_3.tcl 2>&1 | tee $(ECO_DIR)/logs/7_eco.log
 	if [ -f $(ECO_BASE)/core_utilization ]; then cp $(ECO_BASE)/core_utilization $(ECO_DIR)/; fi
+
+$(ECO_DIR)/5_4_eco.odb: $(ECO_DIR)/7_2_route.odb eco/release_1_3_fill.tcl
+	$(ECO_STAGE) eco/release_1_3_fill.tcl 2>&1 | tee $(ECO_DIR)/logs/7_fill.log
 
 eco-route: $(ECO_DIR)/5_4_eco.odb
 

@@ -38,6 +38,33 @@ except = ["u_segment_writer._1100_", "u_segment_writer._1101_", "u_segment_write
     "u_segment_writer._1365_", "u_segment_writer._1366_"]
 reason = "the segment writer's old pointer logic, whose gates lost every load when eco/release_1_3.tcl gave the pointer registers the next-state cone of the patched netlist, and which the ECO removes"
 
+# The ECO's own targets, from the patch: 32 added gates (a gate each for PR-1, PR-3 and PR-4, and the 29 gates of
+# the pointer's cone for PR-2) and the 30 gates of the old cone; no start cell resized or moved. The nets that the
+# ECO routes again are those whose connections change, those of the antenna repair and the nets under the clock
+# rule, which it routes again from their guides (148 on release 1.2's layout in run 026); the bound leaves room
+# for a few more diodes.
+[[goal]]
+figure = "cells_added"
+min = 32
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+min = 30
+max = 30
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 170
+
 # Each fix of the patch, taken out of the patched copy again, fails a test that passes with it.
 [[fault]]
 name = "residual_stale_word"

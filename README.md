@@ -7,7 +7,9 @@ in fractional delay and gain. Once it has converged, the block streams the resid
 accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAMs. It runs at 115 MHz on
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk. A 125 MHz speed grade (canakkale_pns_125, clk_syn at 8.000 ns) is built from the same RTL with
-the define CANAKKALE_PNS_125, on release 1.1's outline and pins; it is release 1.2.
+the define CANAKKALE_PNS_125, on release 1.1's outline and pins; it is release 1.2. Release 1.3 corrects three faults
+of the released RTL, and makes memory accesses wait for the field crossing, by a functional ECO on both released
+layouts (canakkale_pns_eco1 and canakkale_pns_125_eco1).
 
 ![routed design of releases 1.0 and 1.1, coloured by unit as the legend gives](runs/014-routed.png)
 
