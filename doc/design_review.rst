@@ -336,7 +336,9 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - testbench run test=design_review, case stop_in_commit (run written 0 in
        the commit cycle while converged, then 1, no word before
        STATUS.converged is high again)
-     - fixed in release 1.3; @@RUN@@
+     - fixed by the ECO of release 1.3, runs 025 and 026 (review cases on
+       the released and patched RTL and final netlists, sign-off of both
+       ECO configurations)
    * - PR-2
      - ALIGN_CONV.hold at most 1 (115 MHz) or up to about 3 (125 MHz). A
        restart early in a pass's load clears segment_writer's write_pointer,
@@ -354,7 +356,9 @@ RTL changes by a functional ECO (specification, RTL freeze).
        0x00010204, rectangular window, restart at load sample 4 of a pass
        with base 1, AA, BB, RE and IM against the model of the ready
        segment)
-     - fixed in release 1.3; @@RUN@@
+     - fixed by the ECO of release 1.3, runs 025 and 026 (review cases on
+       the released and patched RTL and final netlists, sign-off of both
+       ECO configurations)
    * - PR-3
      - ALIGN_CONV with enter 0, exit 2 and hold 3, which the interface
        allows. A judged sample can be both good and bad. The reference
@@ -368,7 +372,8 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - unit align_loop shifts (align_loop against the reference model,
        enter below exit and an enter shift that wraps the 40-bit compare,
        at SPEED_GRADE 115 and 125)
-     - fixed in release 1.3; @@RUN@@
+     - fixed by the ECO of release 1.3, runs 025 and 026 (unit cases on
+       the released and patched RTL, sign-off of both ECO configurations)
    * - PR-4
      - The interface says that memory accesses wait with PREADY low while
        the field crossing is in flight, and after rst_n until the send is
@@ -387,7 +392,8 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - unit apb_access_order (no access start while bundle_idle is low after a
        core-bound write, none after a core reset until the send has been
        loaded and the bundle is idle again)
-     - fixed in release 1.3; @@RUN@@
+     - fixed by the ECO of release 1.3, runs 025 and 026 (unit cases on
+       the released and patched RTL, sign-off of both ECO configurations)
    * - PR-5
      - The interface gave STATUS.core_reset the reset value 1, but presetn
        clears the status synchronizer, so the first STATUS read after

@@ -732,9 +732,10 @@ Release 1.3 corrects three faults of releases 1.0 to 1.2 (PR-1 to PR-3 in
 :doc:`design_review`) and makes a memory access wait for the field crossing
 (PR-4), in both configurations. The changes are a functional ECO on the final
 databases of release 1.1 (115 MHz) and release 1.2 (125 MHz grade), with no
-new synthesis, global placement or clock tree synthesis. The ECO adds
-@@FIGURE@@ cells to the 115 MHz layout and @@FIGURE@@ to the grade's, in
-free sites, and routes the changed nets again. Ports, pins, registers,
+new synthesis, global placement or clock tree synthesis. The ECO adds 32
+logic cells to each layout and removes 30, in free sites, and routes the
+changed nets again. Antenna repair added one diode on the 115 MHz layout and
+six on the grade's. Ports, pins, registers,
 memory windows, reset behaviour and constraints stay as they were.
 
 .. list-table:: Errata of releases 1.0 to 1.2
@@ -778,6 +779,9 @@ memory windows, reset behaviour and constraints stay as they were.
      - Keep enter_shift at or above exit_shift and at most 14 (the reset
        values are 4 and 2). No sample is then both good and bad.
 
+The workarounds are derived from the RTL and were not simulated on the
+released design.
+
 Releases 1.0 to 1.2 also start a memory access without waiting for the field
 crossing or for the send after rst_n. At the specified clocks the bundle
 still reaches the core about 40 ns ahead of the access, but while a source
@@ -805,17 +809,19 @@ memory write that times out can still land when the core clock returns
        among them, are routed again
    * - LEF
      - outline, pins, supply pins and obstructions kept. The antenna figures
-       are written again and change only on port nets whose connections the
-       ECO changes (@@FIGURE@@ nets).
+       are written again. The ECO changes the connections of no port net,
+       so they are expected to stay; the ECO's LEF has not been compared
+       with the released one yet.
    * - SDC
      - unchanged
    * - register description
      - STATUS.core_reset has the reset value 0x0 (1 before)
 
 The views are built and checked with the scripts and checks of releases 1.1
-and 1.2. Sign-off of release 1.3 gives @@FIGURE@@ ns setup and @@FIGURE@@ ns
-hold slack at 115 MHz and @@FIGURE@@ ns and @@FIGURE@@ ns on the grade
-(@@RUN@@), and the run record gives each view's MD5 checksum.
+and 1.2. The sign-off of the 115 MHz ECO's working build gave +0.108 ns of
+setup and +0.045 ns of hold slack, the figures of release 1.1 (run 025). The
+grade's ECO is not signed off yet (run 026). The release runs will give each
+view's MD5 checksum.
 
 The layouts have no spare cells, so the ECO places its cells in free sites
 and changes the base layers as well as the metal. A later fix will again be

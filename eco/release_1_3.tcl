@@ -71,9 +71,36 @@ proc inverted_register_output {pattern} {
     return $net
 }
 
-# Loads of a net, through the buffers that repair put on it, whose cells match a pattern. Scan inputs and lockup
-# latches stay on the net, since the scan chains are not changed.
-proc logic_loads {net pattern} {
+# The gates of a register's next-state logic, back to other registers and ports, given its output net.
+proc input_cone {net} {
+    set cone [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pending [list [[[$iterm getInst] findITerm D] getNet]]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [dict exists $cone [$inst getName]]
+                || [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set cone [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $cone
+}
+
+# Loads of a net, through the buffers that repair put on it, whose cells match a pattern and are not among the
+# cells given as kept. Scan inputs and lockup latches stay on the net, since the scan chains are not changed.
+proc logic_loads {net pattern {kept {}}} {
     set loads {}
     set others 0
     set pending [list $net]
@@ -88,7 +115,7 @@ proc logic_loads {net pattern} {
             if {[string match sg13g2_buf_* $master]} {
                 lappend pending [[$inst findITerm X] getNet]
             } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"
-                      || [string match scan_lockup_* [$inst getName]]} {
+                      || [string match scan_lockup_* [$inst getName]] || [dict exists $kept [$inst getName]]} {
                 continue
             } elseif {[string match $pattern [$inst getName]]} {
                 lappend loads $iterm
@@ -146,13 +173,53 @@ new_gate u_residual_out/eco_in_valid sg13g2_and2_1 [list A $align_valid B $path_
 move_loads $loads $residual_in_valid
 
 # good run
-# A sample that is both good and bad ends the good run.
+# A sample that is both good and bad ends the good run. The register's own hold path keeps reading it as it is. A
+# gate of that path that also feeds the good run (an inverter of good, at the grade) is copied for the good run's
+# loads, and the copy reads the new net.
 set good [register_output {u_align_loop/good$*}]
 set bad [register_output {u_align_loop/bad$*}]
-set loads [logic_loads $good u_align_loop/*]
+set hold_path [input_cone $good]
+set loads [logic_loads $good u_align_loop/* $hold_path]
 set good_kept [new_net eco_good_kept]
 new_gate u_align_loop/eco_good_kept sg13g2_nor2b_1 [list A $bad B_N $good Y $good_kept]
 move_loads $loads $good_kept
+foreach iterm [$good getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $hold_path [$inst getName]]} {
+        continue
+    }
+    set output ""
+    set shared {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            set output [$pin getNet]
+        }
+    }
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![dict exists $hold_path [[$load getInst] getName]]
+            && [[$load getMTerm] getName] ne "SCD"} {
+            lappend shared $load
+        }
+    }
+    if {[llength $shared] == 0} {
+        continue
+    }
+    set copy_net [new_net [$output getName]_eco_good]
+    set pins {}
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] isSpecial]} {
+            continue
+        }
+        set net [expr {[$pin isOutputSignal] ? $copy_net : [$pin getNet]}]
+        if {$net eq $good} {
+            set net $good_kept
+        }
+        lappend pins [[$pin getMTerm] getName] $net
+    }
+    new_gate [$inst getName]_eco_good [[$inst getMaster] getName] $pins
+    move_loads $shared $copy_net
+    puts "eco: [$inst getName] of good's hold path also feeds [llength $shared] other loads, which take a copy of it"
+}
 
 # memory access start
 # An access starts only with the access and field crossings idle and no resend due. resend_q resets to 1, so its

@@ -63,8 +63,18 @@ eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 $(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(ECO_DIGEST)
 	export VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)"; $(ECO_ORFS) synth
 
-# The next-state logic of the segment writer's pointer is copied from the patched netlist.
-$(ECO_DIR)/eco_cone.tcl: $(ECO_SYNTH_RESULTS)/1_2_yosys.v flow/scripts/eco_cone.py
+# The ECO's reference netlist takes the modules that the patch changes from that synthesis and every other module
+# from the released one (flow/scripts/eco_splice.py); sign-off's equivalence compares the ECO with it.
+ECO_RELEASED_SYNTH = $(ECO_BASE)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
+
+# The released netlist is the base flow's synthesis, which its final database follows.
+$(ECO_DIR)/eco_synth.v: $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_BASE)/6_final.odb $(ECO_PATCH) flow/scripts/eco_splice.py
+	test -f $(ECO_RELEASED_SYNTH)
+	python3 flow/scripts/eco_splice.py --released $(ECO_RELEASED_SYNTH) --patched $< --patch $(ECO_PATCH) > $@.new
+	mv $@.new $@
+
+# The next-state logic of the segment writer's pointer is copied from the reference netlist.
+$(ECO_DIR)/eco_cone.tcl: $(ECO_DIR)/eco_synth.v flow/scripts/eco_cone.py
 	python3 flow/scripts/eco_cone.py --netlist $< --top $(DESIGN_NAME) --instance u_segment_writer \
 	  --registers '^write_pointer\[\d+\]' --prefix u_segment_writer/eco_pointer > $@.new
 	mv $@.new $@

@@ -9,8 +9,8 @@ followed on the same build, with the released database as the frozen start.
 .. image:: 025-eco.png
 
 The picture shows the final database coloured by unit as in the README's picture, with a black ring around each
-cell that the ECO added. The pointer logic of the segment writer lies beside its registers, south of the
-engine's memories; the three single gates lie at the residual register, the alignment loop and the register file.
+cell that the ECO added. The pointer logic of the segment writer lies beside its registers in the south-west of the
+core, and the single gates lie at the residual register, the alignment loop and the register file.
 
 Patch
 -----
@@ -43,8 +43,9 @@ Patch
      - +2
      - the phase unit bench's writer model keeps its pointer through a restart
 
-The patched copy was synthesized with the configuration's flow settings (``make eco-synth``), and that netlist is
-sign-off's files.synth.
+The patched copy was synthesized with the configuration's flow settings (``make eco-synth``).
+``flow/scripts/eco_splice.py`` takes the four changed modules from that netlist and every other module from the
+released synthesis, and the result (``eco_synth.v``) is sign-off's files.synth and the source of the pointer cone.
 
 ECO
 ---
@@ -63,7 +64,7 @@ global route and makes four edits, found by query:
        path_clocked
      - 1 added
    * - PR-3
-     - the seven loads of u_align_loop/good (scan inputs excepted) move to a new sg13g2_nor2b_1, good and not bad
+     - the six loads of u_align_loop/good outside its own hold path (scan inputs excepted) move to a new sg13g2_nor2b_1, good and not bad
      - 1 added
    * - PR-4
      - the two loads of access_idle inside u_apb_regfile move to a new sg13g2_and3_1 of access_idle, bundle_idle
@@ -75,7 +76,7 @@ global route and makes four edits, found by query:
      - 29 added, 30 removed
 
 Every start cell is locked while the new cells are legalized into free sites beside the cells that they connect
-to (at most @@MOVE115@@ um from the start place). The changed nets lose their wires, the incremental global route
+to (at most 8.8 um from the start place). The changed nets lose their wires, the incremental global route
 ends, and detailed routing runs on the database; nets under the clock rule are routed again from their guides, as
 in the base flow's ECO stage. Antenna repair adds diodes in rounds, each legalized and routed again.
 ``eco/release_1_3_fill.tcl`` then puts every start filler back under its own name where no added cell overlaps it
@@ -87,23 +88,36 @@ and fills the rest of each such gap anew.
    * - step
      - result
    * - edits and incremental global route
-     - @@EDIT115@@
+     - 32 cells added and 30 removed, 65 nets changed, 33 routed wires taken out; 43 s with the incremental global route
    * - detailed route
-     - @@ROUTE115@@
+     - 8 min of pin access, then 1,454 router violations after the first pass, 72, 61 and 0 after the next three; 17 min 24 s in all, including the nets under the clock rule
    * - antenna repair
-     - @@ANT115@@
+     - one net (path_clocked, to the new gate of PR-1) over the ratio, one diode (ANTENNA_252); the round routed again in 18 min (1,310, 24, 3 and 0 violations) and left no violation
    * - fill
-     - @@FILL115@@
+     - 131,930 start fillers put back under their names, 55 taken out under added cells, 64 new fillers (ECO_FILLER_0 to _63); 41 s
    * - frozen figures (sign-off)
-     - @@FROZEN115@@
+     - cells_added 32, cells_removed 30, cells_resized 0, cells_moved 0, nets_rerouted 131; pins, pin order, outline, placement (the 30 removed cells listed) and clock tree unchanged
 
-No timing repair round followed: sign-off's setup and hold slack on the ECO's extracted layout are above the
-released figures' class (table below), so the change costs no slack that needs repair.
+No timing repair round followed, because the change costs no slack: sign-off's setup slack in syn is +0.108 ns as
+in release 1.1, and hold in shift is +0.045 ns as in release 1.1 (table below). The new nets are not on the
+binding paths.
 
 Sign-off
 --------
 
-@@SIGNOFF115@@
+The whole sign-off ran with ``--record`` and without drc, and drc ran beside it as a run of its own
+(``--only drc``, 3 jobs), because the drc decks alone take about 85 minutes. The main run said::
+
+    SIGNOFF FAIL canakkale_pns_eco1 (not signed off): 29 passed; failed: faults; not applicable: record; not run: drc, rebuilt, levels
+
+All 29 checks that ran besides faults passed, goals 11 of 11 among them. Two of the four faults failed for a wrong
+item name in the configuration (``bench:test=design_review``, where sign-off names the item
+``run/test=design_review``), although the bench failed in each of them on the intended case (``stop in the commit
+cycle: res_data 00000611 leaves ... before STATUS.converged is high again`` and ``restart during a pass:
+accumulator 0 bin 0 reads 00000000_00000900, the model gives 000000001a44``). The two command faults passed (the
+review's unit cases printed ``align_loop enter below exit at 115 MHz: FAIL`` and ``apb_regfile access order seed 1:
+FAIL``). With the item name corrected, ``--only faults`` gave ``PASS  faults  4 of 4 items passed``. The drc run (three jobs) had not finished when this record was written, about 70 minutes after it started.
+runs/signoff.csv took canakkale_pns_eco1's 20 rows from the main run.
 
 .. list-table:: before (release 1.1, run 015) and after (this run)
    :header-rows: 1
@@ -111,21 +125,73 @@ Sign-off
    * - figure
      - release 1.1
      - ECO
-@@TABLE115@@
+   * - setup WNS at slow, syn / ref / shift (ns)
+     - +0.108 / +1.372 / +6.458
+     - +0.108 / +1.372 / +6.457
+   * - hold WNS at fast, syn and ref / shift (ns)
+     - +0.053 / +0.045
+     - +0.056 / +0.045
+   * - clock-pin slew, typical (ps)
+     - 114.62
+     - 114.67
+   * - port registers against the mean clock arrival (ns)
+     - 0.168
+     - 0.168
+   * - insertion clk_syn / clk_ref, skew (ns, own check)
+     - 2.403 / 2.395, 0.408
+     - 2.403 / 2.395, 0.403
+   * - static IR drop, worst rail (%)
+     - 0.043
+     - 0.043
+   * - workload power (mW)
+     - 54.31
+     - 54.30
+   * - cell area (um2), utilization with buffers and ties
+     - 1,340,790, 58.93%
+     - 1,340,860, 58.93%
+   * - wire length (um)
+     - 3,853,800
+     - 3,860,111
+   * - line and branch coverage, mutants
+     - 99.3% / 98.3%, 30 of 30 and 20 of 20
+     - 98.97% / 98.14%, 30 of 30 and 20 of 20
+   * - gatesim, equivalence, rtl
+     - 24 of 24, pass, pass
+     - 24 of 24, pass (against eco_synth.v), pass (7 of 7)
 
 Failures on the way
 -------------------
 
-The first complete ECO inverted the sense of resend_q: its register resets to 1 and, on a flop that resets to 0,
-holds the value inverted, so the gate's input "resend due" was in fact "no resend due". Every memory access of
-the testbench then failed on the final netlist (sign-off gatesim 13 of 24, ``write of 0400 fails``), and
-equivalence and rtl failed as well. The script now reads each register's reset value from its name, refuses a
-register held inverted where it expects the plain value, and takes resend_q through ``inverted_register_output``.
-The run before that one stopped at its end with DPL-0033, because ``filler_placement`` filled the gaps again
-around the restored fillers, which it does not see as occupied; fill is now a stage of its own that fills only the
-parts of a gap that an added cell leaves.
+Three complete ECO runs on each layout came before this one, and sign-off found what was wrong with each.
+
+- The first stopped at its end with DPL-0033: ``filler_placement`` filled every gap again around the restored
+  fillers, which it does not see as occupied. Fill became a stage of its own (``eco/release_1_3_fill.tcl``) that
+  fills only the parts of a gap that an added cell leaves.
+- The second inverted the sense of resend_q. Its register resets to 1 and, on a flop that resets to 0, holds the
+  value inverted, so the gate's input "resend due" was in fact "no resend due". Every memory access of the
+  testbench failed on the final netlist (gatesim 13 of 24 on the 115 MHz layout, ``write of 0400 fails``), and
+  equivalence and rtl failed. The script now reads each register's reset value from its name and refuses a
+  register held inverted where it expects the plain value; resend_q is taken through ``inverted_register_output``
+  and the start gate became one sg13g2_and3_1.
+- The third moved every load of u_align_loop/good, the register's own hold path among them, so that good kept
+  good and not bad between judgements. Equivalence reported ``differs registers u_align_loop.good`` on both
+  layouts, and on the 115 MHz layout the final netlist failed the registers run (``restart 1: residual word
+  registered at R + 37``). The loads in the register's own next-state logic now stay (``input_cone``). The same
+  run's equivalence left two product bits of the butterfly undecided on the 115 MHz layout, because the synthesis
+  of the whole patched copy had mapped the unchanged butterfly anew; the reference netlist now takes unchanged
+  modules from the released synthesis (``flow/scripts/eco_splice.py``), and equivalence of this run's edited
+  database passed against it before routing.
 
 Not checked here
 ----------------
 
-@@NOTCHECKED115@@
+- DRC of the ECO's GDS: its run had not finished when this record was written. LVS, antenna and routing passed.
+- check-views and check-topmetal2 on the ECO's views: still running when this record was written. The other own
+  checks passed: check-clock-tree (above), check-utilization (57 items, 53.12% counted, 58.93% with buffers and
+  ties), check-scan (9,229 of 9,229 flops on 8 chains), check-fourstate, check-switch (shortest pulse 4.348 ns,
+  reconvergence at most 243 and 252 samples), check-switch-netlist, check-switch-timed (slow and fast),
+  check-power (idle 7.048 against 83.465 mW, 8.4%) and check-review-netlists (stop_in_commit and restart_in_pass
+  fail on release 1.1's final netlist with their own messages and pass on the ECO's, 5.5 to 12.8 s a run).
+- The ECO started from release 1.1's final database as run 015 built it, not from a rebuild on a clean checkout;
+  the release run does that, and ``make check-eco-start`` holds the rebuild to the same checksum.
+- No timed gate-level simulation covers the new gates; sign-off's timing and gatesim (zero delay) do.

@@ -222,11 +222,31 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 2,035,555
+   * - :doc:`025 <025-eco-115>`
+     - release 1.3's functional ECO on release 1.1's final database (32 cells added, 30 removed, 131 nets routed
+       again); sign-off without drc: 29 passed, faults 4 of 4 after an item name was corrected; drc run apart
+     - +0.108 (sign-off)
+     - 0.0
+     - +0.045 (sign-off)
+     - 0
+     - 0
+     - 1,974,128
+   * - :doc:`026 <026-eco-125>`
+     - release 1.3's functional ECO on release 1.2's final database; sign-off failed equivalence and rtl (good_run
+       behind an inverter shared with good's hold path), script fixed, ECO to run again
+     - met (sign-off)
+     -
+     - met (sign-off)
+     - 0
+     - 0
+     -
 
 Own checks
 ----------
 
-``make signoff`` runs these beside the sign-off, on the final views, and fails if any fails. Each one fails on the
+``make signoff`` runs these beside the sign-off, on the final views, and fails if any fails. Since release 1.3 it
+signs off the ECO's configuration, with the checks on the ECO's folder (``build/eco1``, or ``build/eco1_125`` at the
+grade), and ``make signoff-base`` signs off the released layout without the ECO. Each one fails on the
 bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails on run 011's own database. The
 older timed case tests/cases/switch_timed_late_enable.pl no longer makes check-switch-timed fail on release 1.1's
 layout at either grade and stays listed there as a miss. tests/cases/switch_timed_enable_high_phase.pl makes it
@@ -268,6 +288,14 @@ fail at both grades.
        views.mk and every script of flow/scripts/ at release 1.1 except the hand-run power_sources.tcl) against
        the MD5 sums of release 1.1 in checks/release_inputs.md5, which checks/release_inputs.py wrote from commit
        ac81ea8 and its build's netlist
+   * - check-review-netlists
+     - the ECO's sign-off only: the testbench's cases stop_in_commit (PR-1) and restart_in_pass (PR-2) on the
+       released final netlist, where each must fail with its own message, and on the ECO's final netlist, where
+       each must pass (zero-delay models from the kit's Liberty)
+   * - check-review-cases, check-eco-start, check-eco-patch, check-released-sources
+     - the review's unit and testbench cases fail on the released RTL and pass on the patched copy; the ECO's start
+       is the released final database (MD5 of the database, of the final DEF for the grade); the patch applies to
+       the frozen files without offsets; the frozen RTL, testbench and vectors are release 1.2's files
 
 The checks follow FLOW_DIR and the configuration. The checks that simulate or time a clock take the periods
 CLK_SYN_PERIOD and CLK_REF_PERIOD (8.696 and 10.0 ns by default) and refuse to run when SDC_FILE constrains
@@ -296,6 +324,8 @@ Repository layout
      - the project's own checks
    * - flow/
      - constraints, the flow's Tcl stages and the views
+   * - eco/
+     - release 1.3's patch of the frozen RTL and testbench, the ECO's scripts and the released start's checksums
    * - signoff/
      - the sign-off configuration, the locked limits and the pending list
    * - doc/

@@ -40,3 +40,23 @@ canakkale_pns_125,setup_slack_ns,0.151407
 canakkale_pns_125,synth_cells,76617
 canakkale_pns_125,timed_endpoints,70738
 canakkale_pns_125,wire_length_um,3.9645e+06
+canakkale_pns_eco1,bench_idle_end_ns,107637
+canakkale_pns_eco1,bench_idle_start_ns,7037
+canakkale_pns_eco1,bench_pass_cycles_bound,6354
+canakkale_pns_eco1,bench_segment_cycles,16384
+canakkale_pns_eco1,bench_workload_end_ns,934097
+canakkale_pns_eco1,bench_workload_start_ns,506757
+canakkale_pns_eco1,cell_area_um2,1.34086e+06
+canakkale_pns_eco1,core_area_um2,3.3499e+06
+canakkale_pns_eco1,die_area_um2,3.4646e+06
+canakkale_pns_eco1,die_aspect,1.50043
+canakkale_pns_eco1,excepted_endpoints,8944
+canakkale_pns_eco1,exceptions,25
+canakkale_pns_eco1,hold_slack_ns,0.044905
+canakkale_pns_eco1,max_delays_ns,136.088
+canakkale_pns_eco1,period_ns,8.696
+canakkale_pns_eco1,power_mw,54.2972
+canakkale_pns_eco1,setup_slack_ns,0.108104
+canakkale_pns_eco1,synth_cells,75568
+canakkale_pns_eco1,timed_endpoints,66020
+canakkale_pns_eco1,wire_length_um,3.86011e+06

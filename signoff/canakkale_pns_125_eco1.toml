@@ -7,7 +7,7 @@ flow = "build/eco1_125"
 base = "build/flow_125"
 
 [files]
-synth = "$flow/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v"
+synth = "$flow/eco_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
@@ -38,15 +38,16 @@ except = ["u_segment_writer._1100_", "u_segment_writer._1101_", "u_segment_write
     "u_segment_writer._1365_", "u_segment_writer._1366_"]
 reason = "the segment writer's old pointer logic, whose gates lost every load when eco/release_1_3.tcl gave the pointer registers the next-state cone of the patched netlist, and which the ECO removes"
 
-# The ECO's own targets, from the patch: 32 added gates (a gate each for PR-1, PR-3 and PR-4, and the 29 gates of
-# the pointer's cone for PR-2) and the 30 gates of the old cone; no start cell resized or moved. The nets that the
+# The ECO's own targets, from the patch: 33 added gates (a gate each for PR-1, PR-3 and PR-4, the copy of an
+# inverter of good that the grade's hold path shares with the good run, and the 29 gates of the pointer's cone for
+# PR-2) and the 30 gates of the old cone; no start cell resized or moved. The nets that the
 # ECO routes again are those whose connections change, those of the antenna repair and the nets under the clock
 # rule, which it routes again from their guides (148 on release 1.2's layout in run 026); the bound leaves room
 # for a few more diodes.
 [[goal]]
 figure = "cells_added"
-min = 32
-max = 32
+min = 33
+max = 33
 
 [[goal]]
 figure = "cells_removed"
@@ -69,12 +70,12 @@ max = 170
 [[fault]]
 name = "residual_stale_word"
 build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr1.patch"
-fails = "bench:test=design_review"
+fails = "bench:run/test=design_review"
 
 [[fault]]
 name = "writer_pointer_cleared"
 build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr2.patch"
-fails = "bench:test=design_review"
+fails = "bench:run/test=design_review"
 
 [[fault]]
 name = "good_run_counts_bad"

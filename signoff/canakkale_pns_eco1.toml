@@ -7,7 +7,7 @@ flow = "build/eco1"
 base = "build/flow"
 
 [files]
-synth = "$flow/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v"
+synth = "$flow/eco_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
@@ -69,12 +69,12 @@ max = 150
 [[fault]]
 name = "residual_stale_word"
 build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr1.patch"
-fails = "bench:test=design_review"
+fails = "bench:run/test=design_review"
 
 [[fault]]
 name = "writer_pointer_cleared"
 build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr2.patch"
-fails = "bench:test=design_review"
+fails = "bench:run/test=design_review"
 
 [[fault]]
 name = "good_run_counts_bad"

@@ -105,6 +105,34 @@ part of the release run.
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 024, `make GRADE=125 check-topmetal2` |
 | views against flat timing and the layout | 5% or 20 ps; LEF equal to the GDS and netlist | worst 0.1 ps over 12 models, chip-level arrivals within 3.7 ps; outline and 174 pins equal, 93 gate and 77 diffusion antenna figures equal | run 024, `make GRADE=125 check-views` |
 
+### Release 1.3 ECO (canakkale_pns_eco1 and canakkale_pns_125_eco1)
+
+The ECO configurations take the released layouts as their start and the patched RTL as their design, with the
+locked limits of their configuration. Figures are from runs 025 (115 MHz, on release 1.1's final database) and 026
+(grade, on release 1.2's), working builds in which the ECO ran on the released databases; the release runs, which
+rebuild those databases first, are still to come.
+
+| target | limit | 115 MHz (run 025) | grade (run 026) | check |
+|---|---|---|---|---|
+| sign-off of the ECO configuration | SIGNOFF PASS | 29 checks passed besides faults and drc; faults 4 of 4 after the item name was corrected (`--only faults`); drc had not finished when these records were written | not signed off: equiv and rtl found the good run's shared inverter (fixed in the script, ECO started again) | signoff run |
+| review cases on the released RTL / patched RTL | each fails / each passes | 7 unit and 4 testbench cases fail with their own messages / all pass | (both grades' cases in the same runs) | `make check-review-cases` |
+| review testbench cases on the released / the ECO's final netlist | fail / pass | stop_in_commit and restart_in_pass fail on release 1.1's final netlist with their own messages, pass on the ECO's | not run | `make check-review-netlists` |
+| faults: each fix taken out of the patched copy | caught | 4 of 4: the two testbench faults fail design_review on their cases, the two unit faults print their failing case | not run | signoff faults |
+| frozen against the released final database | pins, pin order, outline, placement, clock tree kept | kept; 30 removed cells listed | kept; 30 removed cells listed (run before the last) | signoff frozen |
+| ECO goals | 32 cells added (33 at the grade), 30 removed, none resized or moved, at most 150 (170) nets rerouted | 32, 30, 0, 0, 131 | 33 added on the edited database; rest not measured | signoff goals |
+| bench, gatesim, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 18 of 18, 24 of 24, 98.97% / 98.14%, 30 of 30 and 20 of 20 | 18 of 18, 24 of 24 (run before the last) | signoff function |
+| equivalence with the reference netlist, final netlist against the RTL | proven | pass (6 of 6), pass (7 of 7) | equivalence 6 of 6 on the edited database before routing | signoff equiv, rtl |
+| setup WNS at slow, syn / ref / shift | 0 | +0.108 / +1.372 / +6.457 ns | met (run before the last) | signoff slack |
+| hold WNS at fast, syn and ref / shift | 0 | +0.056 / +0.045 ns | met (run before the last) | signoff slack |
+| clock-pin slew, port registers | 150 ps, 500 ps | 114.67 ps, 0.168 ns | met (run before the last) | signoff clocks |
+| DRC, LVS, antenna, routing on Metal1 to Metal5 | clean | DRC not finished (run apart); LVS 14 of 14; antenna and routing pass | LVS, antenna, routing pass (run before the last) | signoff decks, layout |
+| static IR drop | 3% | 0.043% | met (run before the last) | signoff ir |
+| insertion, skew in each mode | 2.7 ns, 0.6 ns | 2.403 / 2.395 ns, 0.403 ns | 2.564 / 2.550 ns, 0.579 ns (run before the last) | `make check-clock-tree` |
+| idle standard-cell power | 15% of the workload's | 8.4% (7.048 against 83.465 mW) | not run | `make check-power` |
+| scan flush, four-state reset, utilization | all chains; no unknown; reported | 9,229 of 9,229 flops; 0 unknown; 53.12% (58.93% with buffers and ties) | not run | own checks |
+| item 9 at the configuration's clock | 4.348 ns; 512 samples | 4.348 ns on RTL and zero-delay netlist, timed slow and fast pass; reconvergence at most 243 and 252 samples | not run | `make check-switch*` |
+| hand-off views, TopMetal2 | as release 1.1 and 1.2 | not finished: check-views and check-topmetal2 were still running when these records were written | not run | `make check-views`, `make check-topmetal2` |
+
 ## Status
 
 ### 115 MHz design
@@ -179,7 +207,55 @@ Known weaknesses of the grade:
   both grades.
 - Control mutant 107 survives the locked top-level bench at the grade; the proof and the engine bench catch it.
 
+### Release 1.3
+
+Open: release 1.3 is not made. The patch (`eco/release_1_3.patch`), the ECO script (`eco/release_1_3.tcl` and
+`eco/release_1_3_fill.tcl`), the tests of the review of the released RTL and the ECO configurations are on main.
+The ECO of release 1.1's layout ran in a working build (run 025), whose sign-off passed every check that ran
+(29 checks, and faults 4 of 4 once an item name was corrected; drc, check-views and check-topmetal2 had not finished when these records were written), and runs/signoff.csv holds its rows. The ECO of release 1.2's layout (run 026) failed equivalence
+and rtl on an inverter that the grade's hold path of `good` shares with the good run; the script now copies such
+a gate, equivalence of the edited database passed, and the grade's ECO and its sign-off are to run again. The
+release runs, `make release SIGNOFF_ONCE=1` and `make GRADE=125 release SIGNOFF_ONCE=1` from a clean checkout,
+rebuild the base layouts first (about 3.7 h and 2.6 h) and have not run; the grade's needs its working build's
+rows in runs/signoff.csv first.
+
+Known weaknesses of the ECO:
+
+- Each routing round of the ECO routes the nets under the clock rule again from their guides, as the base flow's
+  ECO stage does, because incremental routing broke their connectivity there (DRT-0206). The tree's cells and
+  sinks are unchanged (sign-off's frozen clock_tree), and insertion and skew are measured again on the final
+  extraction.
+- An added gate starts at the mean place of the cells that it connects to. The pointer cone's first gate (store,
+  from align_valid and converged) lies beside their drivers, about 900 um from the pointer registers, so its output
+  is a long net; on the grade that net and align_valid took antenna diodes.
+- The equivalence reference (`flow/scripts/eco_splice.py`) takes the four changed modules from the synthesis of
+  the patched copy and every other module from the released synthesis. The whole patched copy's synthesis mapped the
+  butterfly's multipliers anew, and equivalence against it left two product bits undecided (run 025).
+- The testbench cases run on the netlists with zero-delay models written from the kit's Liberty, since Verilator
+  hangs on the kit's flip-flop primitives in this bench and Icarus does not compile the locked bench.
+- PR-1's case searches the stop's timing at zero delay, on the pclk grid and a fixed crossing latency; the path
+  through presetn alone is reasoned, not simulated. PR-2's case covers one pass, base 1, one restart by
+  CONTROL.restart; a rise of run and the end of a handover are not simulated. PR-4 has a unit case only, whose
+  core-side order check never fails on the released RTL (no reversed order at the specified clocks), and after
+  presetn only the busy crossing is reached.
+- In Verilator the first failure ends a run, so inside design_review a PR-1 failure hides PR-2; each case also
+  has a run of its own in `tests/unit/run_review_cases.py`, outside the twelve runs of the locked bench.
+- The errata's host workarounds and the bound of a switch's clock pause (about 4 cycles of the new source) are
+  derived from the RTL and were not simulated. No test reads the first transfer after presetn or lets a timed-out
+  memory write land when the clock returns.
+- `tests/cases/registers_wrong.xml` now differs from the register description in five places instead of four.
+- Release 1.1's and 1.2's open items stand.
+
 ## Releases
+
+### Release 1.3 (functional ECO on both layouts)
+
+Not made yet. A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make GRADE=125 release SIGNOFF_ONCE=1`
+(grade) on a clean checkout with `build/` linked to an empty folder: the base flow rebuilds the released final
+database at 8 threads, `make check-eco-start` holds it to the released checksum (the final database's MD5 for
+release 1.1, the final DEF's for release 1.2), the ECO, its final views and GDS follow, and sign-off runs once with
+the release bars beside every own check, where runs/signoff.csv holds the rows of a working build (run 025 for the
+115 MHz ECO; the grade's are still to be recorded).
 
 ### Release 1.2 (125 MHz grade)
 
@@ -290,19 +366,27 @@ OpenROAD and Yosys, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Icarus Verilog
 
     make -j 6 test
 
-runs the reference model's tests, the register description check, the unit benches of both configurations and
-the segment read's proof. CI (`.ci/run`) runs it, then the function checks of both configurations side by side
-(`signoff run signoff/canakkale_pns.toml --only lock,design,bench,coverage,mutants` and the same for
-`signoff/canakkale_pns_125.toml`) and `make check-sdc-125`. In the background it builds the 115 MHz floorplan
+runs the reference model's tests, the register description check, the unit benches of both configurations, the
+segment read's proof and `test-eco`, which makes the patched copy (`make eco-source`) and runs its phase unit benches
+and the review's unit cases on it. CI (`.ci/run`) checks that the ECO's patch applies to the frozen RTL and
+testbench without offsets (`make check-eco-patch`) and makes the copy, then runs the tests, `make check-sdc-125`,
+`make check-released-sources` (the frozen RTL, testbench and vectors are release 1.2's files, which also build
+release 1.1's netlist) and the function checks of both ECO configurations side by side (`signoff run
+signoff/canakkale_pns_eco1.toml --only lock,design,bench,coverage,mutants` and the same for
+`signoff/canakkale_pns_125_eco1.toml`). In the background it synthesizes the patched copy in each configuration
+and runs `signoff run --early` of its ECO configuration on that netlist, builds the 115 MHz floorplan
 for the drop-in check through `make GRADE=125 drop-in-start`, the rule that the grade's sign-off uses, which
 synthesizes the 115 MHz configuration without the grade's exported variables and runs `make check-release-inputs`
-on it (its netlist and stage files against release 1.1's, in place of its flow); beside that it runs the grade's
+on it (its netlist and stage files against release 1.1's, in place of its flow), and runs the grade's
 flow through global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
 check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
 clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020; rehearsal 4
 (clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022; rehearsal 7 (clean clone of
 48a8382, the first with the drop-in floorplan built through the grade's rule, under run 023's sign-off) took
 1,433 s and is in run 023; rehearsal 8 (clean clone of b00029e, the release 1.2 commit, under run 024's
-placement) took 1,264 s and is in run 024. `make test` includes
+placement) took 1,264 s and is in run 024. Rehearsal 10 (clean clone of d69293c, the first with the ECO's steps)
+failed in the ECO's synthesis, whose file list kept its line breaks (fixed in 872184c); rehearsal 11 (clean clone of
+872184c, under the ECO's routing and two sign-off runs, a load average near 25 on 15 cores) took 2,235 s, exit 0,
+and both are in run 025. `make test` includes
 `test-eco-keep`, which runs the grade's ECO selection on round logs from tests/cases and fails unless it keeps the
 input of a worse round and stops on two bad logs.
