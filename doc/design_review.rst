@@ -387,7 +387,7 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - low
      - A memory access starts only when the memory and field crossings are
        idle and no send is due (access_ready in IDLE and MEMORY_WAIT, one
-       gates). The order holds by the handshake at every clock setting, and
+       gate). The order holds by the handshake at every clock setting, and
        an access after a core-bound write takes up to 6 more wait states.
      - unit apb_access_order (no access start while bundle_idle is low after a
        core-bound write, none after a core reset until the send has been

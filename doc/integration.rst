@@ -733,7 +733,9 @@ Release 1.3 corrects three faults of releases 1.0 to 1.2 (PR-1 to PR-3 in
 (PR-4), in both configurations. The changes are a functional ECO on the final
 databases of release 1.1 (115 MHz) and release 1.2 (125 MHz grade), with no
 new synthesis, global placement or clock tree synthesis. The ECO adds 32
-logic cells to each layout and removes 30, in free sites, and routes the
+logic cells to the 115 MHz layout and 33 to the grade's (a copy of an
+inverter that the grade's netlist shares), removes 30 from each, places the
+new cells in free sites, fills the removed cells' places and routes the
 changed nets again. Antenna repair added one diode on the 115 MHz layout and
 six on the grade's. Ports, pins, registers,
 memory windows, reset behaviour and constraints stay as they were.
@@ -808,20 +810,26 @@ memory write that times out can still land when the core clock returns
      - new, every mode and corner, because the changed nets, the clock nets
        among them, are routed again
    * - LEF
-     - outline, pins, supply pins and obstructions kept. The antenna figures
-       are written again. The ECO changes the connections of no port net,
-       so they are expected to stay; the ECO's LEF has not been compared
-       with the released one yet.
+     - unchanged: the LEF written from each ECO's final database is the same
+       file as its release's (compared byte for byte in runs 025 and 026),
+       antenna figures included, since the ECO changes the connections of no
+       port net
    * - SDC
-     - unchanged
+     - the same constraints and values. Each port delay names as its
+       reference pin the register nearest the clock's mean arrival, which
+       the constraints choose on the final database (``at_mean_arrival`` of
+       sign-off's SDC library), and the ECO's routes move that choice to
+       another register of the same tree; the port budgets that sign-off
+       checks against that arrival passed
    * - register description
      - STATUS.core_reset has the reset value 0x0 (1 before)
 
 The views are built and checked with the scripts and checks of releases 1.1
-and 1.2. The sign-off of the 115 MHz ECO's working build gave +0.108 ns of
-setup and +0.045 ns of hold slack, the figures of release 1.1 (run 025). The
-grade's ECO is not signed off yet (run 026). The release runs will give each
-view's MD5 checksum.
+and 1.2, and check-views passed on both ECOs' views. The sign-off of the
+115 MHz ECO's working build gave +0.108 ns of setup and +0.045 ns of hold
+slack, the figures of release 1.1 (run 025); the grade's gave +0.154 ns and
++0.043 ns, against release 1.2's +0.151 ns and +0.043 ns (run 026). The
+release runs will give each view's MD5 checksum.
 
 The layouts have no spare cells, so the ECO places its cells in free sites
 and changes the base layers as well as the metal. A later fix will again be

@@ -97,8 +97,9 @@ $(ECO_DIR)/7_2_route.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/eco_cone.tcl eco/re
 	  $(ECO_STAGE) eco/release_1_3.tcl 2>&1 | tee $(ECO_DIR)/logs/7_eco.log
 	if [ -f $(ECO_BASE)/core_utilization ]; then cp $(ECO_BASE)/core_utilization $(ECO_DIR)/; fi
 
-$(ECO_DIR)/5_4_eco.odb: $(ECO_DIR)/7_2_route.odb eco/release_1_3_fill.tcl
-	$(ECO_STAGE) eco/release_1_3_fill.tcl 2>&1 | tee $(ECO_DIR)/logs/7_fill.log
+# Fill reads the removed cells' places from the start database.
+$(ECO_DIR)/5_4_eco.odb: $(ECO_DIR)/7_2_route.odb eco/release_1_3_fill.tcl $(ECO_BASE)/6_final.odb
+	export ECO_START=$(ECO_BASE)/6_final.odb; $(ECO_STAGE) eco/release_1_3_fill.tcl 2>&1 | tee $(ECO_DIR)/logs/7_fill.log
 
 eco-route: $(ECO_DIR)/5_4_eco.odb
 

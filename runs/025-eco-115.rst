@@ -79,8 +79,11 @@ Every start cell is locked while the new cells are legalized into free sites bes
 to (at most 8.8 um from the start place). The changed nets lose their wires, the incremental global route
 ends, and detailed routing runs on the database; nets under the clock rule are routed again from their guides, as
 in the base flow's ECO stage. Antenna repair adds diodes in rounds, each legalized and routed again.
-``eco/release_1_3_fill.tcl`` then puts every start filler back under its own name where no added cell overlaps it
-and fills the rest of each such gap anew.
+``eco/release_1_3_fill.tcl`` then puts every start filler back under its own name where no added cell overlaps it,
+fills the rest of each such gap anew, and fills the places of the removed cells, which it reads from the start
+database. It ends with an error unless the rows' cells, fill among them, take the same total width as in the start;
+on its bad input (``ECO_REMOVED_LIST=tests/cases/eco_removed_short.txt``, the removed list without its last cell)
+it stopped with ``the rows' cells take 658716000 database units of width, the start's 658718400``.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +97,9 @@ and fills the rest of each such gap anew.
    * - antenna repair
      - one net (path_clocked, to the new gate of PR-1) over the ratio, one diode (ANTENNA_252); the round routed again in 18 min (1,310, 24, 3 and 0 violations) and left no violation
    * - fill
-     - 131,930 start fillers put back under their names, 55 taken out under added cells, 64 new fillers (ECO_FILLER_0 to _63); 41 s
+     - 131,930 start fillers put back under their names, 55 taken out under added cells, the 30 removed cells'
+       places filled, 109 new fillers (ECO_FILLER_0 to _108, 45 of them in removed cells' places); rows covered
+       as in the start (658,718,400 database units of cell width); under a minute
    * - frozen figures (sign-off)
      - cells_added 32, cells_removed 30, cells_resized 0, cells_moved 0, nets_rerouted 131; pins, pin order, outline, placement (the 30 removed cells listed) and clock tree unchanged
 
@@ -105,19 +110,38 @@ binding paths.
 Sign-off
 --------
 
-The whole sign-off ran with ``--record`` and without drc, and drc ran beside it as a run of its own
-(``--only drc``, 3 jobs), because the drc decks alone take about 85 minutes. The main run said::
+Each sign-off ran as two runs on the same build: the whole configuration without drc, with ``--record``, and drc
+alone (``--only drc``, 4 jobs), because the drc decks alone take about 90 minutes. The first pair ran on the
+build as first filled; the second on the same routed database after the fill stage was corrected (see Failures on
+the way), whose stages after detailed routing were run again.
+
+The first main run said::
 
     SIGNOFF FAIL canakkale_pns_eco1 (not signed off): 29 passed; failed: faults; not applicable: record; not run: drc, rebuilt, levels
 
-All 29 checks that ran besides faults passed, goals 11 of 11 among them. Two of the four faults failed for a wrong
-item name in the configuration (``bench:test=design_review``, where sign-off names the item
-``run/test=design_review``), although the bench failed in each of them on the intended case (``stop in the commit
-cycle: res_data 00000611 leaves ... before STATUS.converged is high again`` and ``restart during a pass:
-accumulator 0 bin 0 reads 00000000_00000900, the model gives 000000001a44``). The two command faults passed (the
-review's unit cases printed ``align_loop enter below exit at 115 MHz: FAIL`` and ``apb_regfile access order seed 1:
-FAIL``). With the item name corrected, ``--only faults`` gave ``PASS  faults  4 of 4 items passed``. The drc run (three jobs) had not finished when this record was written, about 70 minutes after it started.
-runs/signoff.csv took canakkale_pns_eco1's 20 rows from the main run.
+Two of the four faults failed for a wrong item name in the configuration (``bench:test=design_review``, where
+sign-off names the item ``run/test=design_review``), although the bench failed in each of them on the intended
+case (``stop in the commit cycle: res_data 00000611 leaves ... before STATUS.converged is high again`` and
+``restart during a pass: accumulator 0 bin 0 reads 00000000_00000900, the model gives 000000001a44``). The two
+command faults passed (the review's unit cases printed ``align_loop enter below exit at 115 MHz: FAIL`` and
+``apb_regfile access order seed 1: FAIL``). With the item name corrected, ``--only faults`` gave ``PASS  faults  4
+of 4 items passed``. Its drc run failed one rule::
+
+    FAIL  drc          3 of 4 items passed, 6324 s
+            fail rule/NW.b: 1 of '5.1.NW.b : Min. NWell space or notch (same net). ...' at (912.00, 260.82)
+
+After the fill stage's correction, the main run said::
+
+    SIGNOFF PARTIAL canakkale_pns_eco1 (not signed off): 30 passed; not applicable: record; not run: drc, rebuilt, levels
+
+with faults 4 of 4 and goals 11 of 11 among the 30, and the drc run::
+
+    PASS  drc          3 of 3 items passed, 5469 s
+
+Between them every check of the configuration passed. The drc run was also given ``--record``, which it cannot
+serve (``ERROR record ... the checks that ran gave no figure``, verdict FAIL for that run alone); the main run's
+record is the one in runs/signoff.csv, canakkale_pns_eco1's 20 rows, the same figures after the correction as
+before it.
 
 .. list-table:: before (release 1.1, run 015) and after (this run)
    :header-rows: 1
@@ -162,7 +186,8 @@ runs/signoff.csv took canakkale_pns_eco1's 20 rows from the main run.
 Failures on the way
 -------------------
 
-Three complete ECO runs on each layout came before this one, and sign-off found what was wrong with each.
+Three complete ECO runs on each layout came before this one, and sign-off found what was wrong with each; the
+fourth's drc found the fault of the fill stage given last.
 
 - The first stopped at its end with DPL-0033: ``filler_placement`` filled every gap again around the restored
   fillers, which it does not see as occupied. Fill became a stage of its own (``eco/release_1_3_fill.tcl``) that
@@ -181,17 +206,28 @@ Three complete ECO runs on each layout came before this one, and sign-off found 
   of the whole patched copy had mapped the unchanged butterfly anew; the reference netlist now takes unchanged
   modules from the released synthesis (``flow/scripts/eco_splice.py``), and equivalence of this run's edited
   database passed against it before routing.
+- The fourth's fill put back the start's fillers and filled what the added cells left of their gaps, but left the
+  places of the 30 removed gates open. Where two such places met across a row boundary, the NWell of the rows
+  around them formed a notch narrower than the rule's 0.62 um, and drc failed NW.b at (912.00, 260.82) after 6,324 s; the other
+  places left spaces that the rule allows. The fill stage now reads each removed cell's place from the start
+  database and fills it (45 fillers in the 30 places), and stops unless the rows' cells take the width they took
+  in the start. The routed database was kept, since fill comes after routing; the fill stage, the final
+  database, the GDS and the sign-off were run again, and drc passed.
 
 Not checked here
 ----------------
 
-- DRC of the ECO's GDS: its run had not finished when this record was written. LVS, antenna and routing passed.
-- check-views and check-topmetal2 on the ECO's views: still running when this record was written. The other own
-  checks passed: check-clock-tree (above), check-utilization (57 items, 53.12% counted, 58.93% with buffers and
-  ties), check-scan (9,229 of 9,229 flops on 8 chains), check-fourstate, check-switch (shortest pulse 4.348 ns,
-  reconvergence at most 243 and 252 samples), check-switch-netlist, check-switch-timed (slow and fast),
-  check-power (idle 7.048 against 83.465 mW, 8.4%) and check-review-netlists (stop_in_commit and restart_in_pass
-  fail on release 1.1's final netlist with their own messages and pass on the ECO's, 5.5 to 12.8 s a run).
+- The own checks passed on the corrected build: check-clock-tree (above), check-utilization (57 items, 53.12%
+  counted, 58.93% with buffers and ties), check-scan (9,229 of 9,229 flops on 8 chains), check-fourstate (0
+  unknown in 10,415 samples), check-switch (shortest pulse 4.348 ns allowed, reconvergence at most 243 and 252
+  samples), check-switch-netlist, check-switch-timed (slow and fast), check-power (idle 7.048 against 83.465 mW,
+  8.4%), check-views (every arc of the 12 models within 0.1 ps of flat timing, chip-level arrivals within 3.7 ps;
+  the LEF's outline, 174 pins and antenna figures against the GDS and netlist), check-topmetal2 (no TopMetal2
+  shape) and check-review-netlists (stop_in_commit and restart_in_pass fail on release 1.1's final netlist with
+  their own messages and pass on the ECO's).
+- The ECO's LEF is the same file as release 1.1's. Its SDC views differ from release 1.1's only in the register
+  that each port delay names as its reference pin (the one nearest the clock's mean arrival), and its Liberty
+  models in the last digits of their figures.
 - The ECO started from release 1.1's final database as run 015 built it, not from a rebuild on a clean checkout;
   the release run does that, and ``make check-eco-start`` holds the rebuild to the same checksum.
 - No timed gate-level simulation covers the new gates; sign-off's timing and gatesim (zero delay) do.

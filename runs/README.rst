@@ -224,7 +224,8 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 2,035,555
    * - :doc:`025 <025-eco-115>`
      - release 1.3's functional ECO on release 1.1's final database (32 cells added, 30 removed, 131 nets routed
-       again); sign-off without drc: 29 passed, faults 4 of 4 after an item name was corrected; drc run apart
+       again); first drc failed NW.b at removed cells' open places, fill corrected; then sign-off 30 passed
+       (faults 4 of 4) and drc 3 of 3 in a run of its own, every own check passed
      - +0.108 (sign-off)
      - 0.0
      - +0.045 (sign-off)
@@ -232,14 +233,15 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 1,974,128
    * - :doc:`026 <026-eco-125>`
-     - release 1.3's functional ECO on release 1.2's final database; sign-off failed equivalence and rtl (good_run
-       behind an inverter shared with good's hold path), script fixed, ECO to run again
-     - met (sign-off)
-     -
-     - met (sign-off)
+     - release 1.3's functional ECO on release 1.2's final database (33 cells added, 30 removed, 153 nets routed
+       again), fifth run, with the shared inverter's copy and the corrected fill; sign-off 30 passed (faults 4 of 4) and drc 3 of 3
+       in a run of its own, every own check passed
+     - +0.154 (sign-off)
+     - 0.0
+     - +0.043 (sign-off)
      - 0
      - 0
-     -
+     - 2,035,660
 
 Own checks
 ----------
@@ -296,6 +298,9 @@ fail at both grades.
      - the review's unit and testbench cases fail on the released RTL and pass on the patched copy; the ECO's start
        is the released final database (MD5 of the database, of the final DEF for the grade); the patch applies to
        the frozen files without offsets; the frozen RTL, testbench and vectors are release 1.2's files
+   * - the ECO's fill stage (``eco/release_1_3_fill.tcl``)
+     - not a target: the stage stops unless the rows' cells, fill among them, take the same total width as in the
+       start database; its bad input is ``ECO_REMOVED_LIST=tests/cases/eco_removed_short.txt``
 
 The checks follow FLOW_DIR and the configuration. The checks that simulate or time a clock take the periods
 CLK_SYN_PERIOD and CLK_REF_PERIOD (8.696 and 10.0 ns by default) and refuse to run when SDC_FILE constrains

@@ -40,6 +40,27 @@ canakkale_pns_125,setup_slack_ns,0.151407
 canakkale_pns_125,synth_cells,76617
 canakkale_pns_125,timed_endpoints,70738
 canakkale_pns_125,wire_length_um,3.9645e+06
+canakkale_pns_125_eco1,bench_idle_end_ns,107637
+canakkale_pns_125_eco1,bench_idle_start_ns,7037
+canakkale_pns_125_eco1,bench_pass_cycles_bound,6903
+canakkale_pns_125_eco1,bench_segment_cycles,16384
+canakkale_pns_125_eco1,bench_workload_end_ns,869377
+canakkale_pns_125_eco1,bench_workload_start_ns,475977
+canakkale_pns_125_eco1,cell_area_um2,1.40239e+06
+canakkale_pns_125_eco1,core_area_um2,3.3499e+06
+canakkale_pns_125_eco1,die_area_um2,3.4646e+06
+canakkale_pns_125_eco1,die_aspect,1.50043
+canakkale_pns_125_eco1,excepted_endpoints,9196
+canakkale_pns_125_eco1,exceptions,27
+canakkale_pns_125_eco1,hold_slack_ns,0.043166
+canakkale_pns_125_eco1,max_delays_ns,134
+canakkale_pns_125_eco1,multicycles,3
+canakkale_pns_125_eco1,period_ns,8
+canakkale_pns_125_eco1,power_mw,59.2759
+canakkale_pns_125_eco1,setup_slack_ns,0.154394
+canakkale_pns_125_eco1,synth_cells,76614
+canakkale_pns_125_eco1,timed_endpoints,70738
+canakkale_pns_125_eco1,wire_length_um,3.96892e+06
 canakkale_pns_eco1,bench_idle_end_ns,107637
 canakkale_pns_eco1,bench_idle_start_ns,7037
 canakkale_pns_eco1,bench_pass_cycles_bound,6354

@@ -110,28 +110,29 @@ part of the release run.
 The ECO configurations take the released layouts as their start and the patched RTL as their design, with the
 locked limits of their configuration. Figures are from runs 025 (115 MHz, on release 1.1's final database) and 026
 (grade, on release 1.2's), working builds in which the ECO ran on the released databases; the release runs, which
-rebuild those databases first, are still to come.
+rebuild those databases first, are still to come. Each sign-off ran as two runs on the same build, drc (about 95
+minutes) apart from the rest.
 
 | target | limit | 115 MHz (run 025) | grade (run 026) | check |
 |---|---|---|---|---|
-| sign-off of the ECO configuration | SIGNOFF PASS | 29 checks passed besides faults and drc; faults 4 of 4 after the item name was corrected (`--only faults`); drc had not finished when these records were written | not signed off: equiv and rtl found the good run's shared inverter (fixed in the script, ECO started again) | signoff run |
+| sign-off of the ECO configuration | SIGNOFF PASS | every check passed: 30 in the main run (faults 4 of 4 among them), drc 3 of 3 in its own run; record not applicable | every check passed: 30 in the main run (faults 4 of 4 among them), drc 3 of 3 in its own run; record not applicable | signoff run |
 | review cases on the released RTL / patched RTL | each fails / each passes | 7 unit and 4 testbench cases fail with their own messages / all pass | (both grades' cases in the same runs) | `make check-review-cases` |
-| review testbench cases on the released / the ECO's final netlist | fail / pass | stop_in_commit and restart_in_pass fail on release 1.1's final netlist with their own messages, pass on the ECO's | not run | `make check-review-netlists` |
-| faults: each fix taken out of the patched copy | caught | 4 of 4: the two testbench faults fail design_review on their cases, the two unit faults print their failing case | not run | signoff faults |
-| frozen against the released final database | pins, pin order, outline, placement, clock tree kept | kept; 30 removed cells listed | kept; 30 removed cells listed (run before the last) | signoff frozen |
-| ECO goals | 32 cells added (33 at the grade), 30 removed, none resized or moved, at most 150 (170) nets rerouted | 32, 30, 0, 0, 131 | 33 added on the edited database; rest not measured | signoff goals |
-| bench, gatesim, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 18 of 18, 24 of 24, 98.97% / 98.14%, 30 of 30 and 20 of 20 | 18 of 18, 24 of 24 (run before the last) | signoff function |
-| equivalence with the reference netlist, final netlist against the RTL | proven | pass (6 of 6), pass (7 of 7) | equivalence 6 of 6 on the edited database before routing | signoff equiv, rtl |
-| setup WNS at slow, syn / ref / shift | 0 | +0.108 / +1.372 / +6.457 ns | met (run before the last) | signoff slack |
-| hold WNS at fast, syn and ref / shift | 0 | +0.056 / +0.045 ns | met (run before the last) | signoff slack |
-| clock-pin slew, port registers | 150 ps, 500 ps | 114.67 ps, 0.168 ns | met (run before the last) | signoff clocks |
-| DRC, LVS, antenna, routing on Metal1 to Metal5 | clean | DRC not finished (run apart); LVS 14 of 14; antenna and routing pass | LVS, antenna, routing pass (run before the last) | signoff decks, layout |
-| static IR drop | 3% | 0.043% | met (run before the last) | signoff ir |
-| insertion, skew in each mode | 2.7 ns, 0.6 ns | 2.403 / 2.395 ns, 0.403 ns | 2.564 / 2.550 ns, 0.579 ns (run before the last) | `make check-clock-tree` |
-| idle standard-cell power | 15% of the workload's | 8.4% (7.048 against 83.465 mW) | not run | `make check-power` |
-| scan flush, four-state reset, utilization | all chains; no unknown; reported | 9,229 of 9,229 flops; 0 unknown; 53.12% (58.93% with buffers and ties) | not run | own checks |
-| item 9 at the configuration's clock | 4.348 ns; 512 samples | 4.348 ns on RTL and zero-delay netlist, timed slow and fast pass; reconvergence at most 243 and 252 samples | not run | `make check-switch*` |
-| hand-off views, TopMetal2 | as release 1.1 and 1.2 | not finished: check-views and check-topmetal2 were still running when these records were written | not run | `make check-views`, `make check-topmetal2` |
+| review testbench cases on the released / the ECO's final netlist | fail / pass | stop_in_commit and restart_in_pass fail on release 1.1's final netlist with their own messages, pass on the ECO's | stop_in_commit and restart_in_pass fail on release 1.2's final netlist with their own messages, pass on the ECO's | `make check-review-netlists` |
+| faults: each fix taken out of the patched copy | caught | 4 of 4: the two testbench faults fail design_review on their cases, the two unit faults print their failing case | 4 of 4, as at 115 MHz | signoff faults |
+| frozen against the released final database | pins, pin order, outline, placement, clock tree kept | kept; 30 removed cells listed | kept; 30 removed cells listed | signoff frozen |
+| ECO goals | 32 cells added (33 at the grade), 30 removed, none resized or moved, at most 150 (170) nets rerouted | 32, 30, 0, 0, 131 | 33, 30, 0, 0, 153 | signoff goals |
+| bench, gatesim, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 18 of 18, 24 of 24, 98.97% / 98.14%, 30 of 30 and 20 of 20 | 18 of 18, 24 of 24, 99.17% / 98.25%, 30 of 30 and 19 of 20 | signoff function |
+| equivalence with the reference netlist, final netlist against the RTL | proven | pass (6 of 6), pass (7 of 7) | pass (6 of 6), pass (7 of 7) | signoff equiv, rtl |
+| setup WNS at slow, syn / ref / shift | 0 | +0.108 / +1.372 / +6.457 ns | +0.154 / +1.393 / +5.745 ns | signoff slack |
+| hold WNS at fast, syn and ref / shift | 0 | +0.056 / +0.045 ns | +0.047 / +0.043 ns | signoff slack |
+| clock-pin slew, port registers | 150 ps, 500 ps | 114.67 ps, 0.168 ns | 136.72 ps, 0.127 ns | signoff clocks |
+| DRC, LVS, antenna, routing on Metal1 to Metal5 | clean | DRC 3 of 3, LVS 14 of 14, antenna and routing pass | DRC 3 of 3, LVS 14 of 14, antenna and routing pass | signoff decks, layout |
+| static IR drop | 3% | 0.043% | 0.050% | signoff ir |
+| insertion, skew in each mode | 2.7 ns, 0.6 ns | 2.403 / 2.395 ns, 0.403 ns | 2.572 / 2.559 ns, 0.587 ns | `make check-clock-tree` |
+| idle standard-cell power | 15% of the workload's | 8.4% (7.048 against 83.465 mW) | 8.0% (7.481 against 93.983 mW) | `make check-power` |
+| scan flush, four-state reset, utilization | all chains; no unknown; reported | 9,229 of 9,229 flops; 0 unknown; 53.12% (58.93% with buffers and ties) | 9,999 of 9,999 flops; 0 unknown; 54.63% (60.77% with buffers and ties) | own checks |
+| item 9 at the configuration's clock | 4.348 ns (4.000 ns at the grade); 512 samples | pass on RTL and zero-delay netlist, timed slow and fast pass; reconvergence at most 243 and 252 samples | pass on RTL and zero-delay netlist, timed slow and fast pass; reconvergence at most 243 and 252 samples | `make check-switch*` |
+| hand-off views, TopMetal2 | as release 1.1 and 1.2 | check-views pass (worst 0.1 ps over 12 models); LEF the same file as release 1.1's; no TopMetal2 shape | check-views pass (worst 0.1 ps over 12 models); LEF the same file as release 1.2's; no TopMetal2 shape | `make check-views`, `make check-topmetal2` |
 
 ## Status
 
@@ -211,13 +212,14 @@ Known weaknesses of the grade:
 
 Open: release 1.3 is not made. The patch (`eco/release_1_3.patch`), the ECO script (`eco/release_1_3.tcl` and
 `eco/release_1_3_fill.tcl`), the tests of the review of the released RTL and the ECO configurations are on main.
-The ECO of release 1.1's layout ran in a working build (run 025), whose sign-off passed every check that ran
-(29 checks, and faults 4 of 4 once an item name was corrected; drc, check-views and check-topmetal2 had not finished when these records were written), and runs/signoff.csv holds its rows. The ECO of release 1.2's layout (run 026) failed equivalence
-and rtl on an inverter that the grade's hold path of `good` shares with the good run; the script now copies such
-a gate, equivalence of the edited database passed, and the grade's ECO and its sign-off are to run again. The
-release runs, `make release SIGNOFF_ONCE=1` and `make GRADE=125 release SIGNOFF_ONCE=1` from a clean checkout,
-rebuild the base layouts first (about 3.7 h and 2.6 h) and have not run; the grade's needs its working build's
-rows in runs/signoff.csv first.
+The ECO ran on each released layout in a working build (run 025 at 115 MHz, run 026 at the grade), and each
+build's sign-off passed every check (drc in a run of its own) beside every own check; runs/signoff.csv holds the
+rows of both. The first drc of the 115 MHz ECO failed NW.b (NWell notch) where the ECO had removed dead gates
+and left their places open; the fill stage now fills those places and stops unless the rows are covered as in
+the start, and drc passed at both grades after it. The release runs, `make release SIGNOFF_ONCE=1` and
+`make GRADE=125 release SIGNOFF_ONCE=1` from a clean checkout, rebuild the base layouts first (about 3.5 h and
+2.7 h at 8 threads) and have not run. A first grade release run on an earlier commit was stopped during its
+base flow when that drc failure was found.
 
 Known weaknesses of the ECO:
 
@@ -243,6 +245,14 @@ Known weaknesses of the ECO:
 - The errata's host workarounds and the bound of a switch's clock pause (about 4 cycles of the new source) are
   derived from the RTL and were not simulated. No test reads the first transfer after presetn or lets a timed-out
   memory write land when the clock returns.
+- At the grade, antenna repair put a diode on the clock net clk_engine_0_0, whose route the ECO had renewed
+  under the clock rule. Insertion rose by 8 ps (2.572 against 2.564 ns) and skew by 8 ps (0.587 against 0.579
+  ns), which leaves 13 ps of the 0.6 ns limit.
+- The grade's working build (run 026) routed at 6 threads beside other runs, the 115 MHz one (run 025) at 8. The
+  release runs route at 8 threads from the rebuilt start, so the grade's routes and figures can differ a little
+  from run 026's; sign-off's record check holds the main figures within 2% of them.
+- The fill stage's coverage check compares the total width of the rows' cells with the start's; an overlap that
+  would hide a gap is left to check_placement, which the stage runs after it.
 - `tests/cases/registers_wrong.xml` now differs from the register description in five places instead of four.
 - Release 1.1's and 1.2's open items stand.
 
@@ -255,7 +265,7 @@ Not made yet. A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make 
 database at 8 threads, `make check-eco-start` holds it to the released checksum (the final database's MD5 for
 release 1.1, the final DEF's for release 1.2), the ECO, its final views and GDS follow, and sign-off runs once with
 the release bars beside every own check, where runs/signoff.csv holds the rows of a working build (run 025 for the
-115 MHz ECO; the grade's are still to be recorded).
+115 MHz ECO, run 026 for the grade's).
 
 ### Release 1.2 (125 MHz grade)
 
