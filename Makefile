@@ -274,14 +274,14 @@ define own_checks
 	mkdir -p $(1)/logs
 	( status=0; \
 	  for check in $(5); do \
-	    echo "== $$$$check"; \
-	    $(MAKE) --no-print-directory $$$$check $(2) || { echo "== $$$$check FAILED"; status=1; }; \
-	  done; exit $$$$status ) > $(1)/logs/own_checks.log 2>&1 & own=$$$$!; \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check $(2) || { echo "== $$check FAILED"; status=1; }; \
+	  done; exit $$status ) > $(1)/logs/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
 	signoff run $(3) -j $(SIGNOFF_JOBS) $(4) || status=1; \
-	wait $$$$own || status=1; \
+	wait $$own || status=1; \
 	grep "^== " $(1)/logs/own_checks.log; \
-	exit $$$$status
+	exit $$status
 endef
 
 .PHONY: signoff-base signoff-once
