@@ -242,6 +242,17 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 2,035,660
+   * - :doc:`027 <027-release-1.3-attempt>`
+     - release 1.3 attempt at both grades: clean checkouts of b9cf583 through ``make release SIGNOFF_ONCE=1`` and
+       ``make GRADE=125 release SIGNOFF_ONCE=1``; rebuilt starts the released layouts, ECOs' final databases the
+       files of runs 025 and 026, SIGNOFF PASS with the release bars at both (32 passed); no own check ran (the
+       loop's names were the shell's process number, corrected in 3a4c65d), so not a release
+     - +0.108 / +0.154 (sign-off)
+     - 0.0
+     - +0.045 / +0.043 (sign-off)
+     - 0
+     - 0
+     - 1,974,128 / 2,035,660
 
 Own checks
 ----------

@@ -218,8 +218,14 @@ rows of both. The first drc of the 115 MHz ECO failed NW.b (NWell notch) where t
 and left their places open; the fill stage now fills those places and stops unless the rows are covered as in
 the start, and drc passed at both grades after it. The release runs, `make release SIGNOFF_ONCE=1` and
 `make GRADE=125 release SIGNOFF_ONCE=1` from a clean checkout, rebuild the base layouts first (about 3.5 h and
-2.7 h at 8 threads) and have not run. A first grade release run on an earlier commit was stopped during its
-base flow when that drc failure was found.
+2.7 h at 8 threads alone). A first grade release run on an earlier commit was stopped during its base flow when
+that drc failure was found. Run 027 ran both release commands on commit b9cf583, side by side: the rebuilt starts
+were the released layouts (`make check-eco-start`), the ECOs' final databases and netlists were the working
+builds' files, and `signoff run --release` passed at both grades (SIGNOFF PASS, 32 passed, drc and faults
+included), but no own check ran. The Makefile's `own_checks` loop gave each check's name as the shell's process
+number (`$$$$` inside `$(call ...)`), so both commands failed, and the checksum step stopped on the views, which
+check-views builds. Commit 3a4c65d corrects the loop; the release runs have to run again on a commit that holds
+it.
 
 Known weaknesses of the ECO:
 
@@ -248,9 +254,8 @@ Known weaknesses of the ECO:
 - At the grade, antenna repair put a diode on the clock net clk_engine_0_0, whose route the ECO had renewed
   under the clock rule. Insertion rose by 8 ps (2.572 against 2.564 ns) and skew by 8 ps (0.587 against 0.579
   ns), which leaves 13 ps of the 0.6 ns limit.
-- The grade's working build (run 026) routed at 6 threads beside other runs, the 115 MHz one (run 025) at 8. The
-  release runs route at 8 threads from the rebuilt start, so the grade's routes and figures can differ a little
-  from run 026's; sign-off's record check holds the main figures within 2% of them.
+- The grade's working build (run 026) routed at 6 threads beside other runs, the 115 MHz one (run 025) at 8. In
+  run 027, at 8 threads from the rebuilt start, both ECOs' final databases were the working builds' files.
 - The fill stage's coverage check compares the total width of the rows' cells with the start's; an overlap that
   would hide a gap is left to check_placement, which the stage runs after it.
 - `tests/cases/registers_wrong.xml` now differs from the register description in five places instead of four.
@@ -260,7 +265,8 @@ Known weaknesses of the ECO:
 
 ### Release 1.3 (functional ECO on both layouts)
 
-Not made yet. A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make GRADE=125 release SIGNOFF_ONCE=1`
+Not made yet; run 027 on commit b9cf583 is a release attempt (sign-off passed with the release bars at both
+grades, the own checks did not run; see Status). A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make GRADE=125 release SIGNOFF_ONCE=1`
 (grade) on a clean checkout with `build/` linked to an empty folder: the base flow rebuilds the released final
 database at 8 threads, `make check-eco-start` holds it to the released checksum (the final database's MD5 for
 release 1.1, the final DEF's for release 1.2), the ECO, its final views and GDS follow, and sign-off runs once with
