@@ -122,7 +122,53 @@ figures:
 Own checks on the release builds
 --------------------------------
 
-OWN_CHECKS_PLACEHOLDER
+After the fix, the corrected loop ran on both release builds, outside ``make release``: the loop's shell line as
+``make -n signoff-once`` prints it for each clone, without the sign-off beside it. Every own check passed at both
+grades (``build/eco1/logs/own_checks.log`` and ``build/eco1_125/logs/own_checks.log``), with the figures of runs
+025 and 026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 115 MHz
+     - grade
+   * - check-clock-tree: insertion syn / ref, skew (limits 2.7 and 0.6 ns)
+     - 2.403 / 2.395 ns, 0.403 ns in each mode
+     - 2.572 / 2.559 ns, 0.587 ns in each mode
+   * - check-utilization
+     - 53.12% counted, 58.93% with buffers and ties
+     - 54.63% counted, 60.77% with buffers and ties (reported)
+   * - check-scan
+     - 9,229 of 9,229 flops, eight chains, pattern intact
+     - 9,999 of 9,999 flops, eight chains, pattern intact
+   * - check-fourstate
+     - 0 unknown in 10,415 samples
+     - 0 unknown in 10,415 samples
+   * - check-switch, -netlist, -timed
+     - shortest pulse 4.348 ns; reconvergence at most 243 and 252 samples (limit 512); timed pass
+     - shortest pulse 4.000 ns; reconvergence at most 243 and 252 samples; timed pass
+   * - check-power (idle against workload, limit 15%)
+     - 7.048 against 83.465 mW, 8.4%
+     - 7.481 against 93.983 mW, 8.0%
+   * - check-views
+     - pass: 12 models within 0.1 ps, chip-level arrivals within 3.7 ps; LEF equal to GDS and netlist
+     - pass, likewise
+   * - check-topmetal2
+     - no TopMetal2 shape
+     - no TopMetal2 shape
+   * - check-review-netlists
+     - stop_in_commit and restart_in_pass fail on release 1.1's netlist (rebuilt here), pass on the ECO's
+     - the same on release 1.2's netlist and the ECO's
+
+The views that check-views built (LEF, netlist, twelve Liberty models, three SDC files, parasitics.txt) are the
+same files as the working builds', at both grades.
+
+The first hand run at the grade left out ``GRADE=125``, which a loop started by ``make GRADE=125`` inherits from
+make's command line and a loop run from a shell does not. It checked the grade's layout with the 115 MHz
+configuration's settings (check-utilization failed on the held utilization, and check-switch-timed used the
+8.696 ns period). It was stopped and run again with ``GRADE=125``. Its log is kept as
+``own_checks_without_grade.log``, and no figure above comes from it.
 
 Checksums
 ---------

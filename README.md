@@ -224,8 +224,9 @@ were the released layouts (`make check-eco-start`), the ECOs' final databases an
 builds' files, and `signoff run --release` passed at both grades (SIGNOFF PASS, 32 passed, drc and faults
 included), but no own check ran. The Makefile's `own_checks` loop gave each check's name as the shell's process
 number (`$$$$` inside `$(call ...)`), so both commands failed, and the checksum step stopped on the views, which
-check-views builds. Commit 3a4c65d corrects the loop; the release runs have to run again on a commit that holds
-it.
+check-views builds. Commit 3a4c65d corrects the loop. Run by hand with it on both release builds afterwards, every
+own check passed with the figures of runs 025 and 026, and the views were the working builds' files. The release
+runs have to run again on a commit that holds the fix (side by side, about 4 h 50 min in run 027).
 
 Known weaknesses of the ECO:
 
