@@ -416,7 +416,9 @@ Sample clock at the ADC and residual ports
 The ADC neighbor and the residual receiver follow the running source, not the
 register. adc_clock_select and res_clock_select are high while the core runs
 on clk_syn and low while it runs on clk_ref or is in reset. They change
-together at one core clock edge in each handover, called E0 below. Both are
+together at a core clock edge, called E0 below. A CLOCK write that reverses a
+switch after the mux has moved makes them change twice in one handover, and
+E0 is then the last change (:doc:`specification`, Clock switching). Both are
 launched on the core clock, so a neighbor that steers its own clock mux with
 one of them must synchronize it into that mux's clocks.
 
@@ -522,13 +524,13 @@ Resets
 Both resets are active low, asserted asynchronously and released through
 two-flop synchronizers, and either can be applied alone. rst_n is released
 in clk_syn, clk_ref and the core clock, and it reaches pclk through two flops
-in both directions. As seen from the bus, the core is in reset
-(STATUS.core_reset) from the second rising pclk edge after rst_n falls until
-its own reset has ended and crossed back into pclk, at the fourth or fifth
-rising pclk edge after rst_n rises at the specified clocks. No port accepts
-a transfer while the logic behind it is in reset. CONTROL and FLAGS writes
-and memory accesses end with PSLVERR while the core is in reset, and no
-transfer is answered while the register file is in reset.
+in both directions. As seen from the bus (STATUS.core_reset), the core is in
+reset from the transfer whose access phase starts at the third rising pclk
+edge after rst_n falls until its own reset has ended and crossed back into
+pclk (see :doc:`interface`, Concurrent requests, for the edge counts). No
+port accepts a transfer while the logic behind it is in reset. CONTROL and
+FLAGS writes and memory accesses end with PSLVERR while the core is in reset,
+and no transfer is answered while the register file is in reset.
 
 At power-up:
 
@@ -567,8 +569,8 @@ the host has done the following, with the engine stopped:
    STATUS.tables_valid is 1.
 3. Write CONTROL.arm.
 
-tables_valid records only that entry 255 of both tables has been written
-since rst_n and the accumulators cleared after that. The block cannot tell a
+tables_valid records only that entry 255 of both tables has been written and
+a clear has completed since rst_n, in any order. The block cannot tell a
 partly written table, so the host must write every entry.
 
 Power

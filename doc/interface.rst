@@ -140,13 +140,20 @@ APB transfers
 Every transfer has a setup cycle and at least one access cycle. Register
 accesses complete in the first access cycle. A write to a core-bound field
 waits with PREADY low while the field crossing is in flight. A memory access
-waits with PREADY low until the field crossing is idle and no send after a
-reset is due, and then for the core. If the core has not answered by the
-64th access cycle, counted over both waits, the access ends there with
-PSLVERR. At the specified clocks a memory access has 5 or 6 wait states, and
-one that directly follows a core-bound write 9 to 11. PSLVERR is given with
-PREADY in the last cycle, and a write that ends in PSLVERR changes nothing,
-except a memory write that times out (see `Memories and crossings`_).
+waits with PREADY low until the field crossing is idle, no send after a reset
+is due and the acknowledge of the previous memory access has fallen, and then
+for the core. If the core has not answered by the 64th access cycle, counted
+over all these waits, the access ends there with PSLVERR. PSLVERR is given
+with PREADY in the last cycle, and a write that ends in PSLVERR changes
+nothing, except a memory write that times out (see `Memories and
+crossings`_).
+
+At the specified clocks an isolated memory access has 6 wait states. One that
+starts within two idle pclk cycles of the end of the previous memory access
+has up to 9 (9 with no idle cycle, as in a table load), and one that directly
+follows a core-bound write has up to 12, because it first waits until the
+field crossing has delivered the write. A clk_ref edge close to a pclk edge
+can add one wait state to each figure.
 
 PSLVERR is returned for:
 
@@ -254,8 +261,10 @@ from the bus, right after presetn as well.
      - r
      - 0
      - the alignment loop has converged. While CONTROL.run is 0 the loop's
-       clock is stopped, and the flag keeps its value from the stop until
-       the restart at the next rise of run clears it.
+       clock is stopped, and the flag keeps its value from the stop until a
+       restart clears it. The next rise of run, a CONTROL.restart and the
+       end of a clock handover each restart the loop and open its clock for
+       the restart.
    * -
      -
      - 3
@@ -283,7 +292,8 @@ from the bus, right after presetn as well.
      - tables_valid
      - r
      - 0
-     - window and twiddle memories loaded since rst_n
+     - entry 255 of both tables written and a clear completed since rst_n,
+       in any order
    * -
      -
      - 7
@@ -563,14 +573,18 @@ Concurrent requests
 Where two requests can meet on one memory, register or piece of state, the
 outcome is as below. Where the order is free, either outcome is correct.
 
-As seen from the bus, the core is in reset (STATUS.core_reset) from the
-second rising pclk edge after rst_n falls, because rst_n reaches pclk through
-two flops. It stays in reset until the core has left reset itself and that
-state has crossed back through two pclk flops. The core needs its clock for
-this, which the mux starts again after rst_n, so at the specified clocks the
-core leaves reset as seen from the bus at the fourth or fifth rising pclk
-edge after rst_n rises. A change of rst_n close to a pclk edge can add one
-edge. The register file is in reset while presetn is low and until the
+As seen from the bus, the core is in reset (STATUS.core_reset) once rst_n
+has passed the two pclk flops that bring it into pclk. The first transfer to
+see this is one whose access phase starts at the third rising pclk edge after
+rst_n falls. It reads STATUS.core_reset as 1, and a CONTROL or FLAGS write or
+a memory access gets PSLVERR. A CONTROL or FLAGS write accepted before then
+loses its strobes in the reset core, as strobes in flight do. The core stays
+in reset until it has left reset itself and that state has crossed back
+through two pclk flops. The core needs its clock for this, which the mux
+starts again after rst_n, so at the specified clocks the first transfer to see
+the core out of reset is one whose access phase starts at the fifth or sixth
+rising pclk edge after rst_n rises. A change of rst_n close to a pclk edge can
+add one edge. The register file is in reset while presetn is low and until the
 second rising pclk edge after it rises.
 
 Memories and crossings
@@ -584,11 +598,17 @@ Memories and crossings
    * - APB and the spectrum engine on the window, twiddle or accumulator
        memories
      - They never meet. A memory access while STATUS.armed or STATUS.busy is
-       high ends with PSLVERR and leaves the memory untouched. Memory
-       accesses and CONTROL strobes reach the core in APB order, because a
-       memory access waits with PREADY low while the field crossing is in
-       flight or a send after a reset is due. A memory access after an
-       accepted arm therefore gets PSLVERR.
+       high ends with PSLVERR and leaves the memory untouched. The register
+       file judges this from its copy of the two bits when the access
+       starts, so an access that follows a CONTROL.stop before STATUS.armed
+       has fallen (in practice within two idle pclk cycles) gets PSLVERR at
+       once and changes nothing. After a stop the host waits until
+       STATUS.armed and STATUS.busy read 0 before it reads the accumulators
+       or writes a table. Memory accesses that are carried out and CONTROL
+       strobes reach the core in APB order, because a memory access waits
+       with PREADY low while the field crossing is in flight or a send after
+       a reset is due. A memory access after an accepted arm therefore gets
+       PSLVERR.
    * - segment writer and loader on u_segment_ram in one cycle
      - The write goes first and the read follows one cycle later. The pass
        loads the 512 words of the ready segment unchanged, because the
@@ -597,7 +617,11 @@ Memories and crossings
        pointer, so this also holds across a restart.
    * - a memory access and a stop of the selected core clock
      - An access whose request is still in the memory crossing when the
-       64-cycle time-out ends is cancelled and never carried out. One that
+       64-cycle time-out ends is cancelled and never carried out. An access
+       that times out while it still waits for the field crossing is never
+       carried out either, and it raises the cancel as well, so
+       STATUS.access_busy is high and memory accesses get PSLVERR at once
+       until the core clock returns. One that
        the engine has already taken is carried out when the core clock
        returns without rst_n, or was carried out before the clock stopped,
        so a memory write that ended with PSLVERR and FLAGS.access_timeout
@@ -616,6 +640,12 @@ Memories and crossings
        each strobe once. If the wait reaches 64 pclk cycles, the write ends
        with PSLVERR, sets FLAGS.access_timeout and changes nothing. The
        bundle already in flight is delivered when the core clock returns.
+   * - a core-bound field (DRIFT, ALIGN_STEP, ALIGN_CONV or SEGMENT) written
+       while CONTROL.run is high
+     - The order is free. Each unit takes the new value from the decimated
+       sample that it is working on when the bundle arrives or from the next
+       one, so the fields of one register, or the drift removal of channels
+       A and B, can take one write a sample apart.
    * - a flag event and a FLAGS clear of the same flag in one core cycle
      - The flag stays set.
    * - a read of STATUS, FLAGS or a count soon after a write whose strobe
@@ -656,6 +686,8 @@ The engine is stopped while STATUS.armed and STATUS.busy are both low.
      - The run ends at once.
    * - stop while stopped
      - No effect.
+   * - stop during a clear
+     - No effect. The clear completes.
    * - clear during a pass, during a clear, or while armed
      - Refused. arm_refused is set, and the accumulators and SEGMENT_COUNT
        keep their values.
@@ -684,6 +716,12 @@ Clock switching
    * - a switch during a pass or a clear
      - The pass continues on the new clock and is counted, and no new pass
        starts. An armed run ends with run_ended_by_switch. A clear completes.
+   * - arm during a handover, after the switch has ended the run
+     - Accepted. The restart at the end of the handover restarts the
+       writer's count, so passes start with the first segment after the loop
+       has converged again. A segment completed by a sample that the loop
+       judges during the handover, before that restart, can still start a
+       pass.
    * - a CLOCK.source_select write during a handover
      - The mux follows the latest select. The handover lasts until 16 core
        cycles after the running source agrees with it and ends with one
@@ -716,6 +754,12 @@ Each reset alone, in each phase of a transfer:
        starts while the core is in reset
      - PSLVERR in the first access cycle. Nothing changes, CONTROL.run
        included.
+   * - rst_n, a core-bound write or a memory access waiting for the field
+       crossing
+     - Ends once the core is seen in reset, by the fourth rising pclk edge
+       after rst_n falls. A CONTROL or FLAGS write and a memory access end
+       with PSLVERR and change nothing. A field write completes normally, and
+       its value is kept in the register and sent after the reset.
    * - rst_n, a memory access waiting for the core (request crossing, access
        in the core, acknowledge returning)
      - Ends with PSLVERR by the fourth rising pclk edge after rst_n falls,
@@ -1017,26 +1061,30 @@ Requests that meet
 
    * - case
      - exercised by
-   * - core in reset as seen from the bus, from two pclk edges after rst_n
-       falls until the core's own reset has ended and crossed back
+   * - core in reset as seen from the bus, from a transfer whose access phase
+       starts at the third rising pclk edge after rst_n falls until the
+       core's own reset has ended and crossed back
      - STATUS.core_reset set and cleared in registers, memories and the reset
        runs. The edge counts: none.
    * - APB and the spectrum engine on the window, twiddle or accumulator
        memories
      - memories (PSLVERR while armed, while busy, and right after an arm),
-       unit spectrum_engine
+       unit spectrum_engine. An access right after a stop: none.
    * - segment writer and loader on u_segment_ram in one cycle
      - unit spectrum_engine (writer racing the loader, results against the
        model), workload (four passes against the model), design_review
        (case restart_in_pass, a restart during a load with base 1)
    * - a memory access and a stop of the selected core clock
      - memories (an access stopped in the crossing). An access taken by the
-       engine before the clock stops: none.
+       engine before the clock stops, and one that times out while it waits
+       for the field crossing: none.
    * - a core-bound field write or a strobe while the field crossing is in
        flight
      - unit apb_regfile (back-to-back writes, every strobe in one write),
        memories (a write that times out, the bundle in flight delivered when
        the clock returns)
+   * - a core-bound field written while CONTROL.run is high
+     - none against the model (reset_apb writes ALIGN_STEP while running)
    * - a flag event and a FLAGS clear of the same flag in one core cycle
      - none
    * - a read of STATUS, FLAGS or a count soon after a write whose strobe
@@ -1063,6 +1111,8 @@ Requests that meet
      - registers, memories, unit spectrum_engine
    * - stop while stopped
      - registers
+   * - stop during a clear
+     - none
    * - clear during a clear or while armed
      - registers, unit spectrum_engine
    * - clear during a pass
@@ -1082,6 +1132,8 @@ Requests that meet
        spectrum_engine
    * - a switch during a clear
      - none
+   * - arm during a handover, after the switch has ended the run
+     - none
    * - a CLOCK write during a handover
      - unit clock_mux (reversals before the mux moves), unit restart_anchor
        (one restart for each handover), check-switch (a reversal 40 ns after
@@ -1095,6 +1147,9 @@ Requests that meet
      - reset_core, reset_both (field sweep), unit apb_regfile
    * - rst_n, a CONTROL or FLAGS write or a memory access starting in reset
      - registers, memories, reset_core, reset_both, unit apb_regfile
+   * - rst_n, a core-bound write or a memory access waiting for the field
+       crossing
+     - none
    * - rst_n, a memory access waiting for the core
      - reset_core, reset_both (memory sweep, the access ends by the fourth
        pclk edge with PRDATA zero), unit apb_regfile

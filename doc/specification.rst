@@ -126,7 +126,9 @@ CIC decimator
 
 Each of the four streams (I and Q of A and B) passes four integrators and
 four combs, all modulo 2^32: ``i1 += x``, ``i2 += i1``, ``i3 += i2``,
-``i4 += i3`` every input sample, with x sign-extended to 32 bits. Every 16th
+``i4 += i3`` every input sample, with x sign-extended to 32 bits. The
+statements run in order, so each integrator adds the value that the one
+before it has just taken for the same input sample. Every 16th
 input sample (all four decimators together, counted from the restart, the
 first output after the 16th input) the value of i4 enters the combs
 ``c1 = i4 - i4_prev``, ``c2 = c1 - c1_prev``, ``c3 = ...``, ``c4 = ...``.
@@ -208,14 +210,16 @@ of B (b0 the newest) and a2 the sample of A two samples back:
 7. Convergence: ``PR = PR + ((|r| - PR) >>> 4)`` and
    ``PA = PA + ((|a2| - PA) >>> 4)`` on 32-bit values, zero after a restart.
    A sample is good when ``PR << enter <= PA`` and bad when
-   ``PR << exit > PA`` (shifts in 40 bits; enter and exit from ALIGN_CONV,
-   enter > exit gives the hysteresis). The flag converged rises after
-   ALIGN_CONV.hold consecutive good samples and falls on the first bad one.
-   A sample that is both good and bad, which can happen when enter is below
-   exit or when ``PR << enter`` wraps, counts as bad: it ends the run of
-   good samples and clears the flag. The first three samples after a
-   restart only fill the delay line and are not used for updates or
-   statistics.
+   ``PR << exit > PA``, where ``PR << enter`` and ``PR << exit`` are
+   unsigned 40-bit values (enter and exit from ALIGN_CONV, enter > exit
+   gives the hysteresis). Any sample that is not good ends the run of good
+   samples. The flag converged rises after ALIGN_CONV.hold consecutive good
+   samples, and a hold of 0 acts as 1, so the flag then rises on the first
+   good sample. It falls on the first bad sample. A sample that is both good
+   and bad, which can happen when enter is below exit or when
+   ``PR << enter`` wraps, counts as bad and clears the flag. The first
+   three samples after a restart only fill the delay line and are not used
+   for updates or statistics.
 
 Steps 1 to 7 use the values of MU, G, PR and PA from before the sample. The
 updates take effect for the next sample.
@@ -756,8 +760,13 @@ the segment in progress (the writer's count restarts), and ends an armed run
 with run_ended_by_switch.
 
 The restart at the end of a handover is fixed in time against the port
-adc_clock_select. Let E0 be the rising edge of the core clock at which
-adc_clock_select changes. restart is high in the 4 core cycles that follow
+adc_clock_select. The selects can change twice in one handover. When CLOCK
+is written back after the mux has moved, the core runs a few cycles on the
+new source and returns, and adc_clock_select and res_clock_select change a
+second time, at the third edge of the source that it returns to after the
+mux passes it again. ADC capture is held and res_valid stays low throughout.
+Let E0 be the rising edge of the core clock at which adc_clock_select last
+changes in the handover. restart is high in the 4 core cycles that follow
 edges E0 + 16 to E0 + 19, and the ADC sample registered at edge E0 + 21 is
 the first sample of the new stream (sample 0), which meets NCO phase 0. Every
 later edge registers the next sample. The testbench relies on this to align
@@ -851,9 +860,9 @@ through two pclk flops. The core keeps running on the values it holds.
 After either reset ends, the register file sends every core-bound field
 again before it accepts a strobe, so the core's copy always equals the
 register. After rst_n the window and twiddle memories are undefined:
-STATUS.tables_valid is low and arm is refused (arm_refused) until the host
-has written entry 255 of both tables after the reset (the tables are loaded
-in ascending order) and cleared the accumulators.
+STATUS.tables_valid is low and arm is refused (arm_refused) until entry 255
+of both tables has been written and a clear has completed since rst_n, in
+any order. The host loads the tables in ascending order.
 
 Minimum lengths. rst_n must be held for at least 4 cycles of the slowest
 running clock among clk_syn, clk_ref and pclk, 80 ns at the specified
@@ -1026,11 +1035,11 @@ clk_accumulate. Its ports:
 
 mem_error is given for an access while armed or busy, a write to an
 accumulator, and an address outside the memory windows. tables_valid falls
-at rst_n and rises once window entry 255 and twiddle entry 255 have both
-been written and the accumulators cleared since. The nine memories are
-instantiated in the top, through the wrappers, as u_segment_ram,
-u_bank0_ram, u_bank1_ram, u_twiddle_ram, u_window_ram, u_acc_aa_ram,
-u_acc_bb_ram, u_acc_re_ram and u_acc_im_ram.
+at rst_n and rises once window entry 255 and twiddle entry 255 have been
+written and a clear has completed, each since rst_n and in any order. The
+nine memories are instantiated in the top, through the wrappers, as
+u_segment_ram, u_bank0_ram, u_bank1_ram, u_twiddle_ram, u_window_ram,
+u_acc_aa_ram, u_acc_bb_ram, u_acc_re_ram and u_acc_im_ram.
 
 In scan mode (test_mode high) every reset synchronizer output is taken from
 its raw reset input, so the resets are controllable from the pins.
