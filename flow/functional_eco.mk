@@ -141,21 +141,23 @@ eco-picture:
 
 # tests of the patched copy
 # The phase-path unit benches of the copy, with its model of the writer's pointer, and the cases of the review of
-# the released RTL (tests/unit/run_review_cases.py): the alignment loop at enter shifts below the exit shift and at
-# wrapping ones against the reference model (PR-3), and the order of memory accesses after register writes and
-# resets (PR-4).
+# the released RTL (tests/unit/run_review_cases.py) against the copy's reference model: the alignment loop at enter
+# shifts below the exit shift and at wrapping ones (PR-3) and at full scale, and the order and count of memory
+# accesses and register writes after register writes and resets (PR-4, and transfers that presetn cuts).
 .PHONY: test-eco check-review-cases check-review-netlists
 
 test-eco: $(ECO_SOURCE)/patched
 	python3 $(ECO_SOURCE)/tests/unit/run_phase_units.py --build build/unit/eco_phase
 	python3 $(ECO_SOURCE)/tests/unit/run_phase_units.py --build build/unit/eco_phase_125 --speed-grade 125 align_loop
-	python3 tests/unit/run_review_cases.py units --rtl $(ECO_SOURCE)/rtl --build build/unit/review
+	python3 tests/unit/run_review_cases.py units --rtl $(ECO_SOURCE)/rtl --model-root $(ECO_SOURCE) --build build/unit/review
 
 # Each case of the review fails on the released RTL with its own message and passes on the patched copy: the unit
 # benches, and the testbench's cases stop_in_commit (PR-1) and restart_in_pass (PR-2) in both configurations.
 check-review-cases: $(ECO_SOURCE)/patched
-	python3 tests/unit/run_review_cases.py units --rtl rtl --build build/review/units_released --expect fail
-	python3 tests/unit/run_review_cases.py units --rtl $(ECO_SOURCE)/rtl --build build/review/units_patched
+	python3 tests/unit/run_review_cases.py units --rtl rtl --model-root $(ECO_SOURCE) --build build/review/units_released \
+	  --expect fail
+	python3 tests/unit/run_review_cases.py units --rtl $(ECO_SOURCE)/rtl --model-root $(ECO_SOURCE) \
+	  --build build/review/units_patched
 	python3 tests/unit/run_review_cases.py bench --rtl rtl --build build/review/bench_released --expect fail
 	python3 tests/unit/run_review_cases.py bench --rtl $(ECO_SOURCE)/rtl --build build/review/bench_patched
 
@@ -167,3 +169,19 @@ check-review-netlists: $(ECO_SOURCE)/patched
 	  --build $(FLOW_DIR)/review/released --expect fail
 	python3 tests/unit/run_review_cases.py bench --rtl $(ECO_SOURCE)/rtl --grade $(REVIEW_GRADE) \
 	  --netlist $(FLOW_DIR)/6_final.v --build $(FLOW_DIR)/review/eco
+
+# A fault of the memory crossing needs no layout: the patched copy, with the fault planted by a patch from
+# tests/cases, is synthesized, and its netlist takes the place of the final database that the crossings check
+# reads. Only a sign-off fault runs it, in its copy of the project.
+ECO_FAULT_PATCH ?=
+
+.PHONY: eco-crossings-fault
+
+eco-crossings-fault:
+	test -n "$(ECO_FAULT_PATCH)"
+	patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_FAULT_PATCH))
+	rm -rf build/eco_crossings
+	export VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)"; \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath build/eco_crossings)/orfs synth
+	mkdir -p $(ECO_DIR)
+	cp build/eco_crossings/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_synth.odb $(ECO_DIR)/6_final.odb

@@ -28,3 +28,11 @@ sdc = ["flow/constraints/canakkale_pns_125.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/canakkale_pns_125.sdc"]
+
+# The released design's access cancel clears the core end of the memory crossing through a reset synchronizer,
+# whose output also clears the access flops that the engine takes in the running clock. The ECO's design clears
+# the request synchronizer alone, and its configuration names that destination.
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc_access.cancel_q"]
+reason = "the access cancel clears the core end of the memory crossing asynchronously (specification, register file and crossings)"

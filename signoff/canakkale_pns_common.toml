@@ -73,8 +73,8 @@ reason = "presetn asserts asynchronously and is released through the pclk reset 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cdc_access.cancel_q", "u_core_control.core_reset_q", "u_core_control.res_clock_select"]
-reason = "flags that clear or set a synchronizer of the other domain asynchronously: the access cancel clears the core-side request synchronizer, and the core's reset flag and clock select are taken into pclk as reset flags (specification, register file and crossings)"
+from = ["u_core_control.core_reset_q", "u_core_control.res_clock_select"]
+reason = "flags that set a synchronizer of the other domain asynchronously: the core's reset flag and clock select are taken into pclk as reset flags (specification, register file and crossings)"
 
 [[crossing]]
 scheme = "other"

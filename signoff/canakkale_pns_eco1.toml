@@ -23,6 +23,12 @@ sdc = ["flow/constraints/canakkale_pns.sdc"]
 name = "shift"
 sdc = ["flow/constraints/canakkale_pns.sdc"]
 
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc_access.cancel_q"]
+to = ["u_cdc_access.u_request_sync.meta_q", "u_cdc_access.u_request_sync.q"]
+reason = "the access cancel clears the core-side request synchronizer asynchronously and nothing else, so that a request caught in a stopped clock is never carried out (specification, memory crossing)"
 # The ECO changes the released layout in place. Its start is the released final database, which the base flow
 # rebuilds from the frozen RTL and scripts.
 [frozen]
@@ -79,11 +85,28 @@ fails = "bench:run/test=design_review"
 [[fault]]
 name = "good_run_counts_bad"
 build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr3.patch"
-command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --build build/unit/review_fault"
+command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --model-root build/eco/src --build build/unit/review_fault"
 says = "align_loop enter below exit at 115 MHz: FAIL"
 
 [[fault]]
 name = "access_before_field"
 build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_pr4.patch"
-command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --build build/unit/review_fault"
+command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --model-root build/eco/src --build build/unit/review_fault"
 says = "apb_regfile access order seed 1: FAIL"
+
+[[fault]]
+name = "cancel_clears_access"
+build = "make eco-crossings-fault ECO_FAULT_PATCH=tests/cases/eco_revert_cancel.patch"
+fails = "crossings:reset/u_cdc_access.cancel_q"
+
+[[fault]]
+name = "cut_transfer_repeated"
+build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_orphan.patch"
+command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --model-root build/eco/src --build build/unit/review_fault --case apb"
+says = "apb_regfile access order seed 1: FAIL"
+
+[[fault]]
+name = "alignment_widths_wrap"
+build = "patch -p1 -F0 -d build/eco/src -i ../../../tests/cases/eco_revert_widths.patch"
+command = "python3 tests/unit/run_review_cases.py units --rtl build/eco/src/rtl --model-root build/eco/src --build build/unit/review_fault --case fullscale"
+says = "align_loop full scale at 115 MHz: FAIL"

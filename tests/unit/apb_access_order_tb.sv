@@ -337,11 +337,19 @@ module apb_access_order_tb;
   // until the resend has been loaded, so that the core holds every earlier field write before the access
   string phase = "power-up";
   int stage = 0;
-  int early_field [2] = '{0, 0};
-  int early_resend [2] = '{0, 0};
+  int early_field [3] = '{0, 0, 0};
+  int early_resend [3] = '{0, 0, 0};
   int behind_field = 0;
   int behind_resend = 0;
   int requests_checked = 0;
+  int clears = 0;
+  int cut_repeats = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && clear) begin
+      clears++;
+    end
+  end
 
   wire access_taken = u_apb_regfile.state_q == 2'd0 && u_apb_regfile.setup && u_apb_regfile.hit_memory
                       && !(pwrite && u_apb_regfile.hit_accumulator) && u_apb_regfile.core_ready
@@ -452,6 +460,47 @@ module apb_access_order_tb;
     end
   endtask
 
+  // presetn cuts a transfer after the edge that starts its access phase and before the master sees pready,
+  // and the master holds the transfer until pready
+  task automatic cut_transfer(input logic [13:0] addr, input logic [31:0] data, input real delay,
+                              output logic error);
+    int cycles = 0;
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = addr;
+    pwdata = data;
+    @(posedge pclk);
+    fork
+      begin
+        #(delay);
+        presetn = 1'b0;
+        #(40.0);
+        presetn = 1'b1;
+      end
+    join_none
+    #(1.0);
+    penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      cycles++;
+      if ((presetn && pready === 1'b1) || cycles > 200) begin
+        break;
+      end
+      @(posedge pclk);
+    end
+    error = pslverr;
+    if (cycles > 200) begin
+      fail($sformatf("%s: transfer at %h hangs", phase, addr));
+    end
+    @(posedge pclk);
+    #(1.0);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
   task automatic wait_pclk(input int cycles);
     repeat (cycles) @(posedge pclk);
   endtask
@@ -540,9 +589,36 @@ module apb_access_order_tb;
       end
     end
 
+    // a CONTROL clear and a window write cut by presetn in their access phase are carried out once or not
+    // at all, and end with PSLVERR
+    stage = 2;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < 9; step++) begin
+        int clears_before;
+        int requests_before;
+        phase = $sformatf("%s cut by presetn %0d ns into its access phase", kind ? "window write" : "CONTROL clear",
+                          2 + step);
+        wait_pclk(30);
+        clears_before = clears;
+        requests_before = mem_requests;
+        cut_transfer(kind ? WINDOW + 14'(4 * step) : CONTROL, kind ? 32'(16'hC000 + step) : 32'h8, 2.0 + step,
+                     error);
+        wait_pclk(40);
+        if (error !== 1'b1) begin
+          fail($sformatf("%s: pslverr %b", phase, error));
+        end
+        if (clears - clears_before > 1 || mem_requests - requests_before > 1) begin
+          cut_repeats++;
+          fail($sformatf("%s: carried out %0d times", phase,
+                         kind ? mem_requests - requests_before : clears - clears_before));
+        end
+      end
+    end
+
     $display("COVER behind_field=%0d during_resend=%0d requests_checked=%0d early_starts=%0d,%0d,%0d,%0d",
              behind_field, behind_resend, requests_checked, early_field[0], early_resend[0], early_field[1],
              early_resend[1]);
+    $display("COVER cut_transfers=18 repeated=%0d", cut_repeats);
     if (behind_field == 0 || behind_resend == 0) begin
       fail("the sequence never brings an access behind a field write and into a resend");
     end

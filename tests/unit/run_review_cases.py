@@ -14,8 +14,23 @@ import numpy as np
 
 UNIT = Path(__file__).resolve().parent
 ROOT = UNIT.parents[1]
-sys.path.insert(0, str(ROOT))
-sys.path.insert(0, str(UNIT))
+
+
+# The expected outputs come from the model of the tree given by --model-root (the patched copy's, whose loop is
+# exact at full scale), imported ahead of run_phase_units so that both take the same one.
+def model_root():
+    if "--model-root" in sys.argv[:-1]:
+        return Path(sys.argv[sys.argv.index("--model-root") + 1]).resolve()
+    return ROOT
+
+
+MODEL_ROOT = model_root()
+sys.path.insert(0, str(MODEL_ROOT))
+import model.pns_model  # noqa: E402
+
+if Path(model.pns_model.__file__).resolve().parent != MODEL_ROOT / "model":
+    raise SystemExit(f"model not taken from {MODEL_ROOT}: {model.pns_model.__file__}")
+sys.path.insert(1, str(UNIT))
 
 from model.pns_model import ALIGN_FILL_SAMPLES, AlignLoop  # noqa: E402
 from run_phase_units import (  # noqa: E402
@@ -109,12 +124,64 @@ def level_steps(reference, residual, repeats=2):
     return a, b
 
 
-CASES = {"below": "enter below exit", "wrap": "wrapping enter compare"}
+CASES = {"below": "enter below exit", "wrap": "wrapping enter compare", "fullscale": "full scale"}
+
+
+class WidthCycles(AlignCycles):
+    # counts the judged samples whose Farrow sums v1 or v2 need 28 bits and whose yb needs 27
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.wide_sums = 0
+        self.wide_yb = 0
+
+    def clear(self, kind, c):
+        held = super().clear(kind, c)
+        self.loop.step = partial(self.measured_step, self.loop)
+        return held
+
+    def measured_step(self, loop, a, b):
+        judged = loop.filled >= ALIGN_FILL_SAMPLES
+        out = AlignLoop.step(loop, a, b)
+        if judged:
+            b0, b1, b2, b3 = loop.b_line
+            v1 = -2 * b0 - 3 * b1 + 6 * b2 - b3
+            v2 = 3 * b0 - 6 * b1 + 3 * b2
+            self.wide_sums += max(abs(v1), abs(v2)) >= 1 << 26
+            self.wide_yb += abs(out.yb) >= 1 << 25
+        return out
+
+
+# b of alternating sign near full scale with the loop frozen at mu 0.25, 0.5 and 0.75 (v1 and v2 reach 12 times
+# 2^23), full-scale samples with the gain frozen near 4, and a moving loop at gain shift 4
+def fullscale_segments(rng):
+    full = 1 << 23
+    segments = []
+    for init_mu in (0x4000, 0x8000, 0xC000):
+        sign = np.where(np.arange(300) % 2 == 0, 1, -1)
+        b = sign * (full - rng.integers(1, 64, 300))
+        b = np.where(b > 0, np.minimum(b, full - 1), np.maximum(b, -full))
+        a = rng.integers(-full, full, 300)
+        segments.append((a, b, dict(FROZEN, enter_shift=4, exit_shift=2, hold_count=8), (init_mu, 0x4000)))
+    for init_gain in (0xF000, 0xFFFF):
+        a = rng.integers(-full, full, 300)
+        b = rng.integers(-full, full, 300)
+        segments.append((a, b, dict(FROZEN, enter_shift=4, exit_shift=2, hold_count=8), (0x8000, init_gain)))
+        sign = np.repeat(rng.choice([-1, 1], 30), 10)
+        b = np.where(sign > 0, full - rng.integers(1, 1 << 20, 300), -full + rng.integers(0, 1 << 20, 300))
+        segments.append((a, b, dict(FROZEN, enter_shift=4, exit_shift=2, hold_count=8), (0x8000, init_gain)))
+    for _ in range(2):
+        a = rng.integers(-full, full, 500)
+        b = rng.integers(-full, full, 500)
+        fields = {"mu_shift": 4, "gain_shift": 4, "enter_shift": 4, "exit_shift": 2, "hold_count": 8}
+        segments.append((a, b, fields, (int(rng.integers(0, 1 << 16)), 0xC000)))
+    return segments
 
 
 def align_vectors(rng, directory, grade, case):
     latency = ALIGN_LATENCY[grade]
     full = 1 << 23
+    if case == "fullscale":
+        return align_table(rng, directory, latency, fullscale_segments(rng), case)
     segments = []
 
     # levels set by hand: enter 0 below exit 2, or enter 31 and 27, whose compare wraps at a residual level
@@ -149,7 +216,11 @@ def align_vectors(rng, directory, grade, case):
         fields = {"mu_shift": int(rng.integers(0, 64)), "gain_shift": int(rng.integers(0, 64)),
                   "enter_shift": enter, "exit_shift": exit_shift, "hold_count": int(rng.integers(0, 8))}
         segments.append((a, b, fields, (int(rng.integers(0, 1 << 16)), int(rng.integers(0, 1 << 16)))))
+    return align_table(rng, directory, latency, segments, case)
 
+
+def align_table(rng, directory, latency, segments, case):
+    full = 1 << 23
     a_all = np.concatenate([segment[0] for segment in segments])
     b_all = np.concatenate([segment[1] for segment in segments])
     count = len(a_all)
@@ -176,12 +247,16 @@ def align_vectors(rng, directory, grade, case):
         kill[first - 6:first - 2] = RESTART
         start += len(a)
 
-    unit = JudgedCycles(a_column, b_column, fields, latency)
+    unit = (WidthCycles if case == "fullscale" else JudgedCycles)(a_column, b_column, fields, latency)
     out = simulate(cycles, kill, valid, unit)
     write_table(directory / "stimulus.txt",
                 [kill == RESET, kill == RESTART, valid, a_column, b_column] + [fields[name] for name in names],
                 [1, 1, 1, 24, 24, 6, 6, 5, 5, 8, 16, 16])
-    write_table(directory / "expected.txt", [out[name] for name in AlignCycles.columns], [1, 1, 32, 24, 26, 16, 16])
+    write_table(directory / "expected.txt", [out[name] for name in AlignCycles.columns], [1, 1, 32, 24, 27, 16, 16])
+    if case == "fullscale":
+        require(unit.wide_sums > 0 and unit.wide_yb > 0, "no sample needs the full widths")
+        return (f"{int(out['out_valid'].sum())} judged samples, {unit.wide_sums} with v1 or v2 past 27 bits, "
+                f"{unit.wide_yb} with yb past 26 bits")
     require(unit.apart[case] > 0, "no sample at which a good count that ignores bad converges apart from the model")
     require(int(out["converged"].sum()) > 0, "converged never rises")
     return (f"{int(out['out_valid'].sum())} judged samples, {unit.both[case]} both good and bad, {unit.apart[case]} "
@@ -198,8 +273,12 @@ def align_unit(build, rtl, grade, case, seed):
     except RuntimeError as error:
         return None, f"{name}: ERROR, {error}"
 
+    # the unit bench of the tree that holds the RTL, whose b_aligned has that RTL's width
+    bench = rtl.parent / "tests" / "unit" / "align_loop_tb.sv"
+    if not bench.is_file():
+        return None, f"{name}: ERROR, {bench} not found"
     command = ["verilator", "--binary", "--timing", "-j", "4", "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", "align_loop_tb", "-Mdir", directory / "obj", "-o", "sim", UNIT / "align_loop_tb.sv",
+               "--top-module", "align_loop_tb", "-Mdir", directory / "obj", "-o", "sim", bench,
                rtl / "align_loop.sv", rtl / "align_multiplier.sv", f"-GSPEED_GRADE={grade}"]
     if run(command, directory / "build.log", 900) != 0:
         return None, f"{name}: ERROR, verilator failed, see {directory / 'build.log'}"
@@ -326,7 +405,10 @@ def main():
     parser.add_argument("--bench", default=PATCHED_BENCH, type=Path, help="top-level testbench")
     parser.add_argument("--grade", type=int, nargs="+", default=GRADES, choices=GRADES)
     parser.add_argument("--test", nargs="+", default=BENCH_TESTS, help="bench runs")
+    parser.add_argument("--case", nargs="+", default=list(CASES) + ["apb"], choices=list(CASES) + ["apb"],
+                        help="unit cases")
     parser.add_argument("--seed", default=1, type=int)
+    parser.add_argument("--model-root", type=Path, default=ROOT, help="tree whose model/ gives the expected outputs")
     parser.add_argument("--netlist", type=Path, help="gate-level netlist to run the bench cases on, in place of the RTL")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass",
                         help="fail: every case must run and fail, as on the released design")
@@ -342,11 +424,13 @@ def main():
     if args.group == "units":
         for grade in args.grade:
             for case in CASES:
-                results.append(align_unit(build, rtl, grade, case, args.seed))
-                print(results[-1][1], flush=True)
-        for result in apb_unit(build, rtl):
-            results.append(result)
-            print(result[1], flush=True)
+                if case in args.case:
+                    results.append(align_unit(build, rtl, grade, case, args.seed))
+                    print(results[-1][1], flush=True)
+        if "apb" in args.case:
+            for result in apb_unit(build, rtl):
+                results.append(result)
+                print(result[1], flush=True)
     else:
         bench = args.bench.resolve()
         if not bench.is_file():
