@@ -306,8 +306,9 @@ Released RTL (releases 1.1 and 1.2)
 
 The RTL of releases 1.1 and 1.2 was reviewed once against the specification,
 the interface and the requirements, at limits, errors and mode changes. Each
-finding except PR-6 was shown in a simulation of a copy of the RTL and the
-testbench, and both configurations carry every row. Release 1.3 makes the
+finding except PR-6 and PR-7 was shown in a simulation of a copy of the RTL
+and the testbench, PR-7 in sign-off's crossings check, and both
+configurations carry every row. Release 1.3 makes the
 RTL changes by a functional ECO (specification, RTL freeze).
 
 .. list-table::
@@ -422,3 +423,57 @@ RTL changes by a functional ECO (specification, RTL freeze).
        back).
      - this row and the interface (Memories and crossings)
      - documented
+   * - PR-7
+     - presetn (or a time-out) sets the access cancel, which cleared
+       mem_request, pending and acknowledge through a reset synchronizer
+       at a time unrelated to the core clock. engine_memory_access takes
+       the access under mem_request at the next edge, with none of its
+       capture flops cleared, so a read that meets presetn can become a
+       window write at a mixed address, and pending, a term of the engine
+       clock gate's enable, can fall while the latch is open. Zero-delay
+       simulation orders the clear before or after the edge, so no
+       simulation shows it. Sign-off's crossings check shows it once its
+       entry names the cancel's destinations.
+     - high
+     - The cancel clears the request synchronizer alone, directly. One
+       register (mem_request) takes the request and pending follows it a
+       cycle later, so a cancel close to an edge gives a whole access or
+       none. An access that the engine has taken runs to its end
+       unanswered (dropped_q).
+     - sign-off crossings (the cancel's entry with its destinations, on the
+       netlists of both ECO configurations; fault cancel_clears_access);
+       unit apb_regfile (presetn cutting a slow memory access)
+     - fixed in the RTL of release 1.3 (the crossings check fails on the
+       synthesized RTL before the fix and passes after it); the layout
+       change is not made yet
+   * - PR-8
+     - Engine stopped, tables valid, FLAGS 0, APB master not reset by
+       presetn. presetn falls about 5 ns after the edge that starts the
+       access phase of a CONTROL clear, after the register file has loaded
+       the bundle, and clears PREADY before the master sees it. After the
+       reset the register file takes the waiting transfer up as new and
+       sends a second clear, which sets arm_refused when the first reached
+       the core (5 to 8 ns into the access phase in the unit case).
+     - medium
+     - taken_q (no reset) marks a transfer that the register file took out
+       of reset. If presetn cuts it before PREADY, it ends with PSLVERR in
+       its first access cycle after the reset and is not carried out again.
+       A transfer whose setup cycle fell inside the reset is still taken up.
+     - unit apb_access_order (a clear and a window write cut 2 to 10 ns
+       into the access phase, fault cut_transfer_repeated); the
+       testbench's design_review run (cut_clear)
+     - fixed in the RTL of release 1.3; the layout change is not made yet
+   * - PR-9
+     - Full-scale B of alternating sign, or full-scale B with the gain near
+       4. align_loop took yb from 26 bits of the product before forming r,
+       and wrapped v1 and v2 to 27 bits where they need 28, in both
+       configurations. A residual word read 0x015560db where
+       ``r = a2 - yb`` is 0xfd5560db, and the model followed the RTL.
+     - medium
+     - v1 and v2 are 28 bits and yb and b_aligned 27, in both
+       configurations, and the segment writer clamps the 27-bit word. The
+       reference model computes the loop without wraps.
+     - unit align_loop full scale against the corrected model (fault
+       alignment_widths_wrap); the phase-path unit benches of the patched
+       copy
+     - fixed in the RTL of release 1.3; the layout change is not made yet

@@ -730,17 +730,17 @@ grade's own netlist and are not the same numbers (release 1.1: 93 gate and
 Release 1.3
 -----------
 
-Release 1.3 corrects three faults of releases 1.0 to 1.2 (PR-1 to PR-3 in
-:doc:`design_review`) and makes a memory access wait for the field crossing
-(PR-4), in both configurations. The changes are a functional ECO on the final
-databases of release 1.1 (115 MHz) and release 1.2 (125 MHz grade), with no
-new synthesis, global placement or clock tree synthesis. The ECO adds 32
-logic cells to the 115 MHz layout and 33 to the grade's (a copy of an
-inverter that the grade's netlist shares), removes 30 from each, places the
-new cells in free sites, fills the removed cells' places and routes the
-changed nets again. Antenna repair added one diode on the 115 MHz layout and
-six on the grade's. Ports, pins, registers,
-memory windows, reset behaviour and constraints stay as they were.
+Release 1.3 corrects six faults of releases 1.0 to 1.2 (PR-1 to PR-3 and
+PR-7 to PR-9 in :doc:`design_review`) and makes a memory access wait for the
+field crossing (PR-4), in both configurations. The changes are a functional
+ECO on the final databases of release 1.1 (115 MHz) and release 1.2 (125 MHz
+grade), with no new synthesis, global placement or clock tree synthesis. The
+ECO places its cells in free sites, fills the removed cells' places and
+routes the changed nets again. The run records give its cell and net
+figures. Ports, pins, memory windows and constraints stay as they were.
+b_aligned, yb and two Farrow sums gain a bit (PR-9), the memory crossing
+loses the reset synchronizer of its cancel (PR-7), and a transfer that
+presetn cuts after it was taken ends with PSLVERR (PR-8).
 
 .. list-table:: Errata of releases 1.0 to 1.2
    :header-rows: 1
@@ -782,6 +782,33 @@ memory windows, reset behaviour and constraints stay as they were.
        for samples that the specification does not send.
      - Keep enter_shift at or above exit_shift and at most 14 (the reset
        values are 4 and 2). No sample is then both good and bad.
+   * - PR-7
+     - presetn falls, or a memory access times out, while the core takes a
+       memory access, close to a core clock edge.
+     - The engine can write a window or twiddle entry at a wrong address,
+       and the engine clock gate can give a short pulse. STATUS.tables_valid
+       stays high, so every later spectrum can be wrong without a flag.
+     - Assert presetn only with no memory access in progress, and load the
+       tables again after a time-out or after a presetn that can have met
+       one.
+   * - PR-8
+     - presetn falls in the first access cycle of a transfer, after the
+       register file has answered it, and the APB master, which presetn
+       does not reset, keeps the transfer.
+     - The register file carries the transfer out a second time after the
+       reset. A CONTROL strobe pulses twice (a second clear sets
+       FLAGS.arm_refused, a restart restarts the data path twice), and a
+       memory write or a FLAGS clear is repeated.
+     - Reset the APB master with presetn, or write no CONTROL strobe while
+       presetn can fall.
+   * - PR-9
+     - Drift-free B beyond about half of full scale, with a loop gain above
+       about 3.2 or samples of alternating sign.
+     - yb or the Farrow sums v1 and v2 wrap, so a residual word is off by
+       2^26, a segment word clamps with the wrong sign and the MU and G
+       updates follow the wrong residual.
+     - None in the settings. Drift-free B within plus and minus 2^22 never
+       wraps.
 
 The workarounds are derived from the RTL and were not simulated on the
 released design.
@@ -804,18 +831,16 @@ memory write that times out can still land when the core clock returns
    * - GDS
      - new, with the added cells and the changed routes
    * - netlist
-     - new, with the added cells and the changed connections. The scan
-       chains are unchanged.
+     - new, with the added cells and the changed connections
    * - SPEF
      - new, every corner
    * - Liberty
      - new, every mode and corner, because the changed nets, the clock nets
        among them, are routed again
    * - LEF
-     - unchanged: the LEF written from each ECO's final database is the same
-       file as its release's (compared byte for byte in runs 025 and 026),
-       antenna figures included, since the ECO changes the connections of no
-       port net
+     - unchanged, antenna figures included, since the ECO changes the
+       connections of no port net (the LEF of the ECO builds of runs 025 and
+       026 was the release's file byte for byte)
    * - SDC
      - the same constraints and values. Each port delay names as its
        reference pin the register nearest the clock's mean arrival, which

@@ -788,9 +788,14 @@ Each reset alone, in each phase of a transfer:
        refused until STATUS.tables_valid is high.
    * - presetn, an APB transfer in any phase
      - No transfer is accepted while the register file is in reset. PREADY
-       and PSLVERR are low and PRDATA is zero. A transfer still in its access
-       phase when the reset ends is then carried out against the reset
-       register file.
+       and PSLVERR are low and PRDATA is zero. A transfer whose setup cycle
+       fell inside the reset and that is still in its access phase when the
+       reset ends is then carried out against the reset register file. A
+       transfer whose setup cycle came before presetn and whose PREADY the
+       reset cut ends with PSLVERR in its first access cycle after the
+       reset and is not carried out again. It has taken effect once or not
+       at all, so the host reads back the register or entry, or writes it
+       again.
    * - presetn, the field crossing in any phase
      - The core captures the whole bundle or nothing, because the bundle
        register has no reset, so a strobe in it takes effect once or not at

@@ -192,14 +192,16 @@ Lagrange interpolator in Farrow form, scales it by the gain g, and adapts both
 by LMS so that B matches A. With b0 to b3 the four latest drift-free samples
 of B (b0 the newest) and a2 the sample of A two samples back:
 
-1. Farrow sums, 27 bits:
+1. Farrow sums, 28 bits for v1 and v2 and 27 bits for v3, which hold them
+   exactly at full scale:
    ``v1 = -2*b0 - 3*b1 + 6*b2 - b3``, ``v2 = 3*b0 - 6*b1 + 3*b2``,
    ``v3 = -b0 + 3*b1 - 3*b2 + b3``.
 2. With mu unsigned in Q0.16:
    ``s3 = (v3*mu) >>> 16``, ``s2 = ((v2 + s3)*mu) >>> 16``,
    ``s1 = ((v1 + s2)*mu) >>> 16``, ``y = b1 + ((s1*10923) >>> 16)``.
    10923 is 2^16/6 rounded. y is B delayed by 1 + mu samples.
-3. Gain, with g unsigned in Q2.14: ``yb = (y*g) >>> 14``.
+3. Gain, with g unsigned in Q2.14: ``yb = (y*g) >>> 14``, 27 bits, which
+   hold it exactly for every g and full-scale B.
 4. Residual: ``r = a2 - yb``.
 5. Slope: ``t = b2 - b1``.
 6. Updates, on 32-bit accumulators with mu = MU[31:16] and g = G[31:16]:
@@ -900,10 +902,15 @@ core is in reset, while the crossing is still busy from an access that timed
 out, while the engine is armed or busy, or for an unmapped address. If the
 acknowledge does not return within 64 pclk cycles the access ends with
 PSLVERR. The pclk end then raises a cancel that clears the request
-synchronizer in the core asynchronously and is released through the core
-clock, so a timed-out access whose request has not yet reached the engine
-is never carried out. A request that engine_memory_access has taken runs to
-its end when the core clock returns, and its acknowledge is dropped. The
+synchronizer in the core asynchronously, and nothing else, so a timed-out
+access whose request has not yet reached the engine is never carried out.
+The release of the cancel needs no synchronizer, because the request stays
+low from the cancel until after it. In the core one register (mem_request)
+takes the request, and the pending flag follows it a cycle later, so a
+cancel close to a core edge gives a whole access or none. An access that
+engine_memory_access has taken runs to its end when the core clock returns,
+and its acknowledge and read data are dropped. presetn raises the same
+cancel. The
 time-out can only end that way if the selected source stops. The crossing
 answers PSLVERR at once until the core has confirmed the cancel or rst_n has
 cleared both ends.
@@ -968,7 +975,7 @@ values are signed.
        gain_shift[6], enter_shift[5], exit_shift[5], hold_count[8],
        init_mu[16], init_gain[16]
      - out_valid (not for the first three samples), converged, residual[32],
-       a_out[24] (a2), b_aligned[26] (yb), mu[16], gain[16]
+       a_out[24] (a2), b_aligned[27] (yb), mu[16], gain[16]
    * - residual_out
      - in_valid, converged, residual[32], hold
      - res_data[32], res_valid

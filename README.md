@@ -7,7 +7,7 @@ in fractional delay and gain. Once it has converged, the block streams the resid
 accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAMs. It runs at 115 MHz on
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk. A 125 MHz speed grade (canakkale_pns_125, clk_syn at 8.000 ns) is built from the same RTL with
-the define CANAKKALE_PNS_125, on release 1.1's outline and pins; it is release 1.2. Release 1.3 corrects three faults
+the define CANAKKALE_PNS_125, on release 1.1's outline and pins; it is release 1.2. Release 1.3 corrects six faults
 of the released RTL, and makes memory accesses wait for the field crossing, by a functional ECO on both released
 layouts (canakkale_pns_eco1 and canakkale_pns_125_eco1).
 
@@ -109,8 +109,9 @@ part of the release run.
 
 The ECO configurations take the released layouts as their start and the patched RTL as their design, with the
 locked limits of their configuration. Figures are from runs 025 (115 MHz, on release 1.1's final database) and 026
-(grade, on release 1.2's), working builds in which the ECO ran on the released databases; the release runs, which
-rebuild those databases first, are still to come. Each sign-off ran as two runs on the same build, drc (about 95
+(grade, on release 1.2's), working builds in which the ECO ran on the released databases with the patch of PR-1 to
+PR-4. The patch now also carries PR-7 to PR-9 (see Status), which no layout carries yet, so these figures are those
+of the earlier patch and the configurations' sign-off of the current one has not run. Each sign-off ran as two runs on the same build, drc (about 95
 minutes) apart from the rest.
 
 | target | limit | 115 MHz (run 025) | grade (run 026) | check |
@@ -210,7 +211,56 @@ Known weaknesses of the grade:
 
 ### Release 1.3
 
-Open: release 1.3 is not made. The patch (`eco/release_1_3.patch`), the ECO script (`eco/release_1_3.tcl` and
+Open: release 1.3 is not made, and its ECO does not yet carry the patch on main.
+
+The patch (`eco/release_1_3.patch`) also mends three faults of the released RTL that are rows PR-7 to PR-9 of the
+design review, in both configurations:
+
+- PR-7: the access cancel (presetn or a time-out) cleared mem_request, pending and acknowledge of the memory
+  crossing through a reset synchronizer, asynchronously to the core clock that the engine takes them in. The cancel
+  now clears the request synchronizer alone; mem_request alone takes the request, pending follows it, and an access
+  the engine has taken ends unanswered. The cancel's crossing entry in the ECO configurations names its
+  destinations (the request synchronizer's two flops). `signoff run --only crossings` on the synthesized copy
+  fails that item (`reset/u_cdc_access.cancel_q`) before the fix and passes after it; the base configurations keep
+  the entry without destinations, since the released RTL carries the fault.
+- PR-8: a transfer that presetn cut after the register file had taken it was taken up again after the reset, so a
+  CONTROL strobe could pulse twice. It now ends with PSLVERR after the reset and is not carried out again; a
+  transfer whose setup cycle fell inside the reset is still taken up. The unit case (a clear and a window write cut
+  2 to 10 ns into the access phase) reports a double clear at 5 to 8 ns before the fix, and the testbench's
+  design_review run (cut_clear) fails on the missing PSLVERR; both pass after it.
+- PR-9: align_loop wrapped yb to 26 bits and the Farrow sums v1 and v2 to 27 bits. They are now 27 and 28 bits,
+  b_aligned and the segment writer's input 27, and the patched copy's reference model has no wraps. The unit case
+  align_loop full scale (alternating B near full scale, gains near 4) fails against the corrected model on the RTL
+  before the fix at both grades and passes after it.
+
+Each fix has a fault of the ECO configurations (cancel_clears_access, cut_transfer_repeated,
+alignment_widths_wrap), seen to fail its test on its own: the crossings item on the synthesized netlist, the
+apb_regfile access order cases at three seeds, and the full-scale cases at both grades. On the current patch the
+function checks of both ECO configurations (`signoff run --only design,bench,coverage,mutants`) passed in a working
+copy; mutant 96 (in dropped_q's clear, `!pending_q` stuck at 0) survives and is equivalent, since dropped_q is set
+only while pending is high and pending falls only with mem_done; mutant 90 (engine_memory_access's access_busy stuck
+at 0) survives with no test yet.
+
+`eco/release_1_3.tcl` carries PR-1 to PR-4 only. Until it carries PR-7 to PR-9, `make signoff` and `make release`
+of the ECO configurations run the ECO of the earlier patch against the current patched RTL, and equivalence and
+rtl fail there. PR-7 removes the two flops of the cancel's reset synchronizer from a scan chain and PR-9 adds three
+registers at 115 MHz (operand_base bit 27, yb and b_aligned bit 26) and more at the grade, so the ECO will change
+the scan chains and add clock tree sinks, which its frozen table has to list.
+
+Weaknesses of these three fixes, as they stand:
+
+- PR-7's test is the crossings check on the synthesized copy, which has no scan yet, so that run also fails the
+  shift mode's clock-mux items, which the final netlists pass. No simulation shows the fault or the fix, because
+  zero-delay simulation orders the clear before or after the edge. mem_request still takes the request
+  synchronizer's output, which the cancel clears asynchronously, as its first stage would; one register deciding
+  is what the fix gives.
+- PR-8's taken_q has no reset and is cleared while psel is low, so it is unknown until the first pclk edge with
+  psel low. A presetn that falls within the setup window of the edge that starts the access phase can leave the
+  transfer taken but unmarked, or marked but not taken; the unit case steps the fall 2 to 10 ns after the edge.
+- PR-9's widths rest on bounds over the 24-bit input range that are reasoned, not proved: v1 and v2 reach
+  12 x 2^23, y 1.25 x 2^23 and yb five times 2^23. The full-scale case exercises them at both grades.
+
+The rest of this section is the state of the ECO of PR-1 to PR-4. The patch (`eco/release_1_3.patch`), the ECO script (`eco/release_1_3.tcl` and
 `eco/release_1_3_fill.tcl`), the tests of the review of the released RTL and the ECO configurations are on main.
 The ECO ran on each released layout in a working build (run 025 at 115 MHz, run 026 at the grade), and each
 build's sign-off passed every check (drc in a run of its own) beside every own check; runs/signoff.csv holds the
@@ -266,8 +316,9 @@ Known weaknesses of the ECO:
 
 ### Release 1.3 (functional ECO on both layouts)
 
-Not made yet; run 027 on commit b9cf583 is a release attempt (sign-off passed with the release bars at both
-grades, the own checks did not run; see Status). A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make GRADE=125 release SIGNOFF_ONCE=1`
+Not made yet; run 027 on commit b9cf583 is a release attempt of the patch of PR-1 to PR-4 (sign-off passed with the
+release bars at both grades, the own checks did not run; see Status). Release 1.3 is to carry PR-7 to PR-9 as
+well, and no release run is to be made before its ECO does. A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make GRADE=125 release SIGNOFF_ONCE=1`
 (grade) on a clean checkout with `build/` linked to an empty folder: the base flow rebuilds the released final
 database at 8 threads, `make check-eco-start` holds it to the released checksum (the final database's MD5 for
 release 1.1, the final DEF's for release 1.2), the ECO, its final views and GDS follow, and sign-off runs once with
