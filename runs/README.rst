@@ -253,6 +253,16 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      - 0
      - 0
      - 1,974,128 / 2,035,660
+   * - :doc:`028 <028-rtl-pr7-pr9>`
+     - RTL of PR-7 to PR-9, no layout: the cancel's crossings item fails on release 1.3's RTL and passes on the
+       fixed synthesis, the new unit and testbench cases fail before the fixes and pass after them, function
+       checks of both ECO configurations pass (survivors 90 and 96)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Own checks
 ----------

@@ -237,7 +237,7 @@ Each fix has a fault of the ECO configurations (cancel_clears_access, cut_transf
 alignment_widths_wrap), seen to fail its test on its own: the crossings item on the synthesized netlist, the
 apb_regfile access order cases at three seeds, and the full-scale cases at both grades. On the current patch the
 function checks of both ECO configurations (`signoff run --only design,bench,coverage,mutants`) passed in a working
-copy; mutant 96 (in dropped_q's clear, `!pending_q` stuck at 0) survives and is equivalent, since dropped_q is set
+copy (run 028); mutant 96 (in dropped_q's clear, `!pending_q` stuck at 0) survives and is equivalent, since dropped_q is set
 only while pending is high and pending falls only with mem_done; mutant 90 (engine_memory_access's access_busy stuck
 at 0) survives with no test yet.
 
