@@ -100,3 +100,30 @@ mismatches), and the cancel revert is release 1.3's cdc_access, which fails the 
      -
 
 The lock item was not applicable in the working copy, which has no locked files beside it.
+
+Scope of the layout change
+--------------------------
+
+The register names of each configuration's synthesis of the patched copy, against the released synthesis, give
+the registers that the layout change must add or remove (synthesis's own numbered names, which move with any
+change, left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - 115 MHz
+     - grade
+   * - align_loop
+     - adds b_aligned[26], yb[26] and operand_base's upper bits (two registers)
+     - adds b_aligned[26], yb[26], g_operand.v1[27], g_operand.v2[27], g_operand.base[26] and
+       g_operand.base_high[13]
+   * - cdc_access
+     - adds dropped_q; pending becomes pending_q; removes u_cancel_reset's meta_q and release_q
+     - the same
+   * - apb_regfile
+     - adds taken_q
+     - the same
+
+So the change adds scan flops to the chains and sinks to the clock tree, and removes two flops from a chain,
+which release 1.3's first ECO (no register added) did not need.
