@@ -106,7 +106,7 @@ Scope of the layout change
 
 The register names of each configuration's synthesis of the patched copy, against the released synthesis, give
 the registers that the layout change must add or remove (synthesis's own numbered names, which move with any
-change, left out):
+change and here were delay cells that the name pattern also took, left out):
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ change, left out):
      - 115 MHz
      - grade
    * - align_loop
-     - adds b_aligned[26], yb[26] and operand_base's upper bits (two registers)
+     - adds b_aligned[26], yb[26] and operand_base[26], which the released synthesis merged with bits 27 and 28
      - adds b_aligned[26], yb[26], g_operand.v1[27], g_operand.v2[27], g_operand.base[26] and
        g_operand.base_high[13]
    * - cdc_access
