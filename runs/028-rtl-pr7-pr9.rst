@@ -90,7 +90,7 @@ mismatches), and the cancel revert is release 1.3's cdc_access, which fails the 
      - 14, 18 of 18, 3 of 3, mutants 2 of 2
      - 14, 18 of 18, 3 of 3, mutants 2 of 2
    * - surviving mutants
-     - 90 (engine_memory_access access_busy stuck at 0), 96 (dropped_q's clear, equivalent)
+     - 90 (engine_memory_access access_busy stuck at 0) and 96 (dropped_q's clear), both equivalent (README)
      - the same
    * - ``make test-eco``
      - pass, 6 min 41 s

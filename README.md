@@ -239,7 +239,8 @@ apb_regfile access order cases at three seeds, and the full-scale cases at both 
 function checks of both ECO configurations (`signoff run --only design,bench,coverage,mutants`) passed in a working
 copy (run 028); mutant 96 (in dropped_q's clear, `!pending_q` stuck at 0) survives and is equivalent, since dropped_q is set
 only while pending is high and pending falls only with mem_done; mutant 90 (engine_memory_access's access_busy stuck
-at 0) survives with no test yet.
+at 0) survives and is equivalent too: access_busy only holds the engine's clock gate open, and pending, which
+now falls only with mem_done, holds it open over every step of an access.
 
 `eco/release_1_3.tcl` carries PR-1 to PR-4 only. Until it carries PR-7 to PR-9, `make signoff` and `make release`
 of the ECO configurations run the ECO of the earlier patch against the current patched RTL, and equivalence and
