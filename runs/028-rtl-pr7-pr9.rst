@@ -127,3 +127,11 @@ change and here were delay cells that the name pattern also took, left out):
 
 So the change adds scan flops to the chains and sinks to the clock tree, and removes two flops from a chain,
 which release 1.3's first ECO (no register added) did not need.
+
+Rebuilt starts
+--------------
+
+The base flows of both configurations ran again from the committed files (``make final`` and ``make GRADE=125
+final`` at 8 threads each, side by side, 14:46 to 17:24), on a machine whose build folder started empty. ``make
+check-eco-start`` printed ``6_final.odb: OK`` (release 1.1's MD5 5610431bc8c2ce02e71049ed7a67221c) and
+``6_final.def: OK`` (release 1.2's final DEF), so these are the layout change's starts.
