@@ -79,7 +79,11 @@ test-eco-keep:
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 
-$(SYNTH_RESULTS)/1_synth.odb: $(VERILOG_FILES)
+# A build of the patched copy gives the checksums of the copy's RTL as SYNTH_INPUTS, which change with its content
+# only (flow/functional_eco.mk).
+SYNTH_INPUTS ?= $(VERILOG_FILES)
+
+$(SYNTH_RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
 	$(ORFS) synth
 	$(PYTHON_EXE) flow/scripts/cell_count.py $(SYNTH_RESULTS)/1_2_yosys.v $(LIB_FILES) > $(FLOW_DIR)/cell_count.txt
 
@@ -87,9 +91,10 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/load.tcl
 
-ifeq ($(GRADE),125)
-# The grade's floorplan is drawn on release 1.1's core, at the utilization that the netlist has there, and is
-# checked against that outline before the next stage starts.
+ifdef OUTLINE_DIE
+# The grade's floorplan, and release 1.3's at both grades, is drawn on release 1.1's core, at the utilization that
+# the netlist has there, and is checked against that outline before the next stage starts.
+export OUTLINE_DIE OUTLINE_CORE OUTLINE_ROWS
 $(FLOW_DIR)/2_floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/scripts/outline_utilization.tcl flow/scripts/check_outline.tcl
 	$(STAGE) flow/scripts/outline_utilization.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 	export CORE_UTILIZATION=$$(cat $(FLOW_DIR)/core_utilization); $(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee -a $(FLOW_DIR)/logs/2_floorplan.log
@@ -203,16 +208,16 @@ check-sdc-125:
 	$(GRADE_SDC_MAKE) > build/sdc_125/canakkale_pns_125.sdc
 	diff -u $(GRADE_SDC) build/sdc_125/canakkale_pns_125.sdc
 
-ifeq ($(GRADE),125)
-# The grade's layout is compared with the 115 MHz floorplan, whose pins and outline are release 1.1's.
+# The grade's layout, and release 1.3's at both grades, are compared with the 115 MHz floorplan, whose pins and
+# outline are release 1.1's.
 DROP_IN_START ?= build/flow/2_floorplan.odb
-DROP_IN_DIR = build/drop_in_125
 
 # It is built as a plain `make floorplan` builds it. The variables that the grade's configuration exports are taken
 # out of the sub-make's environment: VERILOG_DEFINES left in it made the 115 MHz netlist the grade's, and its
 # floorplan a larger die than release 1.1's (run 023, where sign-off's frozen check failed on it). The rule then
 # holds the netlist and stage files to release 1.1's (check-release-inputs), so that such a leak stops the grade's
-# release in its first minutes; CI builds the floorplan through this rule.
+# release in its first minutes; CI builds the floorplan through this rule. The rule stands only where the flow folder
+# is not the floorplan's own, whose make builds it as a stage.
 GRADE_EXPORTS := $(shell sed -n 's/^export \([A-Za-z0-9_]*\) .*/\1/p' flow/config_125.mk)
 ifeq ($(filter VERILOG_DEFINES,$(GRADE_EXPORTS)),)
 $(error flow/config_125.mk: no exported VERILOG_DEFINES found to keep out of the 115 MHz floorplan)
@@ -221,12 +226,17 @@ endif
 .PHONY: drop-in-start
 drop-in-start: $(DROP_IN_START)
 
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(dir $(DROP_IN_START))))
 $(DROP_IN_START):
 	env $(addprefix -u ,$(GRADE_EXPORTS)) $(MAKE) floorplan GRADE=115 FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START)))
 	env $(addprefix -u ,$(GRADE_EXPORTS)) $(MAKE) check-release-inputs GRADE=115 \
 	  FLOW_DIR=$(patsubst %/,%,$(dir $(DROP_IN_START))) || { rm -f $@; exit 1; }
+endif
 
-signoff: $(DROP_IN_START)
+signoff signoff-once: $(DROP_IN_START)
+
+ifeq ($(GRADE),125)
+DROP_IN_DIR = build/drop_in_125
 
 # pins, pin order and outline of the placed database, through sign-off's frozen check, which reads the layout as
 # its final database; fails on its bad input from tests/cases:
@@ -261,14 +271,14 @@ power-sources:
 port-table:
 	PORT_ODB=$(FLOW_DIR)/6_final.odb PORT_DOCUMENT=doc/integration.rst $(OPENROAD) flow/scripts/port_table.tcl
 
-# The whole sign-off run of the ECO (release 1.3), and every own check on its final views beside it, one after
+# The whole sign-off run of release 1.3's layout, and every own check on its final views beside it, one after
 # another; the target fails if any of them failed, and the checks' lines go to the log named below.
-# `make signoff-base` does the same for the released layout without the ECO (releases 1.1 and 1.2).
+# `make signoff-base` does the same for the released layout of the frozen RTL (releases 1.1 and 1.2).
 OWN_CHECKS = check-clock-tree check-utilization check-scan check-fourstate check-switch check-switch-netlist \
              check-switch-timed check-power check-views check-topmetal2
 
-# The ECO's sign-off adds the review's testbench cases on the released and the ECO's final netlists.
-ECO_OWN_CHECKS = $(OWN_CHECKS) check-review-netlists
+# Release 1.3's sign-off adds the review's testbench cases on its final netlist.
+R13_OWN_CHECKS = $(OWN_CHECKS) check-review-netlists
 
 define own_checks
 	mkdir -p $(1)/logs
@@ -286,18 +296,18 @@ endef
 
 .PHONY: signoff-base signoff-once
 
-signoff: $(ECO_DIR)/6_final.gds
-	$(call own_checks,$(ECO_DIR),$(ECO_VARS),$(ECO_CONFIG),--record,$(ECO_OWN_CHECKS))
+signoff: r13-final
+	$(call own_checks,$(R13_DIR),$(R13_VARS),$(R13_CONFIG),--record,$(R13_OWN_CHECKS))
 
 # the release bars in the one sign-off run, where runs/signoff.csv holds the figures of a working build already
-signoff-once: $(ECO_DIR)/6_final.gds
-	$(call own_checks,$(ECO_DIR),$(ECO_VARS),$(ECO_CONFIG),--release --out $(SIGNOFF_RELEASE_DIR),$(ECO_OWN_CHECKS))
+signoff-once: r13-final
+	$(call own_checks,$(R13_DIR),$(R13_VARS),$(R13_CONFIG),--release --out $(SIGNOFF_RELEASE_DIR),$(R13_OWN_CHECKS))
 
 signoff-base: final
 	$(call own_checks,$(FLOW_DIR),SCAN_ODB=$(FLOW_DIR)/6_final.odb SWITCH_NETLIST=$(FLOW_DIR)/6_final.v,$(SIGNOFF_CONFIG),--record,$(OWN_CHECKS))
 
-# A release run: the whole sign-off of the ECO with its record, then the release bars on the same build, and the
-# checksums of what is handed off. With SIGNOFF_ONCE = 1 the release bars are the one sign-off run. The summary
+# A release run: the whole sign-off of release 1.3's layout with its record, then the release bars on the same
+# build, and the checksums of what is handed off. With SIGNOFF_ONCE = 1 the release bars are the one sign-off run. The summary
 # gives the verdicts and the wall time of each part.
 SIGNOFF_ONCE ?= 0
 
@@ -310,11 +320,11 @@ release:
 	else \
 	  $(MAKE) --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1 || status=1; \
 	  middle=$$(date +%s); \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_DIR) \
+	  signoff run $(R13_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_DIR) \
 	    > $(RELEASE_DIR)/release.log 2>&1 || status=1; \
 	fi; \
 	end=$$(date +%s); \
-	$(MAKE) --no-print-directory -s checksums $(ECO_VARS) > $(RELEASE_DIR)/checksums.txt || status=1; \
+	$(MAKE) --no-print-directory -s checksums $(R13_VARS) > $(RELEASE_DIR)/checksums.txt || status=1; \
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "make signoff: $$((middle - start)) s"; grep -h "^SIGNOFF\|^== " $(RELEASE_DIR)/signoff.log; \
 	  echo "signoff run --release: $$((end - middle)) s"; grep -h "^SIGNOFF" $(RELEASE_DIR)/release.log; \

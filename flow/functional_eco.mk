@@ -1,27 +1,28 @@
-# functional ECO of release 1.3 on the released layout
-# The frozen RTL, testbench and flow stay as they are, so that the base flow rebuilds the released final database.
-# eco/release_1_3.patch is applied to a copy of rtl/ and tb/, the copy is synthesized, and eco/release_1_3.tcl
-# changes the released database into the ECO's, which the final stage and the views then take as their layout.
+# release 1.3: the patched RTL and its layouts
+# The frozen RTL, testbench and flow stay as they are, so that the base flow rebuilds the released final databases.
+# eco/release_1_3.patch is applied to a copy of rtl/ and tb/, and the base flow's stages build the copy's layout in
+# a folder of its own, on release 1.1's outline and pins at both grades. The functional ECO of the earlier patch
+# (PR-1 to PR-4) on the released databases, eco/release_1_3.tcl and eco/release_1_3_fill.tcl, is not part of this
+# build; it runs at commit ec0e09e, whose patch it matches (runs 025 to 027).
 ECO_PATCH = eco/release_1_3.patch
 ECO_SOURCE = build/eco/src
-ECO_BASE ?= $(FLOW_DIR)
 ifeq ($(GRADE),115)
-ECO_DIR ?= build/eco1
-ECO_CONFIG = signoff/canakkale_pns_eco1.toml
-ECO_DESIGN = designs/canakkale_pns_eco1.json
-ECO_VIEWS_DIR ?= build/views_eco1
+R13_DIR ?= build/flow_r13
+R13_CONFIG = signoff/canakkale_pns_r13.toml
+R13_DESIGN = designs/canakkale_pns_r13.json
+R13_VIEWS_DIR ?= build/views_r13
+# release 1.1's die, core and rows, which the grade's configuration gives (one source for both)
+R13_OUTLINE = $(foreach name,OUTLINE_DIE OUTLINE_CORE OUTLINE_ROWS,$(name)="$(shell sed -n 's/^export $(name) = //p' flow/config_125.mk)")
 else
-ECO_DIR ?= build/eco1_125
-ECO_CONFIG = signoff/canakkale_pns_125_eco1.toml
-ECO_DESIGN = designs/canakkale_pns_125_eco1.json
-ECO_VIEWS_DIR ?= build/views_eco1_125
+R13_DIR ?= build/flow_r13_125
+R13_CONFIG = signoff/canakkale_pns_125_r13.toml
+R13_DESIGN = designs/canakkale_pns_125_r13.json
+R13_VIEWS_DIR ?= build/views_r13_125
+R13_OUTLINE =
 endif
-ECO_SYNTH_RESULTS = $(ECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
-ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(ECO_DIR))/orfs
-ECO_STAGE = mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports && FLOW_DIR=$(ECO_DIR) $(OPENROAD)
 ECO_FROZEN = $(sort $(wildcard rtl/*.sv model/*.py tests/unit/*)) tb/canakkale_pns_tb.sv
 
-.PHONY: eco-source check-eco-patch eco-synth eco-start check-eco-start eco-route eco-final
+.PHONY: eco-source check-eco-patch r13-synth r13-final check-released-start
 
 # patched copy
 # The copy is made again whenever a frozen file or the patch changes. The checksums of its RTL change only with their
@@ -57,66 +58,36 @@ check-eco-patch:
 	patch -p1 -F0 --no-backup-if-mismatch -d build/eco_patch_check < $(ECO_PATCH) | tee build/eco_patch_check/patch.log
 	! grep -i "offset\|fuzz\|reject\|reversed" build/eco_patch_check/patch.log
 
-# synthesis of the patched copy, which equivalence takes as the ECO's reference netlist
-eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+# release 1.3's layout
+# A make of its own runs the base flow's stages in R13_DIR on the patched copy's RTL, with the same settings and
+# scripts as the released configuration of the grade, and with release 1.1's outline: the floorplan is drawn on
+# that core and checked against it (flow/scripts/check_outline.tcl), at 115 MHz as at the grade. Synthesis follows
+# the checksums of the copy's RTL.
+R13_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(R13_DIR) SYNTH_INPUTS=$(ECO_DIGEST) \
+           VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)" $(R13_OUTLINE)
 
-$(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(ECO_DIGEST)
-	export VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)"; $(ECO_ORFS) synth
+r13-synth: $(ECO_DIGEST)
+	$(R13_MAKE) synth
 
-# The ECO's reference netlist takes the modules that the patch changes from that synthesis and every other module
-# from the released one (flow/scripts/eco_splice.py); sign-off's equivalence compares the ECO with it.
-ECO_RELEASED_SYNTH = $(ECO_BASE)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
+r13-final: $(ECO_DIGEST)
+	$(R13_MAKE) final
 
-# The released netlist is the base flow's synthesis, which its final database follows.
-$(ECO_DIR)/eco_synth.v: $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_BASE)/6_final.odb $(ECO_PATCH) flow/scripts/eco_splice.py
-	test -f $(ECO_RELEASED_SYNTH)
-	python3 flow/scripts/eco_splice.py --released $(ECO_RELEASED_SYNTH) --patched $< --patch $(ECO_PATCH) > $@.new
-	mv $@.new $@
+# The released final databases, as the base flow rebuilds them, are where the layouts of release 1.1 and 1.2 are
+# compared with, and where the review's testbench cases fail (check-review-released). Their checksum (the final
+# DEF's for the grade, whose database file is not repeatable byte for byte) must be the released one. The check fails
+# on its bad input from tests/cases:
+#   make check-released-start RELEASED_START_SUMS=tests/cases/eco_start_changed.md5
+RELEASED_DIR ?= $(FLOW_DIR)
+RELEASED_START_SUMS ?= eco/release_start_$(GRADE).md5
 
-# The next-state logic of the segment writer's pointer is copied from the reference netlist.
-$(ECO_DIR)/eco_cone.tcl: $(ECO_DIR)/eco_synth.v flow/scripts/eco_cone.py
-	python3 flow/scripts/eco_cone.py --netlist $< --top $(DESIGN_NAME) --instance u_segment_writer \
-	  --registers '^write_pointer\[\d+\]' --prefix u_segment_writer/eco_pointer > $@.new
-	mv $@.new $@
+check-released-start:
+	cd $(RELEASED_DIR) && md5sum --check --strict $(abspath $(RELEASED_START_SUMS))
 
-# The ECO starts from the released final database, as the base flow rebuilds it. Its checksum (the final DEF's for
-# the grade, whose database file is not repeatable byte for byte) must be the released one. The check fails on its
-# bad input from tests/cases:
-#   make check-eco-start ECO_START_SUMS=tests/cases/eco_start_changed.md5
-ECO_START_SUMS ?= eco/release_start_$(GRADE).md5
-
-check-eco-start:
-	cd $(ECO_BASE) && md5sum --check --strict $(abspath $(ECO_START_SUMS))
-
-# The rules for the ECO's files stand only where its folder is not the base flow's, since the views and own checks
-# of the ECO are made by a sub-make that takes the ECO's folder as FLOW_DIR.
-ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
-$(ECO_DIR)/7_2_route.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/eco_cone.tcl eco/release_1_3.tcl
-	$(MAKE) --no-print-directory check-eco-start
-	export ECO_START=$(ECO_BASE)/6_final.odb ECO_CONE=$(ECO_DIR)/eco_cone.tcl; \
-	  $(ECO_STAGE) eco/release_1_3.tcl 2>&1 | tee $(ECO_DIR)/logs/7_eco.log
-	if [ -f $(ECO_BASE)/core_utilization ]; then cp $(ECO_BASE)/core_utilization $(ECO_DIR)/; fi
-
-# Fill reads the removed cells' places from the start database.
-$(ECO_DIR)/5_4_eco.odb: $(ECO_DIR)/7_2_route.odb eco/release_1_3_fill.tcl $(ECO_BASE)/6_final.odb
-	export ECO_START=$(ECO_BASE)/6_final.odb; $(ECO_STAGE) eco/release_1_3_fill.tcl 2>&1 | tee $(ECO_DIR)/logs/7_fill.log
-
-eco-route: $(ECO_DIR)/5_4_eco.odb
-
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_4_eco.odb flow/scripts/final.tcl
-	$(ECO_STAGE) flow/scripts/final.tcl 2>&1 | tee $(ECO_DIR)/logs/6_final.log
-
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
-	cp $(ECO_DIR)/6_final.def $(ECO_SYNTH_RESULTS)/6_final.def
-	$(ECO_ORFS) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(ECO_DIR)/logs/6_gds.log
-	cp $(ECO_SYNTH_RESULTS)/6_1_merged.gds $@
-endif
-
-eco-final: $(ECO_DIR)/6_final.gds
-
-# The ECO's views, own checks and checksums take its folder as the layout's.
-ECO_VARS = FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) VIEWS_DIR=$(ECO_VIEWS_DIR) CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_DIR)/checks \
-           SCAN_ODB=$(ECO_DIR)/6_final.odb SWITCH_NETLIST=$(ECO_DIR)/6_final.v
+# release 1.3's views, own checks and checksums take its folder as the layout's. Its utilization follows from the
+# fixed core, as the grade's does, so it is reported from the floorplan's setting and not held.
+R13_VARS = FLOW_DIR=$(R13_DIR) SYNTH_INPUTS=$(ECO_DIGEST) VIEWS_DIR=$(R13_VIEWS_DIR) CHECKS_DESIGN=$(R13_DESIGN) \
+           CHECKS_DIR=$(R13_DIR)/checks SCAN_ODB=$(R13_DIR)/6_final.odb SWITCH_NETLIST=$(R13_DIR)/6_final.v \
+           UTILIZATION_HELD=no
 
 # The frozen design's RTL, testbench and vectors are the files of release 1.2's commit (b00029e), whose RTL builds
 # release 1.1's netlist as well. The list is written once, from that commit:
@@ -131,13 +102,11 @@ check-released-sources:
 	md5sum --check --strict --quiet $(RELEASED_SOURCES)
 	echo "released sources: $$(grep -c . $(RELEASED_SOURCES)) files equal"
 
-# layout picture of the ECO's final database, its added cells marked
-.PHONY: eco-picture
+# layout picture of release 1.3's final database
+.PHONY: r13-picture
 
-eco-picture:
-	PICTURE_ODB=$(ECO_DIR)/6_final.odb PICTURE_ADDED=$(ECO_DIR)/reports/eco_added.txt \
-	  PICTURE_BOXES=$(ECO_DIR)/6_final.boxes $(OPENROAD) flow/scripts/eco_picture.tcl
-	$(PYTHON_EXE) flow/scripts/eco_picture.py $(ECO_DIR)/6_final.boxes $(ECO_DIR)/reports/6_final_eco.png
+r13-picture:
+	$(MAKE) --no-print-directory picture $(R13_VARS) PICTURE_STAGE=6_final
 
 # tests of the patched copy
 # The phase-path unit benches of the copy, with its model of the writer's pointer, and the cases of the review of
@@ -161,14 +130,19 @@ check-review-cases: $(ECO_SOURCE)/patched
 	python3 tests/unit/run_review_cases.py bench --rtl rtl --build build/review/bench_released --expect fail
 	python3 tests/unit/run_review_cases.py bench --rtl $(ECO_SOURCE)/rtl --build build/review/bench_patched
 
-# The testbench's cases on the released final netlist, where they fail, and on the ECO's, where they pass.
+# The testbench's cases on release 1.3's final netlist, where they pass, and on the released final netlist, where they
+# fail (check-review-released, which needs the base flow's final database in RELEASED_DIR).
 REVIEW_GRADE = $(GRADE)
 
+.PHONY: check-review-released
+
 check-review-netlists: $(ECO_SOURCE)/patched
-	python3 tests/unit/run_review_cases.py bench --rtl rtl --grade $(REVIEW_GRADE) --netlist $(ECO_BASE)/6_final.v \
-	  --build $(FLOW_DIR)/review/released --expect fail
 	python3 tests/unit/run_review_cases.py bench --rtl $(ECO_SOURCE)/rtl --grade $(REVIEW_GRADE) \
-	  --netlist $(FLOW_DIR)/6_final.v --build $(FLOW_DIR)/review/eco
+	  --netlist $(FLOW_DIR)/6_final.v --build $(FLOW_DIR)/review/r13
+
+check-review-released: $(ECO_SOURCE)/patched
+	python3 tests/unit/run_review_cases.py bench --rtl rtl --grade $(REVIEW_GRADE) --netlist $(RELEASED_DIR)/6_final.v \
+	  --build $(RELEASED_DIR)/review/released --expect fail
 
 # A fault of the memory crossing needs no layout: the patched copy, with the fault planted by a patch from
 # tests/cases, is synthesized, and its netlist takes the place of the final database that the crossings check
@@ -183,5 +157,5 @@ eco-crossings-fault:
 	rm -rf build/eco_crossings
 	export VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)"; \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath build/eco_crossings)/orfs synth
-	mkdir -p $(ECO_DIR)
-	cp build/eco_crossings/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_synth.odb $(ECO_DIR)/6_final.odb
+	mkdir -p $(R13_DIR)
+	cp build/eco_crossings/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_synth.odb $(R13_DIR)/6_final.odb

@@ -38,7 +38,7 @@ from run_phase_units import (  # noqa: E402
 
 GRADES = sorted(ALIGN_LATENCY)
 BENCH_TESTS = ["stop_in_commit", "restart_in_pass"]
-DESIGN = ROOT / "designs" / "canakkale_pns_eco1.json"
+DESIGN = ROOT / "designs" / "canakkale_pns_r13.json"
 PATCHED_BENCH = ROOT / "build" / "eco" / "src" / "tb" / "canakkale_pns_tb.sv"
 CLOCKING = ["sync_cell", "reset_sync", "clock_gate", "clock_select_cell", "clock_mux", "clock_control",
             "reset_control", "core_control", "apb_regfile", "cdc_bundle", "cdc_access", "cdc_snapshot"]

@@ -1,15 +1,23 @@
 include = ["signoff/canakkale_pns_125.limits.toml", "signoff/canakkale_pns_common.toml"]
-design = "designs/canakkale_pns_125_eco1.json"
+design = "designs/canakkale_pns_125_r13.json"
 patience = 4
 
+# Release 1.3 of the 125 MHz grade: the RTL with eco/release_1_3.patch (PR-1 to PR-4 and PR-7 to PR-9), laid out
+# by the base flow's stages and the grade's settings in a folder of its own (make r13-final GRADE=125).
 [vars]
-flow = "build/eco1_125"
-base = "build/flow_125"
+flow = "build/flow_r13_125"
+drop_in = "build/flow/2_floorplan.odb"
 
 [files]
-synth = "$flow/eco_synth.v"
+synth = "$flow/orfs/results/ihp-sg13g2/canakkale_pns/base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+# Release 1.3 drops into release 1.1's place on the chip. The 115 MHz floorplan has the pins and outline of release
+# 1.1's final layout (equal on run 015's build), and a clean checkout builds it with make drop-in-start.
+[frozen]
+start = "$drop_in"
+keep = ["pins", "pin_order", "outline"]
 
 [[mode]]
 name = "syn"
@@ -23,54 +31,11 @@ sdc = ["flow/constraints/canakkale_pns_125.sdc"]
 name = "shift"
 sdc = ["flow/constraints/canakkale_pns_125.sdc"]
 
-
 [[crossing]]
 scheme = "reset"
 from = ["u_cdc_access.cancel_q"]
 to = ["u_cdc_access.u_request_sync.meta_q", "u_cdc_access.u_request_sync.q"]
 reason = "the access cancel clears the core-side request synchronizer asynchronously and nothing else, so that a request caught in a stopped clock is never carried out (specification, memory crossing)"
-# The ECO changes the released layout in place. Its start is the released final database, which the base flow
-# rebuilds from the frozen RTL and scripts.
-[frozen]
-start = "$base/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_segment_writer._1100_", "u_segment_writer._1101_", "u_segment_writer._1103_", "u_segment_writer._1104_",
-    "u_segment_writer._1105_", "u_segment_writer._1106_", "u_segment_writer._1107_", "u_segment_writer._1108_",
-    "u_segment_writer._1109_", "u_segment_writer._1110_", "u_segment_writer._1111_", "u_segment_writer._1112_",
-    "u_segment_writer._1113_", "u_segment_writer._1114_", "u_segment_writer._1115_", "u_segment_writer._1116_",
-    "u_segment_writer._1117_", "u_segment_writer._1118_", "u_segment_writer._1119_", "u_segment_writer._1120_",
-    "u_segment_writer._1121_", "u_segment_writer._1122_", "u_segment_writer._1129_", "u_segment_writer._1130_",
-    "u_segment_writer._1131_", "u_segment_writer._1133_", "u_segment_writer._1134_", "u_segment_writer._1364_",
-    "u_segment_writer._1365_", "u_segment_writer._1366_"]
-reason = "the segment writer's old pointer logic, whose gates lost every load when eco/release_1_3.tcl gave the pointer registers the next-state cone of the patched netlist, and which the ECO removes"
-
-# The ECO's own targets, from the patch: 33 added gates (a gate each for PR-1, PR-3 and PR-4, the copy of an
-# inverter of good that the grade's hold path shares with the good run, and the 29 gates of the pointer's cone for
-# PR-2) and the 30 gates of the old cone; no start cell resized or moved. The nets that the
-# ECO routes again are those whose connections change, those of the antenna repair and the nets under the clock
-# rule, which it routes again from their guides (148 on release 1.2's layout in run 026); the bound leaves room
-# for a few more diodes.
-[[goal]]
-figure = "cells_added"
-min = 33
-max = 33
-
-[[goal]]
-figure = "cells_removed"
-min = 30
-max = 30
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 170
 
 # Each fix of the patch, taken out of the patched copy again, fails a test that passes with it.
 [[fault]]
