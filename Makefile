@@ -165,8 +165,13 @@ $(FLOW_DIR)/5_3_antenna.odb: $(FLOW_DIR)/5_2_route.odb flow/scripts/antenna.tcl
 
 final: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_eco.odb flow/scripts/final.tcl
-	$(STAGE) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+# Release 1.3 gives its own last stage and final script (flow/functional_eco.mk).
+FINAL_INPUT ?= 5_4_eco
+FINAL_SCRIPT ?= flow/scripts/final.tcl
+export FINAL_INPUT
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_INPUT).odb $(FINAL_SCRIPT) flow/scripts/final.tcl
+	$(STAGE) $(FINAL_SCRIPT) 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 
 # The kit's stream-out goes through the flow's own klayout step, which reads the DEF from its results folder.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb

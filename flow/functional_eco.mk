@@ -64,7 +64,28 @@ check-eco-patch:
 # that core and checked against it (flow/scripts/check_outline.tcl), at 115 MHz as at the grade. Synthesis follows
 # the checksums of the copy's RTL.
 R13_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(R13_DIR) SYNTH_INPUTS=$(ECO_DIGEST) \
-           VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)" $(R13_OUTLINE)
+           VERILOG_FILES="$$(echo $(abspath $(ECO_SOURCE))/rtl/*.sv)" $(R13_OUTLINE) \
+           FINAL_INPUT=5_6_shift_hold FINAL_SCRIPT=flow/scripts/final_r13.tcl
+
+# closing rounds
+# After the flow's ECO stage, two rounds of flow/scripts/eco.tcl on the routed database (flow/scripts/eco_r13.tcl),
+# each routed, extracted and judged as the ECO stage's rounds are:
+# - skew: the core tree's early groups of sinks get a delay cell in front of their buffer
+#   (flow/scripts/eco_clock_skew.tcl), since on both routed layouts the own check read 0.608 and 0.613 ns of skew
+#   against 0.6, and repair then mends the hold and setup that this changes;
+# - shift: repair in mode shift, whose clocks the flow's constraints define only there, so that hold between the
+#   trees, which scan_clk alone joins, is repaired too (sign-off read -0.028 ns at the fast corner in shift on the
+#   115 MHz layout, from the memory crossing's write data into the engine's).
+SKEW_TARGET ?= 0.55
+ECO_R13 = flow/scripts/eco_r13.tcl flow/scripts/eco.tcl
+
+$(FLOW_DIR)/5_5_skew.odb: $(FLOW_DIR)/5_4_eco.odb $(ECO_R13) flow/scripts/eco_clock_skew.tcl flow/scripts/clock_tree.tcl
+	export ECO_STEP=repair ECO_IN=5_4_eco ECO_OUT=5_5_skew ECO_EDITS=$(CURDIR)/flow/scripts/eco_clock_skew.tcl \
+	  SKEW_TARGET=$(SKEW_TARGET); $(STAGE) flow/scripts/eco_r13.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_8_eco_skew.log
+
+$(FLOW_DIR)/5_6_shift_hold.odb: $(FLOW_DIR)/5_5_skew.odb $(ECO_R13)
+	export SIGNOFF_MODE=shift ECO_STEP=repair ECO_IN=5_5_skew ECO_OUT=5_6_shift_hold; \
+	  $(STAGE) flow/scripts/eco_r13.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_9_eco_shift.log
 
 r13-synth: $(ECO_DIGEST)
 	$(R13_MAKE) synth
