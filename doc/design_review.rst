@@ -309,7 +309,8 @@ the interface and the requirements, at limits, errors and mode changes. Each
 finding except PR-6 and PR-7 was shown in a simulation of a copy of the RTL
 and the testbench, PR-7 in sign-off's crossings check, and both
 configurations carry every row. Release 1.3 makes the
-RTL changes by a functional ECO (specification, RTL freeze).
+RTL changes as a patch to a copy of the frozen RTL (specification, RTL
+freeze) and lays each configuration out anew from the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +338,9 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - testbench run test=design_review, case stop_in_commit (run written 0 in
        the commit cycle while converged, then 1, no word before
        STATUS.converged is high again)
-     - fixed by the ECO of release 1.3, runs 025 and 026 (review cases on
-       the released and patched RTL and final netlists, sign-off of both
-       ECO configurations)
+     - fixed in release 1.3, runs 029 and 030 (review cases on the
+       released and patched RTL and on both final netlists, sign-off of
+       canakkale_pns_r13 and canakkale_pns_125_r13)
    * - PR-2
      - ALIGN_CONV.hold at most 1 (115 MHz) or up to about 3 (125 MHz). A
        restart early in a pass's load clears segment_writer's write_pointer,
@@ -357,9 +358,9 @@ RTL changes by a functional ECO (specification, RTL freeze).
        0x00010204, rectangular window, restart at load sample 4 of a pass
        with base 1, AA, BB, RE and IM against the model of the ready
        segment)
-     - fixed by the ECO of release 1.3, runs 025 and 026 (review cases on
-       the released and patched RTL and final netlists, sign-off of both
-       ECO configurations)
+     - fixed in release 1.3, runs 029 and 030 (review cases on the
+       released and patched RTL and on both final netlists, sign-off of
+       canakkale_pns_r13 and canakkale_pns_125_r13)
    * - PR-3
      - ALIGN_CONV with enter 0, exit 2 and hold 3, which the interface
        allows. A judged sample can be both good and bad. The reference
@@ -373,8 +374,9 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - unit align_loop shifts (align_loop against the reference model,
        enter below exit and an enter shift that wraps the 40-bit compare,
        at SPEED_GRADE 115 and 125)
-     - fixed by the ECO of release 1.3, runs 025 and 026 (unit cases on
-       the released and patched RTL, sign-off of both ECO configurations)
+     - fixed in release 1.3, runs 029 and 030 (unit cases on the
+       released and patched RTL, sign-off of canakkale_pns_r13 and
+       canakkale_pns_125_r13)
    * - PR-4
      - The interface says that memory accesses wait with PREADY low while
        the field crossing is in flight, and after rst_n until the send is
@@ -393,8 +395,9 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - unit apb_access_order (no access start while bundle_idle is low after a
        core-bound write, none after a core reset until the send has been
        loaded and the bundle is idle again)
-     - fixed by the ECO of release 1.3, runs 025 and 026 (unit cases on
-       the released and patched RTL, sign-off of both ECO configurations)
+     - fixed in release 1.3, runs 029 and 030 (unit cases on the
+       released and patched RTL, sign-off of canakkale_pns_r13 and
+       canakkale_pns_125_r13)
    * - PR-5
      - The interface gave STATUS.core_reset the reset value 1, but presetn
        clears the status synchronizer, so the first STATUS read after
@@ -440,12 +443,12 @@ RTL changes by a functional ECO (specification, RTL freeze).
        cycle later, so a cancel close to an edge gives a whole access or
        none. An access that the engine has taken runs to its end
        unanswered (dropped_q).
-     - sign-off crossings (the cancel's entry with its destinations, on the
-       netlists of both ECO configurations; fault cancel_clears_access);
+     - sign-off crossings (the cancel's entry with its destinations, in
+       both release 1.3 configurations; fault cancel_clears_access);
        unit apb_regfile (presetn cutting a slow memory access)
-     - fixed in the RTL of release 1.3 (the crossings check fails on the
-       synthesized RTL before the fix and passes after it); the layout
-       change is not made yet
+     - fixed in release 1.3 (the crossings check fails on the synthesized
+       RTL before the fix, run 028, and passes on both final layouts,
+       runs 029 and 030)
    * - PR-8
      - Engine stopped, tables valid, FLAGS 0, APB master not reset by
        presetn. presetn falls about 5 ns after the edge that starts the
@@ -462,7 +465,8 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - unit apb_access_order (a clear and a window write cut 2 to 10 ns
        into the access phase, fault cut_transfer_repeated); the
        testbench's design_review run (cut_clear)
-     - fixed in the RTL of release 1.3; the layout change is not made yet
+     - fixed in release 1.3, runs 029 and 030 (the testbench on both
+       final netlists, sign-off gatesim)
    * - PR-9
      - Full-scale B of alternating sign, or full-scale B with the gain near
        4. align_loop took yb from 26 bits of the product before forming r,
@@ -476,4 +480,5 @@ RTL changes by a functional ECO (specification, RTL freeze).
      - unit align_loop full scale against the corrected model (fault
        alignment_widths_wrap); the phase-path unit benches of the patched
        copy
-     - fixed in the RTL of release 1.3; the layout change is not made yet
+     - fixed in release 1.3, runs 029 and 030 (sign-off equiv and rtl
+       of both layouts against the patched RTL)

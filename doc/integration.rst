@@ -9,8 +9,8 @@ the north edge. The ports and registers are specified in :doc:`interface`, and
 the block's behaviour in :doc:`specification`. The block is signed off at
 release 1.1 (commit ac81ea8, run 015), whose layout is that of release 1.0
 (commit 6a0aa3d, run 014); the items still open are listed in `Open items`_.
-Release 1.3 corrects faults of releases 1.0 to 1.2 by an ECO on both layouts
-(see `Release 1.3`_).
+Release 1.3 corrects faults of releases 1.0 to 1.2 in both configurations,
+each laid out anew on the same outline and pins (see `Release 1.3`_).
 
 Hand-off views
 --------------
@@ -732,15 +732,16 @@ Release 1.3
 
 Release 1.3 corrects six faults of releases 1.0 to 1.2 (PR-1 to PR-3 and
 PR-7 to PR-9 in :doc:`design_review`) and makes a memory access wait for the
-field crossing (PR-4), in both configurations. The changes are a functional
-ECO on the final databases of release 1.1 (115 MHz) and release 1.2 (125 MHz
-grade), with no new synthesis, global placement or clock tree synthesis. The
-ECO places its cells in free sites, fills the removed cells' places and
-routes the changed nets again. The run records give its cell and net
-figures. Ports, pins, memory windows and constraints stay as they were.
-b_aligned, yb and two Farrow sums gain a bit (PR-9), the memory crossing
-loses the reset synchronizer of its cancel (PR-7), and a transfer that
-presetn cuts after it was taken ends with PSLVERR (PR-8).
+field crossing (PR-4), in both configurations. The changes are a patch of
+the RTL, and each configuration's layout is built anew from the patched RTL
+by the flow's stages and settings of its release: synthesis, placement on
+release 1.1's core, clock tree, routing and the flow's timing repair. Ports,
+pins, outline, memory windows and constraints stay as they were; sign-off's
+frozen check holds the pins, their order and the outline of both layouts
+against the 115 MHz floorplan of release 1.1. b_aligned, yb and two Farrow
+sums gain a bit (PR-9), the memory crossing loses the reset synchronizer of
+its cancel (PR-7), and a transfer that presetn cuts after it was taken ends
+with PSLVERR (PR-8).
 
 .. list-table:: Errata of releases 1.0 to 1.2
    :header-rows: 1
@@ -829,38 +830,38 @@ memory write that times out can still land when the core clock returns
    * - view
      - against releases 1.1 and 1.2
    * - GDS
-     - new, with the added cells and the changed routes
+     - new layout, same outline
    * - netlist
-     - new, with the added cells and the changed connections
+     - new
    * - SPEF
      - new, every corner
    * - Liberty
-     - new, every mode and corner, because the changed nets, the clock nets
-       among them, are routed again
+     - new, every mode and corner
    * - LEF
-     - unchanged, antenna figures included, since the ECO changes the
-       connections of no port net (the LEF of the ECO builds of runs 025 and
-       026 was the release's file byte for byte)
+     - the same outline, pins and pin order; the antenna figures follow the
+       new netlist and are not the same numbers
    * - SDC
      - the same constraints and values. Each port delay names as its
        reference pin the register nearest the clock's mean arrival, which
        the constraints choose on the final database (``at_mean_arrival`` of
-       sign-off's SDC library), and the ECO's routes move that choice to
-       another register of the same tree; the port budgets that sign-off
-       checks against that arrival passed
+       sign-off's SDC library), so the register named can differ; the port
+       budgets that sign-off checks against that arrival passed
    * - register description
      - STATUS.core_reset has the reset value 0x0 (1 before)
 
 The views are built and checked with the scripts and checks of releases 1.1
-and 1.2, and check-views passed on both ECOs' views. The sign-off of the
-115 MHz ECO's working build gave +0.108 ns of setup and +0.045 ns of hold
-slack, the figures of release 1.1 (run 025); the grade's gave +0.154 ns and
-+0.043 ns, against release 1.2's +0.151 ns and +0.043 ns (run 026). The
-release runs will give each view's MD5 checksum.
+and 1.2 (``make views`` and ``make check-views`` with release 1.3's folder,
+as ``make signoff`` runs them), and check-views passed on the views of both
+layouts in runs 029 and 030. Their sign-off gave +0.172 ns of setup and
++0.051 ns of hold slack at 115 MHz (release 1.1: +0.108 and +0.045 ns), and
++0.242 ns and +0.050 ns at the grade (release 1.2: +0.151 and +0.043 ns).
+The LEF of each has release 1.1's outline and 174 pins; its antenna figures
+are 93 gate and 78 diffusion figures at 115 MHz and 93 and 77 at the grade.
+The run records give each view's MD5 checksum of those working builds; the
+release runs will give the release's.
 
-The layouts have no spare cells, so the ECO places its cells in free sites
-and changes the base layers as well as the metal. A later fix will again be
-an ECO on all layers.
+The layouts have no spare cells, so a later fix is again an ECO on all
+layers or a new layout.
 
 Open items
 ----------

@@ -1107,11 +1107,12 @@ from that run's synthesis and floorplan.
    * - die outline
      - 2,280.00 x 1,519.56 um
 
-Release 1.3 changes align_loop, apb_regfile, segment_writer and the top by a
-functional ECO (design review, PR-1 to PR-4). ``rtl/`` keeps the RTL of
-releases 1.1 and 1.2, so that make rebuilds their databases, and the changes
-are a patch in ``eco/`` that make applies to a copy. This document describes
-release 1.3.
+Release 1.3 changes align_loop, apb_regfile, cdc_access, segment_writer and
+the top (design review, PR-1 to PR-4 and PR-7 to PR-9). ``rtl/`` keeps the
+RTL of releases 1.1 and 1.2, so that make rebuilds their databases, and the
+changes are a patch in ``eco/`` that make applies to a copy, from which each
+configuration is laid out anew on the same outline and pins. This document
+describes release 1.3.
 
 125 MHz speed grade
 -------------------

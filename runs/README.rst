@@ -263,13 +263,31 @@ stage says otherwise. Area is the placed standard-cell and macro area. The DRC c
      -
      -
      -
+   * - :doc:`029 <029-release-1.3-layout-115>`
+     - release 1.3 at 115 MHz laid out anew from the patched RTL on release 1.1's outline; first sign-off stopped
+       (shift hold -0.028 ns, own skew 0.608 ns); skew and shift closing rounds; whole sign-off SIGNOFF PASS (31 passed) and every own check passed
+     - +0.172 (sign-off)
+     - 0.0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 1,973,119
+   * - :doc:`030 <030-release-1.3-layout-125>`
+     - release 1.3 of the grade laid out anew from the patched RTL; first sign-off stopped (own skew 0.613 ns);
+       skew and shift closing rounds; whole sign-off SIGNOFF PASS (31 passed) and every own check passed
+     - +0.242 (sign-off)
+     - 0.0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 2,037,940
 
 Own checks
 ----------
 
 ``make signoff`` runs these beside the sign-off, on the final views, and fails if any fails. Since release 1.3 it
-signs off the ECO's configuration, with the checks on the ECO's folder (``build/eco1``, or ``build/eco1_125`` at the
-grade), and ``make signoff-base`` signs off the released layout without the ECO. Each one fails on the
+signs off release 1.3's configuration, with the checks on its folder (``build/flow_r13``, or ``build/flow_r13_125`` at
+the grade), and ``make signoff-base`` signs off the released layout of the frozen RTL. Each one fails on the
 bad input named in checks/checks.mk or flow/views.mk, and check-clock-tree fails on run 011's own database. The
 older timed case tests/cases/switch_timed_late_enable.pl no longer makes check-switch-timed fail on release 1.1's
 layout at either grade and stays listed there as a miss. tests/cases/switch_timed_enable_high_phase.pl makes it
@@ -286,7 +304,8 @@ fail at both grades.
    * - check-utilization
      - utilization as the specification counts it, keep-outs, pin sides, macro orientation, scan chains, the
        flow's routing-layer settings (routed layers, the outline and the grid's top layer are sign-off's); at the
-       125 MHz grade, utilization on the fixed outline and its setting are reported and every other item is held
+       125 MHz grade and in release 1.3 at both grades, utilization on the fixed outline and its setting are
+       reported and every other item is held
    * - check-scan
      - a shift through every chain of the final netlist
    * - check-fourstate
@@ -311,15 +330,22 @@ fail at both grades.
        views.mk and every script of flow/scripts/ at release 1.1 except the hand-run power_sources.tcl) against
        the MD5 sums of release 1.1 in checks/release_inputs.md5, which checks/release_inputs.py wrote from commit
        ac81ea8 and its build's netlist
-   * - check-review-netlists
-     - the ECO's sign-off only: the testbench's cases stop_in_commit (PR-1) and restart_in_pass (PR-2) on the
-       released final netlist, where each must fail with its own message, and on the ECO's final netlist, where
-       each must pass (zero-delay models from the kit's Liberty)
-   * - check-review-cases, check-eco-start, check-eco-patch, check-released-sources
-     - the review's unit and testbench cases fail on the released RTL and pass on the patched copy; the ECO's start
-       is the released final database (MD5 of the database, of the final DEF for the grade); the patch applies to
-       the frozen files without offsets; the frozen RTL, testbench and vectors are release 1.2's files
-   * - the ECO's fill stage (``eco/release_1_3_fill.tcl``)
+   * - check-review-netlists, check-review-released
+     - release 1.3's sign-off runs the first: the testbench's cases stop_in_commit (PR-1) and restart_in_pass (PR-2)
+       on release 1.3's final netlist, where each must pass; the second runs them on the released final netlist
+       (the base flow's, in RELEASED_DIR), where each must fail with its own message (zero-delay models from the
+       kit's Liberty)
+   * - check-review-cases, check-released-start, check-eco-patch, check-released-sources
+     - the review's unit and testbench cases fail on the released RTL and pass on the patched copy; the base flow's
+       final database is the released one (MD5 of the database, of the final DEF for the grade); the patch applies
+       to the frozen files without offsets; the frozen RTL, testbench and vectors are release 1.2's files
+   * - final_r13.tcl
+     - not a target: it stops unless flow/scripts/final.tcl reads 5_4_eco.odb exactly once, the line it replaces;
+       given a copy of final.tcl that reads 5_3_antenna.odb (``PROJECT_ROOT`` at the copy), it stopped with
+       ``final_r13: flow/scripts/final.tcl does not read 5_4_eco.odb exactly once`` (run 029). The skew round's
+       guards (a core tree without clk_syn arrivals, a moved group without a clock buffer) have not been seen to
+       fail
+   * - the ECO's fill stage (``eco/release_1_3_fill.tcl``, at commit ec0e09e)
      - not a target: the stage stops unless the rows' cells, fill among them, take the same total width as in the
        start database; its bad input is ``ECO_REMOVED_LIST=tests/cases/eco_removed_short.txt``
 
@@ -351,7 +377,8 @@ Repository layout
    * - flow/
      - constraints, the flow's Tcl stages and the views
    * - eco/
-     - release 1.3's patch of the frozen RTL and testbench, the ECO's scripts and the released start's checksums
+     - release 1.3's patch of the frozen RTL and testbench, the released databases' checksums, and the ECO of
+       PR-1 to PR-4 on them, which runs at commit ec0e09e and is not part of the build
    * - signoff/
      - the sign-off configuration, the locked limits and the pending list
    * - doc/
@@ -376,3 +403,10 @@ first, when it is missing, through ``make GRADE=125 drop-in-start``: a plain 115
 variables that flow/config_125.mk exports taken out of its environment, followed by check-release-inputs on its
 netlist. Run 023 showed why: without that, VERILOG_DEFINES reached the 115 MHz synthesis, and the floorplan was
 the grade's netlist on a larger die.
+
+Release 1.3 is built by ``make r13-final`` (``GRADE=125`` for the grade): the same stages on the patched copy in
+``build/flow_r13`` (``build/flow_r13_125``), its floorplan on release 1.1's outline at both grades, and two closing
+rounds after the ECO stage (flow/functional_eco.mk). ``make signoff`` and ``make release`` sign it off with
+signoff/canakkale_pns_r13.toml (signoff/canakkale_pns_125_r13.toml), whose frozen check compares the final layout's
+pins, pin order and outline with the 115 MHz floorplan of release 1.1; ``make signoff-base`` signs off the released
+layout of the frozen RTL. ``make r13-picture`` draws the final layout.

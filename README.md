@@ -8,8 +8,8 @@ accumulates Welch auto- and cross-spectra through a 512-point FFT over nine SRAM
 clk_syn or 100 MHz on clk_ref through a glitch-free mux, with an APB3 register file on pclk and eight scan
 chains on scan_clk. A 125 MHz speed grade (canakkale_pns_125, clk_syn at 8.000 ns) is built from the same RTL with
 the define CANAKKALE_PNS_125, on release 1.1's outline and pins; it is release 1.2. Release 1.3 corrects six faults
-of the released RTL, and makes memory accesses wait for the field crossing, by a functional ECO on both released
-layouts (canakkale_pns_eco1 and canakkale_pns_125_eco1).
+of the released RTL, and makes memory accesses wait for the field crossing, in both configurations; each is laid out
+anew from the patched RTL on release 1.1's outline and pins (canakkale_pns_r13 and canakkale_pns_125_r13).
 
 ![routed design of releases 1.0 and 1.1, coloured by unit as the legend gives](runs/014-routed.png)
 
@@ -105,35 +105,39 @@ part of the release run.
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um | pass: no TopMetal2 shape | run 024, `make GRADE=125 check-topmetal2` |
 | views against flat timing and the layout | 5% or 20 ps; LEF equal to the GDS and netlist | worst 0.1 ps over 12 models, chip-level arrivals within 3.7 ps; outline and 174 pins equal, 93 gate and 77 diffusion antenna figures equal | run 024, `make GRADE=125 check-views` |
 
-### Release 1.3 ECO (canakkale_pns_eco1 and canakkale_pns_125_eco1)
+### Release 1.3 (canakkale_pns_r13 and canakkale_pns_125_r13)
 
-The ECO configurations take the released layouts as their start and the patched RTL as their design, with the
-locked limits of their configuration. Figures are from runs 025 (115 MHz, on release 1.1's final database) and 026
-(grade, on release 1.2's), working builds in which the ECO ran on the released databases with the patch of PR-1 to
-PR-4. The patch now also carries PR-7 to PR-9 (see Status), which no layout carries yet, so these figures are those
-of the earlier patch and the configurations' sign-off of the current one has not run. Each sign-off ran as two runs on the same build, drc (about 95
-minutes) apart from the rest.
+Release 1.3's configurations take the patched RTL as their design, the locked limits of their configuration and
+release 1.1's outline and pins. Figures are from runs 029 (115 MHz) and 030 (grade), working builds in which
+release 1.3's flow ran with the files of commit 72d1b39 (its stages up to the ECO stage before `make r13-final`
+existed, with the same commands, see the run records) and `make signoff` ran on the result; they are not a release
+run.
 
-| target | limit | 115 MHz (run 025) | grade (run 026) | check |
+![routed design of release 1.3 at 115 MHz, coloured by unit as the legend gives](runs/029-routed.png)
+
+| target | limit | 115 MHz (run 029) | grade (run 030) | check |
 |---|---|---|---|---|
-| sign-off of the ECO configuration | SIGNOFF PASS | every check passed: 30 in the main run (faults 4 of 4 among them), drc 3 of 3 in its own run; record not applicable | every check passed: 30 in the main run (faults 4 of 4 among them), drc 3 of 3 in its own run; record not applicable | signoff run |
-| review cases on the released RTL / patched RTL | each fails / each passes | 7 unit and 4 testbench cases fail with their own messages / all pass | (both grades' cases in the same runs) | `make check-review-cases` |
-| review testbench cases on the released / the ECO's final netlist | fail / pass | stop_in_commit and restart_in_pass fail on release 1.1's final netlist with their own messages, pass on the ECO's | stop_in_commit and restart_in_pass fail on release 1.2's final netlist with their own messages, pass on the ECO's | `make check-review-netlists` |
-| faults: each fix taken out of the patched copy | caught | 4 of 4: the two testbench faults fail design_review on their cases, the two unit faults print their failing case | 4 of 4, as at 115 MHz | signoff faults |
-| frozen against the released final database | pins, pin order, outline, placement, clock tree kept | kept; 30 removed cells listed | kept; 30 removed cells listed | signoff frozen |
-| ECO goals | 32 cells added (33 at the grade), 30 removed, none resized or moved, at most 150 (170) nets rerouted | 32, 30, 0, 0, 131 | 33, 30, 0, 0, 153 | signoff goals |
-| bench, gatesim, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 18 of 18, 24 of 24, 98.97% / 98.14%, 30 of 30 and 20 of 20 | 18 of 18, 24 of 24, 99.17% / 98.25%, 30 of 30 and 19 of 20 | signoff function |
-| equivalence with the reference netlist, final netlist against the RTL | proven | pass (6 of 6), pass (7 of 7) | pass (6 of 6), pass (7 of 7) | signoff equiv, rtl |
-| setup WNS at slow, syn / ref / shift | 0 | +0.108 / +1.372 / +6.457 ns | +0.154 / +1.393 / +5.745 ns | signoff slack |
-| hold WNS at fast, syn and ref / shift | 0 | +0.056 / +0.045 ns | +0.047 / +0.043 ns | signoff slack |
-| clock-pin slew, port registers | 150 ps, 500 ps | 114.67 ps, 0.168 ns | 136.72 ps, 0.127 ns | signoff clocks |
-| DRC, LVS, antenna, routing on Metal1 to Metal5 | clean | DRC 3 of 3, LVS 14 of 14, antenna and routing pass | DRC 3 of 3, LVS 14 of 14, antenna and routing pass | signoff decks, layout |
-| static IR drop | 3% | 0.043% | 0.050% | signoff ir |
-| insertion, skew in each mode | 2.7 ns, 0.6 ns | 2.403 / 2.395 ns, 0.403 ns | 2.572 / 2.559 ns, 0.587 ns | `make check-clock-tree` |
-| idle standard-cell power | 15% of the workload's | 8.4% (7.048 against 83.465 mW) | 8.0% (7.481 against 93.983 mW) | `make check-power` |
-| scan flush, four-state reset, utilization | all chains; no unknown; reported | 9,229 of 9,229 flops; 0 unknown; 53.12% (58.93% with buffers and ties) | 9,999 of 9,999 flops; 0 unknown; 54.63% (60.77% with buffers and ties) | own checks |
-| item 9 at the configuration's clock | 4.348 ns (4.000 ns at the grade); 512 samples | pass on RTL and zero-delay netlist, timed slow and fast pass; reconvergence at most 243 and 252 samples | pass on RTL and zero-delay netlist, timed slow and fast pass; reconvergence at most 243 and 252 samples | `make check-switch*` |
-| hand-off views, TopMetal2 | as release 1.1 and 1.2 | check-views pass (worst 0.1 ps over 12 models); LEF the same file as release 1.1's; no TopMetal2 shape | check-views pass (worst 0.1 ps over 12 models); LEF the same file as release 1.2's; no TopMetal2 shape | `make check-views`, `make check-topmetal2` |
+| sign-off of the configuration | SIGNOFF PASS | SIGNOFF PASS canakkale_pns_r13: 31 passed; not applicable: rebuilt, levels, record (drc, faults and mutants among the 31); every own check passed | SIGNOFF PASS canakkale_pns_125_r13: 31 passed; not applicable: rebuilt, levels, record; every own check passed | `make signoff` |
+| faults: each fix taken out of the patched copy | caught | 7 of 7: the two testbench faults fail design_review on their cases, the crossings fault fails reset/u_cdc_access.cancel_q, the four unit faults print their failing case | 7 of 7, as at 115 MHz (alignment_widths_wrap prints its 125 MHz case) | signoff faults |
+| review cases on the released / patched RTL | each fails / each passes | unit and testbench cases fail with their own messages / all pass (run 028) | (both grades' cases in the same runs) | `make check-review-cases` |
+| review testbench cases on release 1.3's final netlist | pass | stop_in_commit and restart_in_pass pass | stop_in_commit and restart_in_pass pass | `make check-review-netlists` |
+| die, pins and pin order | release 1.1's | 2,280.00 x 1,519.56 um; frozen pins, pin order and outline pass against release 1.1's floorplan | the same | signoff frozen |
+| bench, gatesim, coverage, mutants | all pass, 90%, 26 of 30 and 14 of 20 | 18 of 18, 24 of 24, 98.98% / 98.16%, 30 of 30 and 18 of 20 (survivors 90 and 96, both equivalent, see Status) | 18 of 18, 24 of 24, 99.17% / 98.27%, 30 of 30 and 18 of 20 (survivors 90 and 96) | signoff function |
+| equivalence with the synthesized netlist, final netlist against the RTL | proven | pass (6 of 6), pass (7 of 7) | pass (6 of 6), pass (7 of 7) | signoff equiv, rtl |
+| crossings, the cancel's entry with its destinations among them | every crossing listed and of its scheme | pass (13 of 13) | pass (13 of 13) | signoff crossings |
+| setup WNS at slow, syn / ref / shift | 0 | +0.172 / +1.387 / +6.391 ns | +0.242 / +1.436 / +5.747 ns | signoff slack |
+| hold WNS at fast, syn and ref / shift | 0 | +0.051 / +0.051 ns | +0.050 / +0.050 ns | signoff slack |
+| clock-pin slew at typical, port registers | 150 ps, 500 ps | 100.28 ps at the worst of 9,241 pins; 0.140 ns (clk_syn), 0.037 ns (pclk) | 105.21 ps, 0 of 10,014 pins over; 0.136 ns (clk_syn), 0.050 ns (pclk) | signoff clocks |
+| DRC, LVS, antenna, routing on Metal1 to Metal5 | clean | DRC 862 KLayout rules clean (3 of 3), LVS 14 of 14, antenna and routing pass (0 router violations) | DRC 862 rules clean (3 of 3), LVS 14 of 14, antenna and routing pass (0 router violations) | signoff drc, lvs, antenna, routing |
+| static IR drop | 3% | 0.0425% on each rail | 0.056% (VSS), 0.044% (VDD) | signoff ir |
+| insertion, clk_syn and clk_ref; skew in each mode | 2.7 ns, 0.6 ns | 2.612 and 2.599 ns; 0.537 ns in syn, ref and over every tree in shift | 2.592 and 2.579 ns; 0.544 ns | `make check-clock-tree` |
+| idle standard-cell power | 15% of the workload's | 8.5% (7.077 against 83.379 mW, typical corner) | 8.0% (7.480 against 93.952 mW) | `make check-power` |
+| scan flush, four-state reset | all chains; no unknown | 9,232 of 9,232 flops; 0 unknown in 10,415 samples | 10,005 of 10,005 flops; 0 unknown | `make check-scan`, `make check-fourstate` |
+| utilization on the fixed outline | reported | 53.07% counted, 58.90% with the flow's buffers and ties (CORE_UTILIZATION 0.530) | 54.63%, 60.84% (0.546) | `make check-utilization` |
+| item 9: shortest mux-output pulse, RTL and zero-delay final netlist | 4.348 ns (4.000 ns at the grade) | 4.348 ns in both runs and on the netlist | 4.000 ns in both runs and on the netlist | `make check-switch`, `make check-switch-netlist` |
+| item 9: reconvergence after a switch | 512 decimated samples | 243 at most with the workload's loop settings, 252 with their reset values | 243 and 252 | `make check-switch` |
+| item 9 with delays, slow and fast | none shorter than the source's steady pulses | none shorter (steady low phase of clk_syn 4.238 ns slow, 4.304 ns fast) | none shorter (3.890 ns slow, 3.956 ns fast) | `make check-switch-timed` |
+| hand-off views, TopMetal2 | as releases 1.1 and 1.2 | check-views pass (worst 0.1 ps over 12 models); LEF outline and 174 pins equal to the GDS, 93 gate and 78 diffusion antenna figures equal to the netlist; no TopMetal2 shape | check-views pass (worst 0.1 ps over 12 models); outline and 174 pins equal, 93 gate and 77 diffusion figures equal; no TopMetal2 shape | `make check-views`, `make check-topmetal2` |
 
 ## Status
 
@@ -211,18 +215,41 @@ Known weaknesses of the grade:
 
 ### Release 1.3
 
-Open: release 1.3 is not made, and its ECO does not yet carry the patch on main.
+Signed off in working builds, not released. Runs 029 (115 MHz) and 030 (grade) laid release 1.3 out anew from
+the patched RTL, and `make signoff` on each said SIGNOFF PASS (31 passed; not applicable: rebuilt, levels, record),
+with faults 7 of 7 and drc among the 31, beside every own check, which passed (figures above). No release run has
+run yet (see Releases). Pending rows: none (tb/pending is empty).
 
-The patch (`eco/release_1_3.patch`) also mends three faults of the released RTL that are rows PR-7 to PR-9 of the
-design review, in both configurations:
+Release 1.3 is the RTL of releases 1.1 and 1.2 with `eco/release_1_3.patch`, in both configurations: PR-1 to PR-4
+and PR-7 to PR-9 of the design review. `rtl/`, `tb/` and the flow's scripts stay as they are, so that make rebuilds
+the released layouts; make applies the patch to a copy (`make eco-source`, held to the frozen files without offsets
+by `make check-eco-patch`) and lays each configuration out anew from it (`make r13-final`, `make GRADE=125
+r13-final`, in `build/flow_r13` and `build/flow_r13_125`). The stages, settings and thread count are those of the
+configuration's release, the floorplan is drawn on release 1.1's outline at both grades and checked against it, and
+sign-off's frozen check holds the pins, pin order and outline of each final layout against release 1.1's 115 MHz
+floorplan. After the flow's ECO stage, two closing rounds of the same ECO script run on the routed database
+(`flow/scripts/eco_r13.tcl`): the first puts a delay cell in front of the clock tree's early leaves
+(`flow/scripts/eco_clock_skew.tcl`), the second repairs hold in mode shift. The configurations are
+`signoff/canakkale_pns_r13.toml` and `signoff/canakkale_pns_125_r13.toml`.
+
+The patch is larger than an ECO on the released databases could carry: PR-7 removes the cancel's reset
+synchronizer, two flops of a scan chain, and PR-8 and PR-9 add registers and change the next-state logic of the
+alignment loop's multiplier operand and the segment writer's clamp, so an ECO would have had to add scan flops to
+the chains and sinks to the frozen tree. The functional ECO of PR-1 to PR-4 alone on the released databases
+(`eco/release_1_3.tcl`, `eco/release_1_3_fill.tcl`, `flow/scripts/eco_cone.py`, `eco_splice.py` and
+`eco_picture.*`, runs 025 to 027) stays in the tree, outside the build and CI; it runs at commit ec0e09e, whose
+patch it matches.
+
+The three faults that the patch mends beside PR-1 to PR-4:
 
 - PR-7: the access cancel (presetn or a time-out) cleared mem_request, pending and acknowledge of the memory
   crossing through a reset synchronizer, asynchronously to the core clock that the engine takes them in. The cancel
   now clears the request synchronizer alone; mem_request alone takes the request, pending follows it, and an access
-  the engine has taken ends unanswered. The cancel's crossing entry in the ECO configurations names its
+  the engine has taken ends unanswered. The cancel's crossing entry in release 1.3's configurations names its
   destinations (the request synchronizer's two flops). `signoff run --only crossings` on the synthesized copy
-  fails that item (`reset/u_cdc_access.cancel_q`) before the fix and passes after it; the base configurations keep
-  the entry without destinations, since the released RTL carries the fault.
+  fails that item (`reset/u_cdc_access.cancel_q`) before the fix and passes after it (run 028), and crossings passed
+  on both final layouts; the base configurations keep the entry without destinations, since the released RTL
+  carries the fault.
 - PR-8: a transfer that presetn cut after the register file had taken it was taken up again after the reset, so a
   CONTROL strobe could pulse twice. It now ends with PSLVERR after the reset and is not carried out again; a
   transfer whose setup cycle fell inside the reset is still taken up. The unit case (a clear and a window write cut
@@ -233,66 +260,31 @@ design review, in both configurations:
   align_loop full scale (alternating B near full scale, gains near 4) fails against the corrected model on the RTL
   before the fix at both grades and passes after it.
 
-Each fix has a fault of the ECO configurations (cancel_clears_access, cut_transfer_repeated,
-alignment_widths_wrap), seen to fail its test on its own: the crossings item on the synthesized netlist, the
-apb_regfile access order cases at three seeds, and the full-scale cases at both grades. On the current patch the
-function checks of both ECO configurations (`signoff run --only design,bench,coverage,mutants`) passed in a working
-copy (run 028); mutant 96 (in dropped_q's clear, `!pending_q` stuck at 0) survives and is equivalent, since dropped_q is set
-only while pending is high and pending falls only with mem_done; mutant 90 (engine_memory_access's access_busy stuck
-at 0) survives and is equivalent too: access_busy only holds the engine's clock gate open, and pending, which
-now falls only with mem_done, holds it open over every step of an access.
+Each fix of the patch has a fault of release 1.3's configurations, seven in all (residual_stale_word,
+writer_pointer_cleared, good_run_counts_bad, access_before_field, cancel_clears_access, cut_transfer_repeated,
+alignment_widths_wrap), each seen to fail its test. Mutant 96 (in dropped_q's clear, `!pending_q` stuck at 0)
+survives and is equivalent, since dropped_q is set only while pending is high and pending falls only with
+mem_done; mutant 90 (engine_memory_access's access_busy stuck at 0) survives and is equivalent too: access_busy
+only holds the engine's clock gate open, and pending, which now falls only with mem_done, holds it open over every
+step of an access.
 
-`eco/release_1_3.tcl` carries PR-1 to PR-4 only. Until it carries PR-7 to PR-9, `make signoff` and `make release`
-of the ECO configurations run the ECO of the earlier patch against the current patched RTL, and equivalence and
-rtl fail there. PR-7 removes the two flops of the cancel's reset synchronizer from a scan chain and PR-9 adds three
-registers at 115 MHz (operand_base bit 27, yb and b_aligned bit 26) and more at the grade, so the ECO will change
-the scan chains and add clock tree sinks, which its frozen table has to list.
+Weaknesses, as they stand:
 
-Weaknesses of these three fixes, as they stand:
-
-- PR-7's test is the crossings check on the synthesized copy, which has no scan yet, so that run also fails the
-  shift mode's clock-mux items, which the final netlists pass. No simulation shows the fault or the fix, because
-  zero-delay simulation orders the clear before or after the edge. mem_request still takes the request
-  synchronizer's output, which the cancel clears asynchronously, as its first stage would; one register deciding
-  is what the fix gives.
+- PR-7's test before the fix is the crossings check on the synthesized copy, which has no scan yet, so that run
+  also fails the shift mode's clock-mux items, which the final netlists pass. No simulation shows the fault or the
+  fix, because zero-delay simulation orders the clear before or after the edge. mem_request still takes the
+  request synchronizer's output, which the cancel clears asynchronously, as its first stage would; one register
+  deciding is what the fix gives.
 - PR-8's taken_q has no reset and is cleared while psel is low, so it is unknown until the first pclk edge with
   psel low. A presetn that falls within the setup window of the edge that starts the access phase can leave the
   transfer taken but unmarked, or marked but not taken; the unit case steps the fall 2 to 10 ns after the edge.
 - PR-9's widths rest on bounds over the 24-bit input range that are reasoned, not proved: v1 and v2 reach
   12 x 2^23, y 1.25 x 2^23 and yb five times 2^23. The full-scale case exercises them at both grades.
-
-The rest of this section is the state of the ECO of PR-1 to PR-4. The patch (`eco/release_1_3.patch`), the ECO script (`eco/release_1_3.tcl` and
-`eco/release_1_3_fill.tcl`), the tests of the review of the released RTL and the ECO configurations are on main.
-The ECO ran on each released layout in a working build (run 025 at 115 MHz, run 026 at the grade), and each
-build's sign-off passed every check (drc in a run of its own) beside every own check; runs/signoff.csv holds the
-rows of both. The first drc of the 115 MHz ECO failed NW.b (NWell notch) where the ECO had removed dead gates
-and left their places open; the fill stage now fills those places and stops unless the rows are covered as in
-the start, and drc passed at both grades after it. The release runs, `make release SIGNOFF_ONCE=1` and
-`make GRADE=125 release SIGNOFF_ONCE=1` from a clean checkout, rebuild the base layouts first (about 3.5 h and
-2.7 h at 8 threads alone). A first grade release run on an earlier commit was stopped during its base flow when
-that drc failure was found. Run 027 ran both release commands on commit b9cf583, side by side: the rebuilt starts
-were the released layouts (`make check-eco-start`), the ECOs' final databases and netlists were the working
-builds' files, and `signoff run --release` passed at both grades (SIGNOFF PASS, 32 passed, drc and faults
-included), but no own check ran. The Makefile's `own_checks` loop gave each check's name as the shell's process
-number (`$$$$` inside `$(call ...)`), so both commands failed, and the checksum step stopped on the views, which
-check-views builds. Commit 3a4c65d corrects the loop. Run by hand with it on both release builds afterwards, every
-own check passed with the figures of runs 025 and 026, and the views were the working builds' files. The release
-runs have to run again on a commit that holds the fix (side by side, about 4 h 50 min in run 027).
-
-Known weaknesses of the ECO:
-
-- Each routing round of the ECO routes the nets under the clock rule again from their guides, as the base flow's
-  ECO stage does, because incremental routing broke their connectivity there (DRT-0206). The tree's cells and
-  sinks are unchanged (sign-off's frozen clock_tree), and insertion and skew are measured again on the final
-  extraction.
-- An added gate starts at the mean place of the cells that it connects to. The pointer cone's first gate (store,
-  from align_valid and converged) lies beside their drivers, about 900 um from the pointer registers, so its output
-  is a long net; on the grade that net and align_valid took antenna diodes.
-- The equivalence reference (`flow/scripts/eco_splice.py`) takes the four changed modules from the synthesis of
-  the patched copy and every other module from the released synthesis. The whole patched copy's synthesis mapped the
-  butterfly's multipliers anew, and equivalence against it left two product bits undecided (run 025).
 - The testbench cases run on the netlists with zero-delay models written from the kit's Liberty, since Verilator
-  hangs on the kit's flip-flop primitives in this bench and Icarus does not compile the locked bench.
+  hangs on the kit's flip-flop primitives in this bench and Icarus does not compile the locked bench. Release 1.3's
+  sign-off runs them on its own final netlists (`make check-review-netlists`); their failure on the released final
+  netlists (`make check-review-released`, which needs the base flows' final databases) was last run in runs 025 and
+  026, before cut_clear existed.
 - PR-1's case searches the stop's timing at zero delay, on the pclk grid and a fixed crossing latency; the path
   through presetn alone is reasoned, not simulated. PR-2's case covers one pass, base 1, one restart by
   CONTROL.restart; a rise of run and the end of a handover are not simulated. PR-4 has a unit case only, whose
@@ -303,28 +295,25 @@ Known weaknesses of the ECO:
 - The errata's host workarounds and the bound of a switch's clock pause (about 4 cycles of the new source) are
   derived from the RTL and were not simulated. No test reads the first transfer after presetn or lets a timed-out
   memory write land when the clock returns.
-- At the grade, antenna repair put a diode on the clock net clk_engine_0_0, whose route the ECO had renewed
-  under the clock rule. Insertion rose by 8 ps (2.572 against 2.564 ns) and skew by 8 ps (0.587 against 0.579
-  ns), which leaves 13 ps of the 0.6 ns limit.
-- The grade's working build (run 026) routed at 6 threads beside other runs, the 115 MHz one (run 025) at 8. In
-  run 027, at 8 threads from the rebuilt start, both ECOs' final databases were the working builds' files.
-- The fill stage's coverage check compares the total width of the rows' cells with the start's; an overlap that
-  would hide a gap is left to check_placement, which the stage runs after it.
-- `tests/cases/registers_wrong.xml` now differs from the register description in five places instead of four.
+- The flow's constraints define scan_clk only in mode shift, so the flow's repair rounds do not see hold between
+  the trees that scan_clk alone joins; the shift round after them does. The skew edit works from the round's
+  extraction with sign-off's rules and the own check reads the final extraction with the platform's rules; they
+  differ by tens of ps (0.637 against 0.608 ns of skew before the edit at 115 MHz), and the edit's target of 0.55 ns
+  leaves that margin.
 - Release 1.1's and 1.2's open items stand.
 
 ## Releases
 
-### Release 1.3 (functional ECO on both layouts)
+### Release 1.3 (both configurations laid out anew from the patched RTL)
 
-Not made yet; run 027 on commit b9cf583 is a release attempt of the patch of PR-1 to PR-4 (sign-off passed with the
-release bars at both grades, the own checks did not run; see Status). Release 1.3 is to carry PR-7 to PR-9 as
-well, and no release run is to be made before its ECO does. A release run is `make release SIGNOFF_ONCE=1` (115 MHz) or `make GRADE=125 release SIGNOFF_ONCE=1`
-(grade) on a clean checkout with `build/` linked to an empty folder: the base flow rebuilds the released final
-database at 8 threads, `make check-eco-start` holds it to the released checksum (the final database's MD5 for
-release 1.1, the final DEF's for release 1.2), the ECO, its final views and GDS follow, and sign-off runs once with
-the release bars beside every own check, where runs/signoff.csv holds the rows of a working build (run 025 for the
-115 MHz ECO, run 026 for the grade's).
+Not made yet: no release run has run on a commit that builds release 1.3's layouts. Runs 029 and 030 are the
+working builds whose sign-off the release run is to repeat. A release run is `make release SIGNOFF_ONCE=1` (115 MHz)
+or `make GRADE=125 release SIGNOFF_ONCE=1` (grade) on a clean checkout with `build/` linked to an empty folder: it
+builds release 1.1's 115 MHz floorplan for the frozen check (`make drop-in-start`), synthesizes the patched copy and
+runs release 1.3's flow with its closing rounds at 8 threads (about 2 h 50 min in runs 029 and 030, side by side),
+then sign-off once with the release bars beside every own check, and the checksums of the final database, GDS,
+netlist and views. The earlier release attempt of the ECO of PR-1 to PR-4 alone (run 027, commit b9cf583) is not a
+release, and that ECO is not part of release 1.3.
 
 ### Release 1.2 (125 MHz grade)
 
@@ -437,25 +426,24 @@ OpenROAD and Yosys, the IHP SG13G2 kit at `$PDK_ROOT`, Verilator, Icarus Verilog
 
 runs the reference model's tests, the register description check, the unit benches of both configurations, the
 segment read's proof and `test-eco`, which makes the patched copy (`make eco-source`) and runs its phase unit benches
-and the review's unit cases on it. CI (`.ci/run`) checks that the ECO's patch applies to the frozen RTL and
+and the review's unit cases on it. CI (`.ci/run`) checks that release 1.3's patch applies to the frozen RTL and
 testbench without offsets (`make check-eco-patch`) and makes the copy, then runs the tests, `make check-sdc-125`,
 `make check-released-sources` (the frozen RTL, testbench and vectors are release 1.2's files, which also build
-release 1.1's netlist) and the function checks of both ECO configurations side by side (`signoff run
-signoff/canakkale_pns_eco1.toml --only lock,design,bench,coverage,mutants` and the same for
-`signoff/canakkale_pns_125_eco1.toml`). In the background it synthesizes the patched copy in each configuration
-and runs `signoff run --early` of its ECO configuration on that netlist, builds the 115 MHz floorplan
-for the drop-in check through `make GRADE=125 drop-in-start`, the rule that the grade's sign-off uses, which
-synthesizes the 115 MHz configuration without the grade's exported variables and runs `make check-release-inputs`
-on it (its netlist and stage files against release 1.1's, in place of its flow), and runs the grade's
-flow through global placement. On the grade's placed database it then runs the timing step, the floorplan check, the drop-in
-check and `signoff run --early`, side by side, and prints each step's wall time. The split of a rehearsal on a
-clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is in run 020; rehearsal 4
-(clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022; rehearsal 7 (clean clone of
-48a8382, the first with the drop-in floorplan built through the grade's rule, under run 023's sign-off) took
-1,433 s and is in run 023; rehearsal 8 (clean clone of b00029e, the release 1.2 commit, under run 024's
-placement) took 1,264 s and is in run 024. Rehearsal 10 (clean clone of d69293c, the first with the ECO's steps)
-failed in the ECO's synthesis, whose file list kept its line breaks (fixed in 872184c); rehearsal 11 (clean clone of
-872184c, under the ECO's routing and two sign-off runs, a load average near 25 on 15 cores) took 2,235 s, exit 0,
-and both are in run 025. `make test` includes
-`test-eco-keep`, which runs the grade's ECO selection on round logs from tests/cases and fails unless it keeps the
-input of a worse round and stops on two bad logs.
+release 1.1's netlist) and the function checks of both release 1.3 configurations side by side (`signoff run
+signoff/canakkale_pns_r13.toml --only lock,design,bench,coverage,mutants` and the same for
+`signoff/canakkale_pns_125_r13.toml`). In the background it synthesizes the patched copy in each configuration
+through release 1.3's own make (`make r13-synth`) and runs `signoff run --early` of that configuration on the
+netlist, builds the 115 MHz floorplan for the drop-in check through `make GRADE=125 drop-in-start`, the rule that
+the grade's sign-off uses, which synthesizes the 115 MHz configuration without the grade's exported variables and
+runs `make check-release-inputs` on it (its netlist and stage files against release 1.1's, in place of its flow),
+and runs the grade's flow through global placement. On the grade's placed database it then runs the timing step,
+the floorplan check, the drop-in check and `signoff run --early`, side by side, and prints each step's wall time.
+The split of a rehearsal on a clean clone, 1,331 s on a lightly loaded machine and 1,576 s under a layout run, is
+in run 020; rehearsal 4 (clean clone of 1fb9d71, under run 022's routing) took 1,398 s and is in run 022;
+rehearsal 7 (clean clone of 48a8382, the first with the drop-in floorplan built through the grade's rule, under run
+023's sign-off) took 1,433 s and is in run 023; rehearsal 8 (clean clone of b00029e, the release 1.2 commit, under
+run 024's placement) took 1,264 s and is in run 024. Rehearsal 11 (clean clone of 872184c, the first with the ECO's
+steps, under the ECO's routing and two sign-off runs) took 2,235 s and is in run 025. A rehearsal on a clean
+clone of fef2690, the first with `make r13-synth`, under the placement and routing of runs 029 and 030, took
+1,198 s, exit 0, and is in run 029. `make test` includes `test-eco-keep`, which runs the grade's ECO selection on
+round logs from tests/cases and fails unless it keeps the input of a worse round and stops on two bad logs.
