@@ -309,10 +309,10 @@ Weaknesses, as they stand:
 Not made yet: no release run has run on a commit that builds release 1.3's layouts. Runs 029 and 030 are the
 working builds whose sign-off the release run is to repeat. A release run is `make release SIGNOFF_ONCE=1` (115 MHz)
 or `make GRADE=125 release SIGNOFF_ONCE=1` (grade) on a clean checkout with `build/` linked to an empty folder: it
-builds release 1.1's 115 MHz floorplan for the frozen check (`make drop-in-start`), synthesizes the patched copy and
-runs release 1.3's flow with its closing rounds at 8 threads (about 2 h 50 min in runs 029 and 030, side by side),
-then sign-off once with the release bars beside every own check, and the checksums of the final database, GDS,
-netlist and views. The earlier release attempt of the ECO of PR-1 to PR-4 alone (run 027, commit b9cf583) is not a
+builds release 1.1's 115 MHz floorplan for the frozen check (the 115 MHz base floorplan, or `make drop-in-start`
+at the grade), synthesizes the patched copy and runs release 1.3's flow with its closing rounds at 8 threads (about
+2 h 30 min in runs 029 and 030, side by side), then sign-off once with the release bars beside every own check
+(about 70 min each in those runs), and the checksums of the final database, GDS, netlist and views. The earlier release attempt of the ECO of PR-1 to PR-4 alone (run 027, commit b9cf583) is not a
 release, and that ECO is not part of release 1.3.
 
 ### Release 1.2 (125 MHz grade)
