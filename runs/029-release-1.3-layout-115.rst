@@ -180,7 +180,8 @@ Checksums (MD5, ``make checksums`` with the run's folders): final database bcd31
 release's.
 
 A CI rehearsal on a clean clone of fef2690 (empty HOME, beside this run's placement and routing) took 1,198 s,
-and one of 72d1b39 (the closing rounds' commit, beside both sign-offs) 1,808 s; both exited 0.
+one of 72d1b39 (the closing rounds' commit, beside both sign-offs) 1,808 s, and one of 88448a1 (this record's
+commit, on an otherwise idle machine) 744 s; each exited 0.
 
 The closing rounds' guard in final_r13.tcl was seen to fail on its bad input: given a copy of final.tcl that reads
 5_3_antenna.odb, it stopped with ``final_r13: flow/scripts/final.tcl does not read 5_4_eco.odb exactly once``.

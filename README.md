@@ -443,7 +443,7 @@ in run 020; rehearsal 4 (clean clone of 1fb9d71, under run 022's routing) took 1
 rehearsal 7 (clean clone of 48a8382, the first with the drop-in floorplan built through the grade's rule, under run
 023's sign-off) took 1,433 s and is in run 023; rehearsal 8 (clean clone of b00029e, the release 1.2 commit, under
 run 024's placement) took 1,264 s and is in run 024. Rehearsal 11 (clean clone of 872184c, the first with the ECO's
-steps, under the ECO's routing and two sign-off runs) took 2,235 s and is in run 025. A rehearsal on a clean
-clone of fef2690, the first with `make r13-synth`, under the placement and routing of runs 029 and 030, took
-1,198 s, exit 0, and is in run 029. `make test` includes `test-eco-keep`, which runs the grade's ECO selection on
+steps, under the ECO's routing and two sign-off runs) took 2,235 s and is in run 025. Rehearsals on clean clones
+of fef2690 (the first with `make r13-synth`, under the placement and routing of runs 029 and 030), 72d1b39 (under
+both sign-offs) and 88448a1 (otherwise idle) took 1,198 s, 1,808 s and 744 s, each exit 0, and are in run 029. `make test` includes `test-eco-keep`, which runs the grade's ECO selection on
 round logs from tests/cases and fails unless it keeps the input of a worse round and stops on two bad logs.
