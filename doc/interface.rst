@@ -146,11 +146,11 @@ for the core. If the core has not answered by the 64th access cycle, counted
 over all these waits, the access ends there with PSLVERR. PSLVERR is given
 with PREADY in the last cycle, and a write that ends in PSLVERR changes
 nothing, except a memory write that times out (see `Memories and
-crossings`_).
+crossings`_) and a write whose PREADY presetn cut (see `Resets`_).
 
-At the specified clocks an isolated memory access has 6 wait states. One that
-starts within two idle pclk cycles of the end of the previous memory access
-has up to 9 (9 with no idle cycle, as in a table load), and one that directly
+At the specified clocks an isolated memory access has 6 wait states, and 5 or
+6 on the 125 MHz grade's clk_syn. One that starts within two idle pclk cycles
+of the end of the previous memory access has up to 9 (9 with no idle cycle, as in a table load), and one that directly
 follows a core-bound write has up to 12, because it first waits until the
 field crossing has delivered the write. A clk_ref edge close to a pclk edge
 can add one wait state to each figure.
@@ -166,6 +166,8 @@ PSLVERR is returned for:
 - a memory access or a wait for the field crossing that runs 64 pclk cycles
   without an answer from the core (the core clock is stopped).
   FLAGS.access_timeout is set.
+- a transfer whose PREADY presetn cut, in its first access cycle after the
+  reset.
 
 Registers
 ---------
