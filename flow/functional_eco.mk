@@ -79,9 +79,14 @@ R13_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(R13_DIR) SYNTH_INPUTS=$(ECO_D
 SKEW_TARGET ?= 0.55
 ECO_R13 = flow/scripts/eco_r13.tcl flow/scripts/eco.tcl
 
+# A round with nothing to change (no group early enough, no repair) writes its input again and extracts nothing, so
+# the next round reads its input's parasitics, which are those of the same wires.
 $(FLOW_DIR)/5_5_skew.odb: $(FLOW_DIR)/5_4_eco.odb $(ECO_R13) flow/scripts/eco_clock_skew.tcl flow/scripts/clock_tree.tcl
+	rm -f $(FLOW_DIR)/5_5_skew_slow.spef $(FLOW_DIR)/5_5_skew_fast.spef
 	export ECO_STEP=repair ECO_IN=5_4_eco ECO_OUT=5_5_skew ECO_EDITS=$(CURDIR)/flow/scripts/eco_clock_skew.tcl \
 	  SKEW_TARGET=$(SKEW_TARGET); $(STAGE) flow/scripts/eco_r13.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_8_eco_skew.log
+	if grep -qx "eco: nothing to change" $(FLOW_DIR)/logs/5_8_eco_skew.log; then \
+	  for corner in slow fast; do cp $(FLOW_DIR)/5_4_eco_$$corner.spef $(FLOW_DIR)/5_5_skew_$$corner.spef; done; fi
 
 $(FLOW_DIR)/5_6_shift_hold.odb: $(FLOW_DIR)/5_5_skew.odb $(ECO_R13)
 	export SIGNOFF_MODE=shift ECO_STEP=repair ECO_IN=5_5_skew ECO_OUT=5_6_shift_hold; \
